@@ -1,0 +1,183 @@
+Puttyroot-ECC interface
+=======================
+
+Puttyroot-ECC takes one frame of 592 beats of 64 bits on ``s_axis``, corrects
+it, and sends 512 data beats and a status beat on ``m_axis``, a fixed 1,600
+``clk`` cycles after the frame's first beat. You control it and read its
+counters over a 32-bit AXI4-Lite slave on ``axil_clk``. The frame format and
+the decoding rules are in the specification.
+
+Ports
+-----
+
+Every input and output is registered at the block boundary.
+
+=================  ====  =====  =========  ====================================================
+Port               Dir   Width  Clock      Use
+=================  ====  =====  =========  ====================================================
+clk                in    1                 Core clock, 1,100 MHz
+axil_clk           in    1                 AXI4-Lite clock, clk divided by 2, rising edges aligned
+rst_n              in    1      clk        Core reset, active low, synchronous
+axil_rst_n         in    1      axil_clk   AXI4-Lite reset, active low, synchronous
+s_axis_tdata       in    64     clk        Frame beat
+s_axis_tvalid      in    1      clk        Beat valid; there is no tready
+s_axis_tuser       in    1      clk        First beat of a frame
+s_axis_tlast       in    1      clk        Last beat of a frame (beat 591)
+m_axis_tdata       out   64     clk        Data beat, or the status beat
+m_axis_tvalid      out   1      clk        Beat valid; there is no tready
+m_axis_tuser       out   1      clk        First data beat of a frame
+m_axis_tlast       out   1      clk        Status beat
+s_axil_awaddr      in    8      axil_clk
+s_axil_awvalid     in    1      axil_clk
+s_axil_awready     out   1      axil_clk
+s_axil_wdata       in    32     axil_clk
+s_axil_wstrb       in    4      axil_clk
+s_axil_wvalid      in    1      axil_clk
+s_axil_wready      out   1      axil_clk
+s_axil_bresp       out   2      axil_clk
+s_axil_bvalid      out   1      axil_clk
+s_axil_bready      in    1      axil_clk
+s_axil_araddr      in    8      axil_clk
+s_axil_arvalid     in    1      axil_clk
+s_axil_arready     out   1      axil_clk
+s_axil_rdata       out   32     axil_clk
+s_axil_rresp       out   2      axil_clk
+s_axil_rvalid      out   1      axil_clk
+s_axil_rready      in    1      axil_clk
+irq                out   1      axil_clk   Level interrupt, high while an enabled cause is set
+scan_en            in    1                 Scan shift enable
+scan_in            in    8                 Scan chain inputs
+scan_out           out   8                 Scan chain outputs
+=================  ====  =====  =========  ====================================================
+
+Input stream
+------------
+
+A frame is 592 consecutive beats. Beat 0 carries ``s_axis_tuser`` and beat
+591 carries ``s_axis_tlast``. Stream bit k of a frame is ``s_axis_tdata[k mod
+64]`` of beat k / 64, and row r is stream bits 592r to 592r+591.
+
+A beat with ``s_axis_tvalid`` and ``s_axis_tuser`` high starts a frame. The
+start is accepted when ``CTRL.enable`` is 1 and at least 1,184 cycles have
+passed since the previous accepted start (or there was none since reset).
+Otherwise the frame is rejected, and its beats are ignored up to the next
+beat with ``s_axis_tuser``. Beats with ``s_axis_tvalid`` high outside a frame
+are ignored.
+
+An accepted frame is aborted, its slot is released and it gives no output,
+when any of these happens before its beat 591 is taken:
+
+- a cycle with ``s_axis_tvalid`` low (a gap),
+- a beat with ``s_axis_tuser`` high (the beat is discarded and does not start a frame),
+- a beat other than 591 with ``s_axis_tlast`` high, or beat 591 with it low.
+
+An aborted frame still counts as accepted for the spacing rule and the frame
+sequence number.
+
+Output stream
+-------------
+
+If the first beat of an accepted frame is sampled at the port on clock edge
+n, ``m_axis_tvalid`` and ``m_axis_tuser`` are high after edge n + 1,600, for
+the first data beat. Beats follow on every cycle: data word w of row r is
+beat 8r + w, with sent bit 64w + b of the row on ``m_axis_tdata[b]``. Beat
+512 is the status beat, with ``m_axis_tlast`` high. The sink cannot stall
+the output.
+
+Rows that were not decoded are sent as received. Status beat:
+
+=======  ====================  ===========================================================
+Bits     Field                 Meaning
+=======  ====================  ===========================================================
+0        uncorrectable         The frame still holds rows that could not be decoded
+1        late                  Decoding was cut off at the deadline (uncorrectable is also 1)
+3:2      failed_level          0 when corrected, else the level that ended the frame (1 to 3)
+7:4      zero
+14:8     level1_failed_rows    Rows whose level-1 decode failed (0 to 64)
+15       zero
+22:16    level2_rows           Rows decoded by a committed level-2 decode
+23       zero
+30:24    level3_rows           Rows decoded by a committed level-3 decode
+31       zero
+47:32    corrected_bits        Bits located by committed decodes, parity included, less those of undo passes
+63:48    sequence              Frame sequence number, counting accepted frames from 0 after rst_n
+=======  ====================  ===========================================================
+
+Registers
+---------
+
+Byte addresses; every register is 32 bits. Reads of an unmapped address
+return 0 with OKAY, and writes to one are ignored with OKAY.
+
+=======  =================  ======  ==========  ===================================================
+Offset   Name               Access  Reset       Fields
+=======  =================  ======  ==========  ===================================================
+0x00     ID                 RO      0x50520100  Block identifier and version
+0x04     CTRL               RW      0x00000006  [0] enable, [2:1] max_level (0 and 1 both mean 1)
+0x08     IRQ_STATUS         W1C     0           [0] done, [1] uncorrectable, [2] dropped
+0x0C     IRQ_ENABLE         RW      0           Same bits as IRQ_STATUS
+0x10     FRAMES_ACCEPTED    RC      0           Accepted frame starts
+0x14     FRAMES_DROPPED     RC      0           Rejected starts and aborted frames
+0x18     FRAMES_UNCORR      RC      0           Status beats with uncorrectable set
+0x1C     ROWS_FAILED        RC      0           Sum of level1_failed_rows over status beats
+0x20     BITS_CORRECTED     RC      0           Sum of corrected_bits over status beats
+0x24     LAST_STATUS        RO      0           Bits 31:0 of the last status beat sent
+=======  =================  ======  ==========  ===================================================
+
+RC: a write of any value, with any byte strobe set, clears the counter.
+Counters saturate at 0xFFFFFFFF. Byte strobes apply to CTRL, IRQ_STATUS and
+IRQ_ENABLE. ``irq`` is high while ``IRQ_STATUS & IRQ_ENABLE`` is nonzero.
+
+Interrupt causes are set in the clk cycle of their event: done and
+uncorrectable when the status beat leaves ``m_axis``, dropped when a start is
+rejected or a frame is aborted. The counters change in the same cycles.
+
+Requests that meet
+------------------
+
+=====================================================  ================================================
+Case                                                   Outcome
+=====================================================  ================================================
+A write of 1 to an IRQ_STATUS bit in the cycle its     The bit stays 1: the new event is kept
+event sets it
+A counter clear in the cycle the counter increments    The counter holds the increment alone: the clear
+                                                       acts first
+A CTRL write while frames are in flight                Frames in flight keep the max_level sampled at
+                                                       their first beat; enable only gates new starts
+A read and a write valid in the same axil_clk cycle    The write is taken first; the read follows and
+                                                       returns the new value
+A new access while one is outstanding                  Waits: the slave holds one access at a time
+=====================================================  ================================================
+
+AXI4-Lite protocol
+------------------
+
+The slave takes a write when ``s_axil_awvalid`` and ``s_axil_wvalid`` are
+both high, and raises ``s_axil_awready`` and ``s_axil_wready`` together for
+that cycle. It takes a read when ``s_axil_arvalid`` is high and no write is
+waiting. It holds one access at a time: the next is taken after the response
+handshake. A response is OKAY (0) or SLVERR (2).
+
+Resets
+------
+
+=====================  ===============  ===================================================
+Reset                  Minimum length   Effect
+=====================  ===============  ===================================================
+rst_n low              4 clk cycles     Frames in flight are lost and the output stops at once.
+                                        Registers and counters return to reset values. The
+                                        slave takes no access; an access it has taken, or
+                                        whose request meets the first reset cycle, is not
+                                        performed and is answered with SLVERR.
+axil_rst_n low         2 axil_clk       The slave returns to idle and drops an outstanding
+                       cycles           response. The core, its registers and counters keep
+                                        running; an access whose request already reached the
+                                        core has taken effect.
+both low               4 clk cycles     Both of the above
+=====================  ===============  ===================================================
+
+A start is accepted from the beat sampled on the second clock edge after the
+one that first samples ``rst_n`` high. The slave raises ``s_axil_awready``
+or ``s_axil_arready`` no earlier than the second ``axil_clk`` edge after both
+resets are sampled high. An access presented earlier waits, as AXI4-Lite
+allows.
