@@ -1,0 +1,668 @@
+Puttyroot-ECC specification
+===========================
+
+Puttyroot-ECC is the hard decoder of one flash channel of a 16-channel SSD
+controller. A frame carries 4,096 data bytes in 64 rows. Every row is a
+codeword of a binary BCH code over GF(2^10), and the higher syndromes of the
+rows form Reed-Solomon (RS) codewords down the frame. A row that has too many
+errors for its own code can therefore be decoded again, one level up, once the
+outer code has recovered its missing syndromes.
+
+The block is one flat ASAP7 macro, ``puttyroot``, closed at 1,100 MHz at the
+slow corner (SS, 0.63 V, 100 C). It takes a frame as 592 beats of 64 bits,
+corrects it in a buffer that holds two frames, and sends 512 data beats and a
+status beat a fixed 1,600 cycles after the frame's first beat. A frame may
+start every 1,184 cycles, which gives 4,096 bytes x 1,100 MHz / 1,184 =
+3,805 MB/s of data.
+
+The ports, registers, status beat and resets are specified in Puttyroot-ECC
+interface, and the units and the signals between them in Puttyroot-ECC
+microarchitecture. No synthesis or layout run has been made yet, so every
+size, time and margin below is a plan figure or an estimate.
+
+Data flow
+---------
+
+The receiver registers each beat at the west edge, checks framing and frame
+spacing, and gives each accepted frame one of two slots. As the bits of a row
+arrive, the row syndrome unit computes its odd syndromes S1 to S15 and the
+data writer stores its 512 data bits as eight words in the slot's two data
+banks. The frame sequencer keeps each row's syndromes, outer symbols and
+flags in the two syndrome RAMs and queues row passes.
+
+A row pass goes to the BM solver, which gives the error locator, and then to
+the Chien search, which evaluates the locator at CHIEN_WIDTH positions a
+cycle, counts its roots and forms the row's outer error terms. The corrector
+holds the pass's root masks until the row's root count is known, and then
+applies them to the data banks by read-modify-write or drops them. At levels
+2 and 3 the outer RS decoder reads the outer symbols of all 64 rows and lists
+the rows that must be decoded again. At the fixed latency the corrector reads
+the frame out of its slot and appends the status beat.
+
+=====================  ======================  ============================================  ======
+Unit                   Module                  Function                                      Cells
+=====================  ======================  ============================================  ======
+Receiver               stream_receiver         Framing, spacing, slots, boundary registers   600
+Row syndrome unit      row_syndrome            S1 to S15 of each row from 64-bit beats       6,000
+Data writer            data_writer             Eight data words a row into the banks         900
+BM solver              bm_solver               Inversionless Berlekamp-Massey, t = 4, 6, 8   6,000
+Chien search           chien_search            Roots, root count and outer error terms       24,000
+Outer RS decoder       rs_decoder              Errors-and-erasures decode of two columns     5,000
+Corrector              corrector               Mask queue, read-modify-write, output         2,000
+Frame sequencer        frame_sequencer         Slots, levels, row queue, undo passes         1,500
+Registers              ecc_regs, axil_slave    Register file, counters, AXI4-Lite slave      1,500
+=====================  ======================  ============================================  ======
+
+The cell counts are estimates after synthesis at CHIEN_WIDTH = 64, and they
+add up to 47,500, or about 48,000 with the clock gates and boundary
+registers. The Chien search grows in proportion to CHIEN_WIDTH, which is
+accepted from 56 to 96, so the block is about 44,500 cells at 56 and 59,500
+at 96 (estimates).
+
+=====================  ===============  ===============  =======================================================
+Instance               Macro            Size (um)        Contents
+=====================  ===============  ===============  =======================================================
+u_data_bank0 to 3      fakeram_256x64   16.72 x 42.0     Slot A in banks 0 and 1, slot B in banks 2 and 3
+u_syn_ram0             fakeram7_128x64  16.72 x 21.6     Received S1 to S11 and the row flags, two slots
+u_syn_ram1             fakeram7_128x64  16.72 x 21.6     Received S13, S15 and O9, O11, O13, O15, two slots
+=====================  ===============  ===============  =======================================================
+
+The word layouts are given in Puttyroot-ECC microarchitecture. Word a =
+8 x row + w of a slot lies in the slot's bank a[0], so consecutive words
+alternate banks. The kit's behavioural model of fakeram_256x64 ORs each write
+into the old word, which would lose every flip from 1 to 0, and the kit has no
+model of fakeram7_128x64. The project therefore simulates both macros with
+its own overwrite models and never compiles the kit's.
+
+Code
+----
+
+Field and rows
+~~~~~~~~~~~~~~
+
+All arithmetic is in GF(2^10) with the primitive polynomial x^10 + x^3 + 1.
+α is its root, and an element is held as 10 bits in the polynomial basis,
+with bit i the coefficient of α^i. Addition is XOR.
+
+A row is the 592 coefficients c_591 to c_0 of its polynomial c(x), sent with
+c_591 first, so sent bit s (0 to 591) of a row is c_i with i = 591 - s. Row r
+of a frame is stream bits 592r to 592r + 591, and stream bit k is
+``s_axis_tdata[k mod 64]`` of beat k / 64 (rounded down). Rows therefore start
+at bit 0, 16, 32 or 48 of a beat, and one beat can hold the end of one row and
+the start of the next.
+
+Sent bits 0 to 511 of a row (c_591 to c_80) are data. Data word w of a row
+(0 to 7) holds sent bits 64w to 64w + 63, with sent bit 64w + b on bit b.
+Sent bits 512 to 591 (c_79 to c_0) hold parity and zero padding.
+
+The row syndromes are S_j = Σ c_i α^(ij). Only the odd ones, S1, S3, ... S15,
+are computed in hardware, because S_2j = S_j^2 for a binary row.
+
+Row codes and encoder
+~~~~~~~~~~~~~~~~~~~~~
+
+=========  ==============  ==============  ===================================================
+Rows       Parity          Zero            The parity sets
+=========  ==============  ==============  ===================================================
+0 to 55    c_39 to c_0     c_79 to c_40    S1 = S3 = S5 = S7 = 0
+56 to 59   c_59 to c_0     c_79 to c_60    S1 to S7 = 0, and S9, S11 to their targets
+60 to 63   c_79 to c_0     none            S1 to S7 = 0, and S9, S11, S13, S15 to their targets
+=========  ==============  ==============  ===================================================
+
+The parity maps are invertible because the cyclotomic cosets of 1, 3, ... 15
+modulo 1023 are distinct and have 10 members each, so the generator
+polynomials for 4, 6 and 8 errors have degree 40, 60 and 80.
+
+Row r is at position p = 63 - r of the outer codes, with locator X = α^p. For
+j = 9 and 11, the column polynomial C_j(x) = Σ_r S_j(row r) x^(63 - r) is a
+narrow-sense RS(64,56) codeword (roots α^1 to α^8) with its parity symbols in
+rows 56 to 63. For j = 13 and 15, C_j(x) is a narrow-sense RS(64,60) codeword
+(roots α^1 to α^4) with its parity symbols in rows 60 to 63.
+
+The model owns the encoder. It solves rows 0 to 55 from their data, which
+fixes their S9 to S15. The RS(64,56) parity of columns 9 and 11 then gives the
+S9 and S11 targets of rows 56 to 63, and rows 56 to 59 are solved next. Their
+S13 and S15 are information symbols of the RS(64,60) columns, whose parity
+gives the targets of rows 60 to 63, which are solved last.
+
+Decoding
+--------
+
+Row decode
+~~~~~~~~~~
+
+A row decode at level k corrects up to t = 2k + 2 errors (4, 6 or 8). It uses
+the row's received syndromes and its stored outer symbols O9 to O15:
+
+=======  ====  =====================================================
+Level    t     Error syndromes
+=======  ====  =====================================================
+1        4     S1, S3, S5, S7
+2        6     S1, S3, S5, S7, S9 + O9, S11 + O11
+3        8     S1, S3, S5, S7, S9 + O9, S11 + O11, S13 + O13, S15 + O15
+=======  ====  =====================================================
+
+Berlekamp-Massey over the 2t syndromes, with the even ones as squares, gives
+the locator Λ and its length L. The decode is OK when L ≤ t and the number of
+sent positions s in 0 to 591 with Λ(α^-(591 - s)) = 0 equals L. When L ≤ t the
+locator is unique up to scale, so every correct Berlekamp-Massey variant gives
+the same result. An OK decode flips the bits at its roots. Only data bits
+(sent bits 0 to 511) are written back, but roots among the parity bits count.
+The decode's outer error terms are E_j = Σ α^(j (591 - s)) over its roots, for
+j = 9, 11, 13 and 15.
+
+Level 1
+~~~~~~~
+
+When a row's syndromes arrive, its outer symbols are set to the received
+values (O_j = S_j for j = 9, 11, 13, 15). A row with S1 = S3 = S5 = S7 = 0
+needs no pass. Every other row gets a level-1 decode. After an OK decode, all
+four outer symbols become O_j = S_j + E_j and the row's flips level is 1. A
+row whose decode is not OK is marked failed, and it is an erasure for level 2.
+
+Outer RS decode
+~~~~~~~~~~~~~~~
+
+Level 2 decodes the columns O9 and O11 as RS(64,56) (2t = 8), and level 3
+decodes O13 and O15 as RS(64,60) (2t = 4). The erasures F are the rows that
+are failed, and f is their number. If f > 2t the decode fails. Otherwise each
+column is decoded as follows:
+
+1. Syndromes T_m = C(α^m) for m = 1 to 2t, and T(x) = Σ T_m x^(m - 1).
+2. Erasure locator Γ(x), the product of (1 + X x) over the rows in F.
+3. Forney syndromes Ξ(x) = Γ(x) T(x) mod x^2t.
+4. Berlekamp-Massey on the 2t - f coefficients Ξ_f to Ξ_(2t - 1) gives σ with
+   length L_s.
+5. The column decodes when 2 L_s ≤ 2t - f and the errata locator Ψ = σ Γ has
+   exactly L_s + f distinct roots among the 64 positions. X is a root when
+   Ψ(X^-1) = 0.
+6. Each root X has the error value e(X) = Ω(X^-1) / Ψ'(X^-1), with
+   Ω(x) = T(x) Ψ(x) mod x^2t (Forney, narrow sense, b = 1).
+
+A row is listed when it is erased or is a root of σ in either column. Its fix
+in each column is that column's error value, or 0 where the row is not a root
+of Ψ, and its stored symbol becomes O + e. If either column fails, the RS
+decode fails and the frame ends as uncorrectable at this level.
+
+Passes at levels 2 and 3
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The listed rows are then taken in increasing row order. If a row's flips
+level is nonzero, an undo pass comes first. It reruns the decode of the level
+whose flips are in the buffer, with that level's error syndromes, so it flips
+the same bits again and the row returns to its received data. An undo pass
+writes no outer symbol and no flag except flips level = 0. A level-k decode
+follows. After an OK level-k decode, the row's flips level is k, it is no
+longer failed, and the outer symbols above level k become O_j = S_j + E_j
+(O13 and O15 at level 2, none at level 3). A decode that is not OK leaves the
+row failed.
+
+The undo must rerun the recorded level rather than level 1, because a row
+that level 2 miscorrected holds level-2 flips when level 3 lists it. Its
+level-2 syndromes are still those of the first level-2 decode, because
+nothing writes O9 or O11 after the level-2 fix.
+
+End of a frame
+~~~~~~~~~~~~~~
+
+``CTRL.max_level``, sampled at the frame's first beat, gives the last enabled
+level (0 and 1 both mean 1). The RS decode runs at every enabled level above
+1, even when no row is failed, to find rows that a lower level miscorrected.
+After the passes of level k, the frame is:
+
+- corrected, if no row is failed and k is the last enabled level,
+- uncorrectable with failed_level k, if rows are still failed and k is the
+  last enabled level,
+- passed on to level k + 1 otherwise.
+
+A frame also ends as uncorrectable with failed_level k when its level-k RS
+decode fails. A failed row leaves the buffer holding its received data,
+because its flips were never committed or have been undone.
+
+The output of a frame is its 512 data words after all committed flips, data
+word w of row r at beat 8r + w, followed by the status beat. The status
+beat's layout is in Puttyroot-ECC interface, section Output stream. Its
+counts follow these rules:
+
+=====================  ==============================================================
+Field                  Count
+=====================  ==============================================================
+level1_failed_rows     Rows whose level-1 decode was not OK
+level2_rows            Rows with an OK level-2 decode
+level3_rows            Rows with an OK level-3 decode
+corrected_bits         Root counts of all OK decodes, parity positions included, less
+                       the root counts of all undo passes
+sequence               Accepted frames, counted from 0 after ``rst_n``
+=====================  ==============================================================
+
+Decode deadline
+~~~~~~~~~~~~~~~
+
+No row pass of a frame starts 1,500 cycles or later after its first beat. A
+frame that is still being decoded then is uncorrectable and late, and its
+failed_level is the level that was cut off. The untimed model never predicts
+late, and the schedule below shows why valid traffic never reaches the
+deadline.
+
+Schedule
+--------
+
+All cycles in this section count from the frame's first beat at the port,
+and all are estimates until the workload run measures them. W stands for
+CHIEN_WIDTH.
+
+Worst correctable frame
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every row has 4 errors in data words 0, 2, 4 and 6, so every flip of level 1
+falls in the slot's even bank. Eight rows fail at level 1 and are the
+erasures of level 2 (f = 8). Four of them fail again at level 2 and are the
+erasures of level 3 (f = 4), and they decode there. This frame needs 64
+passes at level 1, 8 at level 2 and 4 at level 3. An RS decode with e errors
+and f erasures succeeds only when 2e + f ≤ 2t, and every listed row costs one
+pass, or two when it needs an undo, so no correctable frame whose columns list
+the same rows needs more passes than this one.
+
+The schedule rests on these figures:
+
+=======================================  ==========================================================
+Item                                     Value
+=======================================  ==========================================================
+Passes a row, P = ⌈592 / W⌉              11 at W = 56, 10 at 64, 7 at 96
+BM solver, cycles a job                  8 at t = 4 (required), 10 at t = 6, 12 at t = 8 (estimates)
+Read-modify-write                        2 bank cycles a word mask
+Masks of a row in one bank               4 at level 1. At levels 2 and 3, 4 at W = 64, where a
+                                         pass is one word, and up to 6 and 8 at W = 56 and 96,
+                                         where a pass can touch two words
+First level-1 job                        Cycle 20 (estimate)
+Fill of a level                          20 cycles for the first solve and the last result
+RS decode, both columns                  100 cycles at level 2, 80 at level 3 (budget)
+=======================================  ==========================================================
+
+The RS times are budgets for the RS decoder. It takes 64 cycles to read both
+columns, one row a cycle, which leaves 36 cycles at level 2 and 16 at level 3
+for the key equation, the search of the 64 positions and the list of fixes.
+Each cycle that the decoder takes beyond its budget moves every later step of
+the frame by one cycle.
+
+Level 1 and the banks
+~~~~~~~~~~~~~~~~~~~~~
+
+A row arrives every 592 / 64 = 9.25 cycles, and the data writer stores its 8
+words, 4 in each bank, taking 4 cycles of the even bank. The corrector can
+use the other 5.25 cycles, and a row's 4 masks need 8 of them, so during
+input level 1 can finish a row only every 8 x 9.25 / 5.25 = 14.1 cycles. This
+is slower than P at every accepted width, so the bank sets the pace while the
+frame arrives. From the first masks near cycle 36 to cycle 592, about
+(592 - 36) / 14.1 = 39 rows are written, and the search runs about two rows
+ahead in the corrector's queue, so about 22 rows remain when input ends.
+After input, a row takes max(P, 8) cycles, which is the longest of the
+search, the solver and the row's 8 bank cycles. Level 1 ends at
+592 + 22 x max(P, 8) + 15, where the last 15 cycles are the last row's search
+pipeline and writes.
+
+At levels 2 and 3 a pass takes the longest of P, the solver's time and the
+row's writes (2 cycles a mask), and a level's n passes take n times that plus
+the fill of 20 cycles.
+
+=======================================  ===========  ===========  ===========
+Step (end cycle)                         W = 56       W = 64       W = 96
+=======================================  ===========  ===========  ===========
+Passes a row, P                          11           10           7
+Input                                    592          592          592
+Level 1                                  849          827          783
+Level-2 RS (+100)                        949          927          883
+Level-2 pass interval                    12           10           12
+Level-2 passes (+8 intervals + 20)       1,065        1,027        999
+Level-3 RS (+80)                         1,145        1,107        1,079
+Level-3 pass interval                    16           12           16
+Level-3 passes (+4 intervals + 20)       1,229        1,175        1,163
+Last read-modify-write                   1,245        1,183        1,179
+=======================================  ===========  ===========  ===========
+
+Sharing between frames
+~~~~~~~~~~~~~~~~~~~~~~
+
+The BM solver and the Chien search serve both frames in flight. The older
+frame has priority, and the younger frame's level-1 rows use them whenever
+the older frame has no pass ready, so neither unit idles while a pass waits.
+A pass that has started is not preempted, so the older frame can wait for one
+younger pass, about 20 cycles.
+
+Frame N+1 starts at cycle 1,184 of frame N, when frame N has long finished
+level 1. The only work of frame N that can delay frame N+1 is therefore its
+level-2 and level-3 passes, and the bound below adds all of it to frame N+1's
+own chain. With that delay, frame N+1's level 1 still ends before cycle 1,184
+of its own (849 + 200 + 20 at W = 56), before frame N+2 starts, so the bound
+does not grow from frame to frame. Over a frame period the two units are
+busy for at most the level-1 span (from the first job at cycle 20) and the
+level-2 and level-3 passes.
+
+=======================================  ===========  ===========  ===========
+Figure                                   W = 56       W = 64       W = 96
+=======================================  ===========  ===========  ===========
+Level-2 and level-3 pass time            200          168          200
+Chain end after a worst older frame      1,465        1,371        1,399
+Margin to the 1,500-cycle deadline       35           129          101
+Busy cycles a frame                      1,029        975          963
+Spare of the 1,184-cycle period          155          209          221
+=======================================  ===========  ===========  ===========
+
+The chain end after a worst older frame is the last read-modify-write plus
+the older frame's pass time plus one younger pass of 20 cycles.
+
+Latency and deadline
+~~~~~~~~~~~~~~~~~~~~
+
+Valid traffic never reaches the decode deadline. The receiver accepts frames
+at least 1,184 cycles apart, so at most two frames share the solver and the
+search, and the worst chain above ends at least 35 cycles before cycle 1,500
+at every accepted width. A frame that fails an RS decode stops there, and one
+that fails after its last level has run no more passes than the worst
+correctable frame. The deadline exists so that no frame can move the output,
+whatever it holds.
+
+The output latency of 1,600 cycles follows from the deadline. A pass that
+starts just before cycle 1,500 gives its result within 64 cycles (at most 12
+cycles of solver, 11 search passes and the search pipeline), so every mask of
+the frame is committed or dropped by cycle 1,564. The corrector's queue then
+holds at most 16 masks, which take 32 bank cycles, so the buffer is final by
+cycle 1,596. The first output beat leaves at cycle 1,600, 180 cycles inside
+the limit of 1,780, and the status beat at cycle 2,112. The slot is next
+written by frame N+2, no earlier than cycle 2,368.
+
+Known limit
+~~~~~~~~~~~
+
+The pass count above assumes that the two columns of a level list the same
+rows. A level-1 miscorrection can leave one of O9 and O11 right, so the two
+columns can list different rows, and level 2 can then need up to 16 passes
+(f plus two for each row that either column lists as an error). A single
+frame of that kind still ends its decode by about cycle 1,350 at W = 56, but
+a run of them can delay each other past cycle 1,500, and the later frames are
+then reported late. This case needs rows with at least 5 errors whose
+miscorrection leaves one outer symbol right, which has a chance of about one
+in 1,000 for each miscorrected row (estimate). The bench does not build it.
+
+Clocks, resets and test
+-----------------------
+
+Clocks
+~~~~~~
+
+==========  ==========================  ========================================================
+Clock       Period                      Source
+==========  ==========================  ========================================================
+clk         909 ps (1,100 MHz)          The chip's clock generator
+axil_clk    1,818 ps (550 MHz)          clk divided by two in the chip's clock generator, with
+                                        rising edges aligned to clk
+==========  ==========================  ========================================================
+
+In scan shift both clocks run at 5.0 ns (200 MHz). Because axil_clk is
+divided from clk with aligned rising edges, the two are related clocks. The
+constraints declare each on its own port and time every path between them as
+a single-cycle path of one clk period, so no crossing needs a synchronizer
+and none is used. The chip may skew the two clock ports by up to 40 ps at the
+block boundary, so paths between the clocks carry 40 ps more uncertainty than
+the clocks' own, in both directions (70 ps for setup and 48 ps for hold).
+
+The AXI4-Lite slave passes each access to the register file as a request that
+is high for one axil_clk cycle, which is two clk cycles. The register file
+acts in the first clk cycle of the request only. Its reply is held for two
+clk cycles, so that one axil_clk edge samples it, whichever clk edge it
+starts on. Both are return-to-zero pulses. A toggle handshake is not used,
+because a reset of one domain alone would leave its two ends unequal and
+replay the last access.
+
+Resets
+~~~~~~
+
+Both resets are synchronous and active low. The top registers ``rst_n`` once
+on clk and ``axil_rst_n`` once on axil_clk at the boundary, and buffers each
+to its domain. The register file sends the slave a registered copy of the
+core reset (``core_reset``), which stops the slave taking accesses. What each
+reset does at the ports, and when the first transfer after it is taken, is
+given in Puttyroot-ECC interface, section Resets. The minimum lengths follow
+from this pipeline:
+
+=================  ================  ===========================================================
+Reset              Minimum length    Reason
+=================  ================  ===========================================================
+``rst_n`` alone    4 clk cycles      One cycle for the boundary register. The slave samples
+                                     ``core_reset`` only on axil_clk edges, every second clk
+                                     edge, and a request that it sent before it saw the reset
+                                     lasts two clk cycles. Four cycles let the slave see the
+                                     reset and let that request end while the register file is
+                                     still in reset, so it is never taken as a new access.
+``axil_rst_n``     2 axil_clk        One cycle for the boundary register and one for the slave.
+alone              cycles            A reply of two clk cycles that the register file may still
+                                     be sending ends within the reset, so the slave never takes
+                                     it for the response of a later access.
+Both               4 clk cycles      Equal to 2 axil_clk cycles, so each reason above holds.
+=================  ================  ===========================================================
+
+The clock-gate enables include the reset, so that gated registers see it.
+
+Clock gating
+~~~~~~~~~~~~
+
+The row syndrome unit, BM solver, Chien search, RS decoder and frame
+sequencer each have their own clock gate, an ICG cell behind the
+``clock_gate`` wrapper. Its enable is high while the unit is busy, while one
+of its input valid or start signals is high, and during reset. Its test
+enable is ``scan_en``, so that every flip-flop is clocked in scan shift.
+Synthesis adds gates for register banks that have an enable.
+
+Scan
+~~~~
+
+Every flip-flop is a scan flip-flop. ASAP7's scan flip-flops have no
+asynchronous reset, which is why both resets are synchronous. The flip-flops
+form eight chains, from ``scan_in[i]`` to ``scan_out[i]``, which are stitched
+by placement after global placement and balanced in length. The block has
+about 10,000 flip-flops (estimate), so a chain holds about 1,250 and loads in
+6.3 us at 200 MHz. The axil_clk flip-flops sit at the end of one chain,
+behind a lockup latch that holds the last clk flip-flop's bit for half a
+cycle, so that skew between the clocks in shift cannot break hold. The SRAMs
+are not in the chains. ``scan_en`` is held low in functional mode, and the
+functional constraints set it to 0.
+
+Physical design
+---------------
+
+Floorplan
+~~~~~~~~~
+
+The die is a rectangle of 1.6:1, long from west to east, sized for 48%
+utilization, where utilization counts standard cells and macros over the core
+area. The size follows from the cell count:
+
+================================================  ======================
+Item                                              Area (um^2)
+================================================  ======================
+48,000 cells at 0.15 um^2 each (estimate)         7,200
+4 x fakeram_256x64, 16.72 x 42.0 um               2,809
+2 x fakeram7_128x64, 16.72 x 21.6 um              722
+Total                                             10,731
+Core at 48%, 10,731 / 0.48                        22,357
+================================================  ======================
+
+The average of 0.15 um^2 a cell is assumed because XOR trees and pipeline
+registers dominate the design. In the ASAP7 kit an XOR2xp5 takes 0.131 um^2,
+a scan flip-flop (SDFHx1) 0.365 um^2 and a NAND2xp5 0.058 um^2. The core is
+then sqrt(22,357 x 1.6) = 189 um wide and 118 um high. At W = 56 the same
+arithmetic gives about 184 x 115 um, and at W = 96 about 204 x 127 um
+(estimates). The floorplan script sizes the die from the synthesized netlist,
+so these follow the real count.
+
+All six macros stand along the north edge, flush with the core edge, in R0 or
+MY only. A macro's pins are all on one side edge (on M4), west in R0 and east
+in MY, and each pin edge faces its own channel of about 10 um that opens to
+the south. The two syndrome RAMs are stacked into one column of 43.2 um,
+mirrored so that its pins face east towards the sequencer, with its west
+edge at about 20% of the width (38 um). The four data banks follow as two
+back-to-back pairs, slot A and then slot B. In each pair the west bank is in
+R0 and the east bank in MY, so the pins face outward.
+
+=================================================  ==============
+Item on the north edge                             Width (um)
+=================================================  ==============
+Syndrome column and its channel, 16.72 + 10        26.7
+Slot A pair, 10 + 2 x 16.72 + 10                   53.4
+Slot B pair, 10 + 2 x 16.72 + 10                   53.4
+Total                                              133.6
+=================================================  ==============
+
+The row runs from 38 um to about 172 um and leaves about 18 um at the east
+end. A channel of 10 um holds about 270 vertical tracks on M3, 200 on M5 and
+150 on M7. The syndrome column has 276 signal pins and a data bank 139, so
+even the busiest channel uses under half of its vertical tracks and leaves
+room for the grid and for the hold buffers that the SRAM inputs need. The
+channels carry no standard cells except those buffers.
+
+The logic lies in the band below the macros in flow order. The receiver,
+syndrome unit and data writer are at the west edge, the sequencer, BM solver
+and RS decoder at the west centre, the Chien array across the centre, and the
+corrector and output registers at the east edge. Stream input pins are on
+the west edge and output pins on the east edge. AXI4-Lite, ``irq``, clocks,
+resets and scan are on the south edge. The north edge has no pins. Scripts
+find macros, pins and regions by query.
+
+Power grid and IR drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+The grid has M1 and M2 rails along the rows, M5 and M6 straps, and M7 straps
+that are the block's supply pins (``VDD`` and ``VSS``). The M5 straps cross
+the macros and connect to their M4 supply pins. Signals route on M1 to M7.
+
+The static drop on each rail must stay within 2% of the supply. The drop is
+analysed at the typical corner, where the supply is 0.7 V, so the limit is
+14 mV on ``VDD`` and 14 mV on ``VSS``, counted from the M7 pins. Each SRAM is
+taken as 2 mW, 12 mW for all six. The logic's power is taken from the
+workload run's activity on the final netlist, which does not exist yet. Most
+of the drop is expected in the thin M1 and M2 rails between via stacks, so
+the M5 strap pitch is the main setting of the grid.
+
+Timing
+~~~~~~
+
+At SS the 909 ps period leaves about 750 ps for logic:
+
+==================================================  ===========
+Item                                                ps
+==================================================  ===========
+Period                                              909
+Setup uncertainty                                   -30
+Clock to output, LVT scan flip-flop (SDFHx1, SS)    -70
+Setup of the capturing flip-flop                    -25
+Left for logic and wires, before derating           784
+Left after the 5% late derate, 784 / 1.05           747
+==================================================  ===========
+
+The figure leaves out the derate on the launch and capture clock paths below
+their common point. Each 100 ps of such path costs another 10 ps, so the
+clock tree should keep the registers of a critical loop on one branch. Hold
+is checked at FF with 8 ps of uncertainty.
+
+The loops that set the clock are the BM iteration (one GF(2^10) multiply and
+one add), the Chien search's update of its base values, and the iteration of
+the RS decoder's solver. The other long paths are pipelined. The locator
+broadcast to the Chien array has a register stage at the array, and the
+gather of roots and error terms is a pipelined XOR tree. The 64-input XOR
+trees of the syndrome unit are split over two stages. An SRAM output feeds at
+most a multiplexer before a register. The SRAMs have a typical view only, so
+their 218 ps read and every SRAM path slack are estimates. The constraints
+derate those views by 10% to cover this.
+
+Threshold voltages
+~~~~~~~~~~~~~~~~~~
+
+Synthesis uses LVT cells first, and SLVT may be at most 25% of the cells at
+every stage. The leakage-recovery ECO then moves cells to RVT on the closed
+database until RVT is at least 35% of the cells, with timing still met at
+both corners, and leakage at TT is reported before and after. An RVT cell is
+about 30% slower than LVT at SS (an XOR2xp5 with 20 ps input slew and 1.44 fF
+load takes 46 ps against 36 ps), so a path can move wholly to RVT only if its
+LVT logic takes at most about 750 / 1.3 = 580 ps. The bulk datapaths, the Chien slices and the syndrome
+trees, which hold well over a third of the cells, should therefore keep about
+a quarter of the period (230 ps) as slack in LVT. The critical loops stay in
+LVT.
+
+Port budgets
+~~~~~~~~~~~~
+
+Every port is registered at the boundary. The budgets count from the mean
+clock arrival at the block's registers, so the clock tree's insertion delay
+does not consume them, but a port register clocked far from the mean does.
+
+===============================  ==========  ============  ==========================================
+Ports                            Clock       Outside       Left inside the block
+===============================  ==========  ============  ==========================================
+``s_axis_*``                     clk         360 ps in     909 - 360 - 30 = 519 ps, pin to register
+``m_axis_*``                     clk         450 ps out    909 - 450 - 30 = 429 ps, register to pin
+``s_axil_*`` inputs              axil_clk    1,000 ps in   1,818 - 1,000 - 30 = 788 ps
+``s_axil_*`` outputs, ``irq``    axil_clk    1,000 ps out  788 ps
+``rst_n``, ``scan_*``            clk         40%, 364 ps   515 ps
+``axil_rst_n``                   axil_clk    40%, 727 ps   1,061 ps
+===============================  ==========  ============  ==========================================
+
+The minimum delays are 0. In scan shift every port has 40% of the 5.0 ns
+period outside. The input registers stand by the west pins and the output
+registers by the east pins, so the stream paths inside the block are short.
+
+Verification
+------------
+
+The model (``model/``, SystemVerilog, untimed) holds the GF(2^10)
+arithmetic, the encoder, an error injector and the decoder described above.
+The self-checking testbench is written from this specification and the
+interface description by a different author than the RTL, and uses the model
+as its scoreboard. For each accepted frame it compares every output beat
+with the model, bit for bit, and checks that the first beat leaves 1,600
+cycles after the first input beat. It keeps its own count of events to check
+the counters, the interrupt causes and ``LAST_STATUS``. The bench runs are:
+
+===================  =======================================================================
+Run                  What it drives
+===================  =======================================================================
+test=clean           Clean frames with random data at each max_level
+test=level1          Rows with up to 4 errors, flips from 1 to 0, and rows that fail level 1
+                     with roots in their data words, at max_level 1
+test=level2          Up to 8 erasures with 5 or 6 errors, corrected at level 2
+test=level3          Rows corrected at level 3, one of them with an error in every data word
+test=miscorrect      A row miscorrected at level 1 and corrected at level 2, and one
+                     miscorrected at level 2 and corrected at level 3
+test=uncorrectable   Too many erasures for each RS code, and rows still failed at the last level
+test=framing         Gaps, a second tuser, tlast on a wrong beat, starts too close, enable 0
+test=registers       Every register, write strobes, clear-on-write counters, unmapped
+                     addresses and the cases where requests meet
+test=reset_core      ``rst_n`` alone in mid-traffic at 4 clk cycles, after an odd and an even
+                     number of accesses, with an access in the first cycle after it
+test=reset_axil      ``axil_rst_n`` alone in the same way, in each cycle of a request and reply
+test=reset_both      Both resets together at 4 clk cycles from a random start state
+test=workload        The worst correctable frame back to back, one every 1,184 cycles
+===================  =======================================================================
+
+The workload run prints ``FIGURE throughput_mbyte_s`` and
+``FIGURE latency_cycles`` against the targets of 3,800 MB/s and 1,780
+cycles, and its activity gives the power figure. All runs together should
+take under 15 seconds in Verilator.
+
+Sign-off runs every bench run on the synthesized and on the final netlist,
+from random start states, and measures line and branch coverage and the
+share of mutants that the runs catch. Equivalence checking proves the
+synthesized and final netlists equal to the RTL. The project's own scripts
+cover the rest:
+
+- a scan shift simulation that passes a pattern through each of the eight
+  chains on the final netlist,
+- a short four-state simulation of the final netlist in which no control
+  output (the stream valid, user and last signals, the AXI4-Lite ready and
+  valid signals and ``irq``) is unknown after a reset of minimum length,
+- the Vt mix (SLVT at most 25%, and RVT at least 35% after the ECO) and
+  leakage at TT before and after the ECO,
+- a check in CI of the placed design against the floorplan and scan targets
+  (utilization, keep-outs, pin sides, macro orientation, chains and routing
+  layers).
+
+None of these has been run yet.
