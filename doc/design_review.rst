@@ -1,0 +1,121 @@
+Puttyroot-ECC design review
+===========================
+
+The plan was reviewed before design work by reviewers who had no part in it
+and who were given only the requirements and the plan. They worked concrete
+cases through it and reported faults that they could show. The table keeps
+each fault with its failing case, its severity, the fix taken into the plan
+of record, and the bench run or flow check that must show the fix. The bench
+runs are named as in the specification, section Verification. None of them
+has been run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - A level-1 row with 5 errors gives a degree-4 locator with 2 roots, in
+       data words 1 and 3. Their masks were written back before the root
+       count failed the row, so the 2 stray flips reached the output. Holding
+       the masks in an 8-entry queue instead deadlocked on a level-3 row with
+       an error in every data word.
+     - High
+     - A row's masks stay pending until its root count is known and are then
+       committed or dropped. The queue holds 16 word masks, and the Chien
+       search starts a row only with 8 entries free and never stalls inside a
+       row.
+     - ``test=level1`` (rows that fail level 1 with roots in data words),
+       ``test=level3`` (an error in every data word), both bit-exact
+   * - R2
+     - Row 20 is miscorrected at level 1, and level 2 recovers its true S9
+       and S11. The undo pass, a rerun of the level-1 decode, rewrote O9 to
+       O15 from the level-1 terms, and the 6-error decode then failed.
+     - High
+     - An undo pass writes its flips and clears the row's flips level, and
+       writes nothing else.
+     - ``test=miscorrect``
+   * - R3
+     - With a toggle handshake, after an odd number of accesses both ends are
+       1. ``rst_n`` alone cleared one end, and the register file replayed the
+       last write (``CTRL.enable`` = 1). ``axil_rst_n`` alone replayed a
+       write-1-to-clear and lost an interrupt.
+     - High
+     - A request pulse of one axil_clk cycle, acted on once in its first clk
+       cycle, and a reply held for two clk cycles. An access whose request
+       meets the first ``rst_n`` cycle is not performed and gets SLVERR.
+     - ``test=reset_core``, ``test=reset_axil``, after an odd and an even
+       number of accesses, with an access in the first cycle after the reset
+   * - R4
+     - The worst frame of the schedule had 8 erasures and 4 miscorrected rows,
+       2e + f = 16 against 8 for RS(64,56). It ended as uncorrectable at the
+       level-2 RS decode, so the back-to-back run would never have loaded
+       levels 2 and 3.
+     - Medium
+     - The worst correctable frame keeps 2e + f within 8 at level 2 and 4 at
+       level 3, and the uncorrectable frame is tested on its own. Frames
+       whose two columns list different rows are described in
+       Puttyroot-ECC specification, section Known limit.
+     - ``test=workload`` (latency checked on every frame),
+       ``test=uncorrectable``
+   * - R5
+     - With every row's 4 errors in words 0, 2, 4 and 6, all writes of level 1
+       fall in one bank, which the data writer holds for 4 of every 9.25
+       cycles. Level 1 then ends near cycle 830, not 800, and frame N's later
+       levels meet frame N+1's first rows.
+     - Medium
+     - The schedule budgets the bank stalls, the older frame has priority on
+       the BM solver and Chien search, and the worst chain after a worst older
+       frame is shown to end before the decode deadline.
+     - ``test=workload`` with every flip in one bank
+   * - R6
+     - At CHIEN_WIDTH 96, pass 0 covers sent bits 0 to 95. Errors at bits 5
+       and 90 lie in two words, which one word mask cannot carry.
+     - Medium
+     - The search hands over its root vector with the pass's first sent bit,
+       the corrector splits it into at most two word masks, and the queue
+       counts word masks.
+     - The bench runs at the chosen width, and a synthesis at CHIEN_WIDTH 96
+   * - R7
+     - The kit's model of fakeram_256x64 ORs each write into the old word. A
+       flip from 1 to 0 is lost, and slot reuse ORs frame N+2 into frame N.
+     - Medium
+     - The project simulates both SRAM macros with its own overwrite models
+       and never compiles the kit's.
+     - ``test=level1`` (flips from 1 to 0), ``test=workload`` (slot reuse)
+   * - R8
+     - With the syndrome column at 30% of the width and each data bank in its
+       own 10 um channel, the macro row needed about 191 um of a 190 um edge.
+     - Medium
+     - The data banks stand as two back-to-back pairs with their pins facing
+       outward, which takes about 134 um of the edge.
+     - The floorplan check in CI (orientation, pin edges, keep-outs) and the
+       first placed layout's picture
+   * - S1
+     - Level 3 lists a row that level 2 miscorrected. An undo that reran the
+       level-1 decode would not remove the level-2 flips.
+     - High
+     - The row flags record which level's flips are in the buffer, and the
+       undo reruns that level's decode with that level's syndromes.
+     - ``test=miscorrect`` (the level-2 miscorrection case)
+   * - S2
+     - Every path between clk and axil_clk is an ordinary single-cycle path
+       without a synchronizer, but the skew between the two clock ports was
+       not bounded.
+     - Medium
+     - The integration notes bound the skew at 40 ps in both directions at
+       every corner, and the constraints add 40 ps to the setup and hold
+       uncertainty of paths between the two clocks, both ways.
+     - Timing sign-off at the slow and fast corners
+
+Not taken
+---------
+
+The 450 ps output budget was estimated to hold only while the clock insertion
+delay at SS stays under about 318 ps. The port budgets count from the mean
+clock arrival at the block's registers, so the insertion delay does not
+consume them, and no change was made.
