@@ -26,7 +26,7 @@
   "more_resets": [{"port": "axil_rst_n", "active": "low", "sync": true}],
   "bench": null,
   "spec": "doc/specification.rst",
-  "model": "model/puttyroot_model.sv",
+  "model": "model/puttyroot_model_pkg.sv",
   "macros": ["macros/fakeram_256x64.v", "macros/fakeram7_128x64.v"],
   "platform": "asap7",
   "flow": {"config": "flow/config.tcl", "sdc": ["constraints/func.sdc"]},
