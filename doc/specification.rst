@@ -461,9 +461,10 @@ asynchronous reset, which is why both resets are synchronous. The flip-flops
 form eight chains, from ``scan_in[i]`` to ``scan_out[i]``, which are stitched
 by placement after global placement and balanced in length. The block has
 about 10,000 flip-flops (estimate), so a chain holds about 1,250 and loads in
-6.3 us at 200 MHz. The axil_clk flip-flops sit at the end of one chain,
-behind a lockup latch that holds the last clk flip-flop's bit for half a
-cycle, so that skew between the clocks in shift cannot break hold. The SRAMs
+6.3 us at 200 MHz. The axil_clk flip-flops begin one chain. Where that
+chain passes to the clk flip-flops, a lockup latch clocked by axil_clk holds
+the last axil_clk bit for half a cycle, so that skew between the clocks in
+shift cannot break hold. The SRAMs
 are not in the chains. ``scan_en`` is held low in functional mode, and the
 functional constraints set it to 0.
 
@@ -474,8 +475,8 @@ Floorplan
 ~~~~~~~~~
 
 The die is a rectangle of 1.6:1, long from west to east, sized for 48%
-utilization, where utilization counts standard cells and macros over the core
-area. The size follows from the cell count:
+utilization, where utilization counts standard cells, taps and macros over
+the core area. The size follows from the cell count:
 
 ================================================  ======================
 Item                                              Area (um^2)
@@ -492,15 +493,16 @@ registers dominate the design. In the ASAP7 kit an XOR2xp5 takes 0.131 um^2,
 a scan flip-flop (SDFHx1) 0.365 um^2 and a NAND2xp5 0.058 um^2. The core is
 then sqrt(22,357 x 1.6) = 189 um wide and 118 um high. At W = 56 the same
 arithmetic gives about 184 x 115 um, and at W = 96 about 204 x 127 um
-(estimates). The floorplan script sizes the die from the synthesized netlist,
-so these follow the real count.
+(estimates). The floorplan script sizes the core from the synthesized
+netlist, so these follow the real count, and the die adds a margin of about
+2 um around the core.
 
 All six macros stand along the north edge, flush with the core edge, in R0 or
 MY only. A macro's pins are all on one side edge (on M4), west in R0 and east
 in MY, and each pin edge faces its own channel of about 10 um that opens to
-the south. The two syndrome RAMs are stacked into one column of 43.2 um,
-mirrored so that its pins face east towards the sequencer, with its west
-edge at about 20% of the width (38 um). The four data banks follow as two
+the south. The two syndrome RAMs are stacked in R0 into one column of
+43.2 um, with its west edge at about 20% of the width (38 um) and its pins
+facing a channel on its west side. The four data banks follow as two
 back-to-back pairs, slot A and then slot B. In each pair the west bank is in
 R0 and the east bank in MY, so the pins face outward.
 
@@ -513,12 +515,12 @@ Slot B pair, 10 + 2 x 16.72 + 10                   53.4
 Total                                              133.6
 =================================================  ==============
 
-The row runs from 38 um to about 172 um and leaves about 18 um at the east
-end. A channel of 10 um holds about 270 vertical tracks on M3, 200 on M5 and
-150 on M7. The syndrome column has 276 signal pins and a data bank 139, so
+With the syndrome column's channel starting at 28 um, the row ends at about
+162 um and leaves about 27 um at the east end. A channel of 10 um holds about
+270 vertical tracks on M3, 200 on M5 and 150 on M7. The syndrome column has 276 signal pins and a data bank 139, so
 even the busiest channel uses under half of its vertical tracks and leaves
-room for the grid and for the hold buffers that the SRAM inputs need. The
-channels carry no standard cells except those buffers.
+room for the grid and for the hold buffers that the SRAM inputs need.
+Placement keeps the channels free of logic, and only those buffers go there.
 
 The logic lies in the band below the macros in flow order. The receiver,
 syndrome unit and data writer are at the west edge, the sequencer, BM solver
