@@ -2,9 +2,8 @@ Puttyroot-ECC microarchitecture
 ===============================
 
 This page fixes the units of ``puttyroot`` and the signals between them. The
-frame format, the decoding rules and the ports are in the specification
-(``doc/specification.rst``) and the interface description
-(``doc/interface.rst``). Every unit is one module in ``rtl/``, clocked by
+frame format, the decoding rules and the ports are in the Puttyroot-ECC
+specification and the Puttyroot-ECC interface description. Every unit is one module in ``rtl/``, clocked by
 ``clk`` unless noted, with the synchronous active-low reset ``rst_n`` that the
 top registers once at the boundary and buffers to every unit.
 
