@@ -1,0 +1,96 @@
+# Puttyroot build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+TOP := puttyroot
+BUILD_DIR ?= build/$(TOP)
+THREADS ?= 8
+
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FUNC_SDC := constraints/func.sdc
+SHIFT_SDC := constraints/shift.sdc
+
+# Kit
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+cell_libs = $(foreach vt,$(2),\
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+
+VT_FLAVOURS := LVT SLVT RVT
+export LIBS_SLOW := $(strip $(call cell_libs,SS,$(VT_FLAVOURS)))
+export LIBS_FAST := $(strip $(call cell_libs,FF,$(VT_FLAVOURS)))
+export MACRO_LIBS := $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram7_128x64.lib
+export TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export CELL_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
+export MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
+export PLATFORM_DIR
+
+# Cell choice
+export DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+export CLOCK_GATE_CELL := ICGx1_ASAP7_75t_L
+export CLOCK_GATE_MIN_BITS := 8
+export TIE_LO_CELL := TIELOx1_ASAP7_75t_L
+export TIE_HI_CELL := TIEHIx1_ASAP7_75t_L
+export SIGNOFF_SDC_DIR := /opt/signoff
+
+export TOP THREADS
+export RTL_FILES := $(RTL_FILES)
+export SDC_FILE := $(FUNC_SDC)
+
+include tools/tools.mk
+
+SYNTH_DIR := $(BUILD_DIR)/synth
+export SYNTH_DIR
+
+.PHONY: synth floorplan place early eqcheck check-floorplan ci-flow
+
+# Synthesis
+synth: $(SYNTH_DIR)/synth.v
+
+$(SYNTH_DIR)/synth.v: $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl
+	@mkdir -p $(SYNTH_DIR)
+	$(SYNTH) 2>&1 | tee $(SYNTH_DIR)/synth.log
+
+# Layout
+LAYOUT_DIR := $(BUILD_DIR)/layout
+export LAYOUT_DIR
+export SYNTH_NETLIST := $(SYNTH_DIR)/synth.v
+FLOW_COMMON := flow/setup.tcl flow/config.tcl
+
+floorplan: $(LAYOUT_DIR)/floorplan.odb
+
+$(LAYOUT_DIR)/floorplan.odb: $(SYNTH_DIR)/synth.v $(FUNC_SDC) $(FLOW_COMMON) \
+    flow/floorplan.tcl flow/scan_insert.tcl flow/pins.tcl flow/power_grid.tcl
+	@mkdir -p $(LAYOUT_DIR)
+	$(PNR) flow/floorplan.tcl 2>&1 | tee $(LAYOUT_DIR)/floorplan.log
+
+place: $(LAYOUT_DIR)/place.def
+
+$(LAYOUT_DIR)/place.def: $(LAYOUT_DIR)/floorplan.odb $(FLOW_COMMON) \
+    flow/place.tcl flow/scan_stitch.tcl flow/pins.tcl flow/report.tcl flow/checks.tcl
+	$(PNR) flow/place.tcl 2>&1 | tee $(LAYOUT_DIR)/place.log
+
+# Checks
+early: $(LAYOUT_DIR)/place.def
+	signoff run signoff/$(TOP).toml --early $<
+
+eqcheck: $(LAYOUT_DIR)/place.def
+	$(LEC) $(LAYOUT_DIR)/place.v $(BUILD_DIR)/eqcheck
+
+check-floorplan: $(LAYOUT_DIR)/place.def
+	python3 scripts/check_floorplan.py --config flow/config.tcl \
+	  --floorplan $(LAYOUT_DIR)/floorplan.def --placed $< $(CELL_LEFS) $(MACRO_LEFS)
+
+ci-flow: place
+	$(MAKE) eqcheck
+	$(MAKE) early
+	$(MAKE) check-floorplan
+
+.DELETE_ON_ERROR:

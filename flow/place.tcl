@@ -1,0 +1,40 @@
+# Puttyroot placement
+
+source flow/setup.tcl
+source flow/config.tcl
+
+# Read floorplan
+read_db $::env(LAYOUT_DIR)/floorplan.odb
+set block [ord::get_db_block]
+set ::scan_en_free 1
+read_constraints $::env(SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use [concat $::env(DONT_USE_CELLS) {*_ASAP7_75t_R}]
+
+# Place for scan order
+global_placement -density $place_density
+
+# Stitch scan chains and follow them with the pins
+source flow/scan_stitch.tcl
+global_connect
+source flow/pins.tcl
+
+# Place for timing
+global_placement -timing_driven -density $place_density
+write_db $::env(LAYOUT_DIR)/global_place.odb
+
+# Repair and legalize
+estimate_parasitics -placement
+buffer_ports
+repair_design
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Report and check
+source flow/report.tcl
+write_db $::env(LAYOUT_DIR)/place.odb
+source flow/checks.tcl
+write_verilog -remove_cells [list $tap_cell] $::env(LAYOUT_DIR)/place.v
+write_def $::env(LAYOUT_DIR)/place.def

@@ -1,0 +1,33 @@
+# Layout session setup
+
+set_thread_count $::env(THREADS)
+
+# Read libraries
+define_corners slow fast
+foreach lib [concat $::env(LIBS_SLOW) $::env(MACRO_LIBS)] {
+  read_liberty -corner slow $lib
+}
+foreach lib [concat $::env(LIBS_FAST) $::env(MACRO_LIBS)] {
+  read_liberty -corner fast $lib
+}
+read_lef -tech $::env(TECH_LEF)
+foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+  read_lef -library $lef
+}
+
+# Run an optional tool hook of this name.
+proc run_hook {name} {
+  if {[info exists ::env(PNR_HOOKS)] && [file exists $::env(PNR_HOOKS)/$name.tcl]} {
+    uplevel #0 [list source $::env(PNR_HOOKS)/$name.tcl]
+  }
+}
+
+# Read an SDC and stop if any of its names matches nothing.
+proc read_constraints {file} {
+  with_output_to_variable messages {read_sdc $file}
+  puts -nonewline $messages
+  set unmatched [regexp -all -line {not found\.?$} $messages]
+  if {$unmatched} {
+    error "constraints: $unmatched names in $file match nothing"
+  }
+}
