@@ -105,27 +105,54 @@ foreach inst [concat $syndrome_rams $data_banks] {
   $inst setPlacementStatus FIRM
 }
 
+# Insert taps
+# Rows stop short of every macro by the halo.
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
 # Keep logic out of the pin channels
-# Placement leaves the channels empty, so that the pin escapes stay clear,
-# while repair may still put buffers there. Rows stop short of every macro
-# by the halo, which tapcell cuts.
+# Each channel is blocked in strips between its tap columns, since the
+# legalizer refuses a fixed cell under a blockage. The strips stay hard
+# through placement and are made soft before hold repair, so that the SRAM
+# inputs' hold buffers can stand there.
 set channel_bottom [expr {$core_top - $bank_height}]
 set syndrome_bottom [expr {$core_top - 2 * $ram_height}]
 set bank_left [expr {double([[[lindex $data_banks 0] getBBox] xMin]) / $dbu}]
 set pair_a_right [expr {double([[[lindex $data_banks 1] getBBox] xMax]) / $dbu}]
 set pair_b_left [expr {double([[[lindex $data_banks 2] getBBox] xMin]) / $dbu}]
 set pair_b_right [expr {double([[[lindex $data_banks 3] getBBox] xMax]) / $dbu}]
+set tap_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} {
+    set box [$inst getBBox]
+    lappend tap_boxes [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
+      [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+  }
+}
 foreach {left right bottom} [list \
     [expr {$column_x - $channel_width}] $column_x $syndrome_bottom \
     [expr {$bank_left - $channel_width}] $bank_left $channel_bottom \
     $pair_a_right $pair_b_left $channel_bottom \
     $pair_b_right [expr {$pair_b_right + $channel_width}] $channel_bottom] {
-  create_blockage -region [list $left $bottom $right $core_top] -soft
+  set columns {}
+  foreach tap $tap_boxes {
+    lassign $tap tap_left tap_bottom tap_right tap_top
+    if {$tap_right > $left && $tap_left < $right && $tap_top > $bottom} {
+      lappend columns [list $tap_left $tap_right]
+    }
+  }
+  set strip_left $left
+  foreach column [lsort -real -index 0 [lsort -unique $columns]] {
+    lassign $column tap_left tap_right
+    if {$tap_left > $strip_left} {
+      create_blockage -region [list $strip_left $bottom $tap_left $core_top]
+    }
+    set strip_left [expr {max($strip_left, $tap_right)}]
+  }
+  if {$right > $strip_left} {
+    create_blockage -region [list $strip_left $bottom $right $core_top]
+  }
 }
-
-# Insert taps
-tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
-  -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # Place pins
 source flow/pins.tcl
