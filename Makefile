@@ -49,7 +49,7 @@ include tools/tools.mk
 SYNTH_DIR := $(BUILD_DIR)/synth
 export SYNTH_DIR
 
-.PHONY: synth floorplan place early eqcheck check-floorplan ci-flow
+.PHONY: synth floorplan place early eqcheck check-floorplan ci ci-bench ci-flow vt-mix
 
 # Synthesis
 synth: $(SYNTH_DIR)/synth.v
@@ -88,9 +88,20 @@ check-floorplan: $(LAYOUT_DIR)/place.def
 	python3 scripts/check_floorplan.py --config flow/config.tcl \
 	  --floorplan $(LAYOUT_DIR)/floorplan.def --placed $< $(CELL_LEFS) $(MACRO_LEFS)
 
+vt-mix: $(LAYOUT_DIR)/place.def
+	python3 scripts/vt_mix.py $(SYNTH_DIR)/synth.v
+	python3 scripts/vt_mix.py $<
+
+# Continuous integration
+ci: ci-bench ci-flow
+
+ci-bench:
+	signoff run signoff/$(TOP).toml --only lock,design,bench
+
 ci-flow: place
 	$(MAKE) eqcheck
 	$(MAKE) early
 	$(MAKE) check-floorplan
+	$(MAKE) vt-mix
 
 .DELETE_ON_ERROR:

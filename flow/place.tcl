@@ -33,6 +33,7 @@ optimize_mirroring
 check_placement -verbose
 
 # Report and check
+set stage place
 source flow/report.tcl
 write_db $::env(LAYOUT_DIR)/place.odb
 source flow/checks.tcl
