@@ -37,6 +37,11 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# Keep units apart when counting cells by unit
+if {$::env(SYNTH_BY_UNIT)} {
+  set_keep_hierarchy -all
+}
+
 # Gate register banks
 set_clock_gating -cells $::env(CLOCK_GATE_CELL) -min_bits $::env(CLOCK_GATE_MIN_BITS)
 
