@@ -48,8 +48,9 @@ include tools/tools.mk
 
 SYNTH_DIR := $(BUILD_DIR)/synth
 export SYNTH_DIR
+export SYNTH_BY_UNIT := 0
 
-.PHONY: synth floorplan place early eqcheck check-floorplan ci ci-bench ci-flow vt-mix
+.PHONY: synth synth-units floorplan place early eqcheck check-floorplan ci ci-bench ci-flow vt-mix
 
 # Synthesis
 synth: $(SYNTH_DIR)/synth.v
@@ -57,6 +58,11 @@ synth: $(SYNTH_DIR)/synth.v
 $(SYNTH_DIR)/synth.v: $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl
 	@mkdir -p $(SYNTH_DIR)
 	$(SYNTH) 2>&1 | tee $(SYNTH_DIR)/synth.log
+
+# Cell count by unit, from a run that keeps the units apart
+synth-units:
+	@mkdir -p $(BUILD_DIR)/units
+	SYNTH_DIR=$(BUILD_DIR)/units SYNTH_BY_UNIT=1 $(SYNTH) 2>&1 | tee $(BUILD_DIR)/units/synth.log
 
 # Layout
 LAYOUT_DIR := $(BUILD_DIR)/layout
