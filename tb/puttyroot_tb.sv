@@ -1363,9 +1363,11 @@ module puttyroot_tb;
     note($sformatf("registers checked (%s)", label));
   endtask
 
-  // Resets; each is driven on a falling edge and held for length clk edges
+  // Resets; each changes a quarter cycle after a falling edge, so that an access presented on
+  // that falling edge is always presented before the reset, on every simulator
   task automatic pulse_reset(input bit core, input bit axil, input int length);
     @(negedge clk);
+    #(low_time / 2.0);
     if (core) rst_n = 1'b0;
     if (axil) begin
       axil_rst_n = 1'b0;
@@ -1377,6 +1379,7 @@ module puttyroot_tb;
       s_axil_rready = 1'b0;
     end
     repeat (length) @(negedge clk);
+    #(low_time / 2.0);
     rst_n = 1'b1;
     axil_rst_n = 1'b1;
   endtask
@@ -1485,6 +1488,7 @@ module puttyroot_tb;
     send_recipe("first and last bits", DATA_RANDOM, RECIPE_L1_EDGES, 2, 0, 0, 0, 0, 0);
     send_recipe("ones, even words", DATA_ONES, RECIPE_L1_EVEN_WORDS, 3, 0, 0, 0, 0, 0);
     send_recipe("odd words", DATA_RANDOM, RECIPE_L1_ODD_WORDS, 3, 0, 0, 0, 0, 0);
+    send_recipe("level-1 roots in failing rows, max_level 1", DATA_RANDOM, RECIPE_L2_FAIL_ROOTS, 1, 8, 0, 0, 1, 1);
     drain();
     check_registers("after level-1 frames");
   endtask
@@ -1812,7 +1816,7 @@ module puttyroot_tb;
     note($sformatf("%0d accesses before the reset", access_count));
   endtask
 
-  task automatic test_core_reset();
+  task automatic test_reset_core();
     int slot;
     longint start;
     longint present;
@@ -1874,7 +1878,7 @@ module puttyroot_tb;
     end
   endtask
 
-  task automatic test_axil_reset();
+  task automatic test_reset_axil();
     int slot;
     longint start;
     longint assert_edge;
@@ -1923,9 +1927,61 @@ module puttyroot_tb;
       drain();
       check_registers("after axil_rst_n");
     end
+
+    // axil_rst_n alone from each cycle of a write's request and reply, then of a read's
+    sweep_axil_reset();
   endtask
 
-  task automatic test_both_resets();
+  // A write is either lost or performed; once performed at some offset it must be at every later one
+  task automatic sweep_axil_reset();
+    int performed [16];
+    int switches;
+    logic [2:0] old_enable;
+    logic [2:0] new_enable;
+    logic [31:0] value;
+    logic [1:0] response;
+    int outcome;
+    longint present;
+
+    for (int k = 0; k < 24; k++) begin
+      present = next_step(cycle + 6);
+      old_enable = shadow_irq_enable;
+      new_enable = old_enable ^ 3'b101;
+      fork
+        if (k < 16) begin
+          axil_write(ADDR_IRQ_ENABLE, {29'b0, new_enable}, 4'hF, response, outcome, present);
+        end else begin
+          axil_read(ADDR_FRAMES_ACCEPTED, value, response, outcome, present);
+        end
+        pulse_reset_at(present + 1 + k % 16, 1'b0, 1'b1, 4);
+      join
+
+      // the first access new_enable the reset gets its own response
+      read_value(ADDR_IRQ_ENABLE, value);
+      if (k < 16) begin
+        if (value[2:0] !== old_enable && value[2:0] !== new_enable) begin
+          fail($sformatf("axil_rst_n %0d cycles into a write: IRQ_ENABLE reads %h", k + 1, value));
+        end
+        performed[k] = (value[2:0] === new_enable);
+        set_irq_enable(value[2:0]);
+      end else if (value !== {29'b0, shadow_irq_enable}) begin
+        fail($sformatf("axil_rst_n %0d cycles into a read: the next read returns %h", k % 16 + 1, value));
+      end
+      read_expect(ADDR_ID, "first read of ID new_enable axil_rst_n");
+    end
+
+    switches = 0;
+    for (int k = 1; k < 16; k++) begin
+      if (performed[k] != performed[k - 1]) switches++;
+    end
+    if (performed[0] != 0 || performed[15] != 1 || switches != 1) begin
+      fail($sformatf("writes cut by axil_rst_n are not lost and then performed: %p", performed));
+    end else begin
+      note("axil_rst_n sweep: early writes lost, later ones performed");
+    end
+  endtask
+
+  task automatic test_reset_both();
     int slot;
     longint present;
     logic [1:0] response;
@@ -2047,9 +2103,9 @@ module puttyroot_tb;
       "uncorrectable": test_uncorrectable();
       "framing": test_framing();
       "registers": test_registers();
-      "core_reset": test_core_reset();
-      "axil_reset": test_axil_reset();
-      "both_resets": test_both_resets();
+      "reset_core": test_reset_core();
+      "reset_axil": test_reset_axil();
+      "reset_both": test_reset_both();
       "workload": test_workload();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
