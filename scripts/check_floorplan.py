@@ -272,7 +272,7 @@ def check_keepouts(design, lefs, settings, macro_boxes, core, report):
         master = component["master"]
         if component["at"] is None or lefs[master]["class"].startswith(("BLOCK", "CORE WELLTAP")):
             continue
-        if re.match(r"(BUF|INV|HB|TIE)", master):
+        if re.match(r"(CK)?(BUF|INV)|HB|TIE", master):
             continue
         cell = box(component, lefs)
         x, y = (cell[0] + cell[2]) / 2, (cell[1] + cell[3]) / 2
@@ -338,7 +338,7 @@ def check_chains(design, lefs, report):
                         found.append(("PIN", pin))
                     continue
                 master = components[component]["master"]
-                if re.match(r"(BUF|INV|HB)", master) and pin == "A":
+                if re.match(r"(CK)?(BUF|INV)|HB", master) and pin == "A":
                     queue.append(net_of.get((component, "Y")))
                 elif master.startswith("SDFH") and pin == "SI":
                     found.append((component, pin))
