@@ -24,33 +24,38 @@ module data_writer
   // Four rows fill exactly 37 beats, so row boundaries repeat with that period.
   localparam int GROUP_BEATS = 4 * ROW_BITS / 64;
 
-  // position of the beat among the four rows of its group
-  logic [5:0] next_position;
-  logic [3:0] next_group;
-  logic [5:0] position;
-  logic [3:0] group;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      next_position <= '0;
-      next_group <= '0;
-    end else if (beat_valid) begin
-      if (position == 6'(GROUP_BEATS - 1)) begin
-        next_position <= '0;
-        next_group <= group + 4'd1;
-      end else begin
-        next_position <= position + 6'd1;
-        next_group <= group;
-      end
-    end
-  end
-
   // A row that starts inside a beat completes its first word one beat after its start.
   function automatic int first_word_position(input int quarter);
     return ROW_BITS * quarter / 64 + ((ROW_BITS * quarter % 64) != 0 ? 1 : 0);
   endfunction
 
-  // find the data word that this beat completes
+  // find the data word that a beat at a position completes
+  function automatic logic [5:0] word_of_position(input logic [5:0] position);
+    logic       here;
+    logic [1:0] quarter;
+    logic [2:0] word;
+    here = 1'b0;
+    quarter = '0;
+    word = '0;
+    for (int k = 0; k < 4; k++) begin
+      if (position >= 6'(first_word_position(k))
+          && position < 6'(first_word_position(k) + WORDS_PER_ROW)) begin
+        here = 1'b1;
+        quarter = 2'(k);
+        word = 3'(position - 6'(first_word_position(k)));
+      end
+    end
+    return {here, quarter, word};
+  endfunction
+
+  // Track the position of the next beat among the four rows of its group, and
+  // decode its word a beat ahead. Beat 0 of a frame is at position 0.
+  logic [5:0] next_position;
+  logic [3:0] next_group;
+  logic [5:0] next_word_code;
+  logic [5:0] position;
+  logic [3:0] group;
+  logic [5:0] word_code;
   logic       word_here;
   logic [1:0] quarter;
   logic [2:0] word;
@@ -58,16 +63,24 @@ module data_writer
   always_comb begin
     position = (beat_index == '0) ? '0 : next_position;
     group = (beat_index == '0) ? '0 : next_group;
+    word_code = (beat_index == '0) ? word_of_position('0) : next_word_code;
+    {word_here, quarter, word} = word_code;
+  end
 
-    word_here = 1'b0;
-    quarter = '0;
-    word = '0;
-    for (int k = 0; k < 4; k++) begin
-      if (position >= 6'(first_word_position(k))
-          && position < 6'(first_word_position(k) + WORDS_PER_ROW)) begin
-        word_here = 1'b1;
-        quarter = 2'(k);
-        word = 3'(position - 6'(first_word_position(k)));
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      next_position <= '0;
+      next_group <= '0;
+      next_word_code <= '0;
+    end else if (beat_valid) begin
+      if (position == 6'(GROUP_BEATS - 1)) begin
+        next_position <= '0;
+        next_group <= group + 4'd1;
+        next_word_code <= word_of_position('0);
+      end else begin
+        next_position <= position + 6'd1;
+        next_group <= group;
+        next_word_code <= word_of_position(position + 6'd1);
       end
     end
   end

@@ -68,6 +68,7 @@ module stream_receiver
   // frame state
   logic        in_frame;
   logic [9:0]  next_index;
+  logic        last_expected;
   logic [10:0] since_start;
   logic [15:0] next_seq;
 
@@ -75,7 +76,6 @@ module stream_receiver
   logic spacing_met;
   logic accept;
   logic reject;
-  logic last_expected;
   logic gap;
   logic framing_error;
   logic take_beat;
@@ -88,7 +88,6 @@ module stream_receiver
     spacing_met = (since_start == 11'(FRAME_PERIOD));
     accept = first_beat & ctrl_enable & spacing_met;
     reject = first_beat & ~accept;
-    last_expected = (next_index == 10'(LAST_BEAT));
 
     gap = in_frame & ~port_valid;
     framing_error = in_frame & port_valid & (port_user | (port_last != last_expected));
@@ -103,6 +102,7 @@ module stream_receiver
     if (!rst_n) begin
       in_frame <= 1'b0;
       next_index <= '0;
+      last_expected <= 1'b0;
       since_start <= 11'(FRAME_PERIOD);
       next_seq <= '0;
     end else begin
@@ -113,13 +113,16 @@ module stream_receiver
         since_start <= since_start + 11'd1;
       end
 
+      // keep the beat-591 test in a register, off the path through take_beat
       if (take_first) begin
         in_frame <= 1'b1;
         next_index <= 10'd1;
+        last_expected <= 1'b0;
       end else if (abort_now || (take_beat && last_expected)) begin
         in_frame <= 1'b0;
       end else if (take_beat) begin
         next_index <= next_index + 10'd1;
+        last_expected <= (next_index == 10'(LAST_BEAT - 1));
       end
     end
   end
@@ -159,8 +162,10 @@ module stream_receiver
     end
   end
 
+  // Load the data on any sampled beat, so that its 64 enables come from a flop.
+  // beat_valid qualifies it.
   always_ff @(posedge clk) begin
-    if (take_beat) begin
+    if (port_valid) begin
       beat_data <= port_data;
     end
   end
