@@ -492,4 +492,14 @@ module corrector
 
   assign sent_word = status_store[sent_slot];
 
+  // The frame spacing keeps the writer off the slot being sent.
+  output_read_free: assert property (@(posedge clk) disable iff (!rst_n)
+    !(read_active && !read_index[9] && write_valid && write_bank == {read_slot, read_index[0]}));
+
+  // The search starts a row only with room for all its masks.
+  for (genvar m = 0; m < SPAN; m++) begin : g_room
+    mask_has_entry: assert property (@(posedge clk) disable iff (!rst_n)
+      !slice_live[m] || (pick[m] != '0));
+  end
+
 endmodule
