@@ -67,10 +67,11 @@ event_aborted       out    Pulse for each aborted frame (equal to frame_abort)
 ==================  =====  ===============================================
 
 The beat that aborts a frame is not passed on (beat_valid stays low). The
-cycle in which ``frame_start`` is high is ``RX_DELAY`` cycles after the clock
-edge that sampled the first beat at the port. ``RX_DELAY`` is a localparam of
-the receiver that the corrector reads from the package, so that the output
-latency is exact.
+cycle in which ``frame_start`` is high is ``RX_DELAY`` cycles (1) after the
+clock edge that sampled the first beat at the port. ``RX_DELAY`` is a
+localparam of the receiver, and the corrector and the sequencer take the
+same value as a parameter default, so that the output latency and the
+decode deadline are exact.
 
 row_syndrome
 ------------
@@ -194,9 +195,9 @@ status_sent         out    Pulse when the status beat leaves, with status_word o
 sent_word[63:0]     out
 ==================  =====  ===============================================
 
-The corrector splits a pass's roots into at most two word masks (a pass of 64
-at an offset, or a pass of 96, can touch two words), and queues only nonzero
-ones. A row's masks stay pending until its result. Entries of a slot whose
+The corrector splits a pass's roots into word masks (one at width 64, two at
+56 and 96, three at widths where a pass can span three data words), and
+queues only nonzero ones. A row's masks stay pending until its result. Entries of a slot whose
 frame was aborted are dropped. Output of a frame starts exactly
 OUTPUT_LATENCY cycles after its first beat at the port, and reads word a of
 the slot at one word a cycle. The sequencer guarantees that every mask of the
