@@ -42,8 +42,10 @@ if {[llength $data_banks] != 4 || [llength $syndrome_rams] != 2} {
 }
 
 # Size the core
-# Taps take one tap width in every two tap distances of a row, and two more at
-# the row ends, so the core grows until cells, taps and macros fill the target.
+# Taps take one tap width in every two tap distances of a row and two at the
+# row ends. The three macro groups cut each row beside them twice more, which
+# adds two end taps a cut. The core grows until cells, taps and macros fill
+# the target.
 foreach lib [[ord::get_db] getLibs] {
   set site [$lib findSite $site_name]
   if {$site ne "NULL"} {
@@ -54,21 +56,23 @@ set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
 set tap_master [[ord::get_db] findMaster $tap_cell]
 set tap_width [expr {double([$tap_master getWidth]) / $dbu}]
+set bank_height [expr {double([[[lindex $data_banks 0] getMaster] getHeight]) / $dbu}]
+set cut_tap_area [expr {3 * 2 * $bank_height * $tap_width}]
 set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
 for {set pass 0} {$pass < 4} {incr pass} {
   set core_width [expr {sqrt($core_area * $core_aspect)}]
   set tap_share [expr {$tap_width / (2.0 * $tap_distance) + 2.0 * $tap_width / $core_width}]
-  set core_area [expr {($cell_area + $macro_area * (1.0 - $tap_share)) / ($core_utilization - $tap_share)}]
+  set core_area [expr {($cell_area + $cut_tap_area + $macro_area * (1.0 - $tap_share)) / ($core_utilization - $tap_share)}]
 }
 
 # Snap the core to whole sites and rows
-# The core top sits on the M4 track grid so that the SRAM pins, flush with
-# it, land on tracks.
-set core_width [expr {sqrt($core_area * $core_aspect)}]
-set sites [expr {int(round($core_width / $site_width))}]
-set rows [expr {int(round($core_width / $core_aspect / $row_height / 8.0)) * 8}]
-set core_width [expr {$sites * $site_width}]
+# Rows come in eights, so that the core top sits on the M4 track grid and the
+# SRAM pins, flush with it, land on tracks. The width then takes up the
+# rounding, so the area stays on target and the aspect moves a little.
+set rows [expr {int(round(sqrt($core_area / $core_aspect) / $row_height / 8.0)) * 8}]
 set core_height [expr {$rows * $row_height}]
+set sites [expr {int(round($core_area / $core_height / $site_width))}]
+set core_width [expr {$sites * $site_width}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 initialize_floorplan -site $site_name \
@@ -84,7 +88,6 @@ puts [format "floorplan: core %.3f x %.3f um, %d rows, cells %.1f um2, macros %.
 set core_left $core_margin
 set core_top [expr {$core_margin + $core_height}]
 set bank_width [expr {double([[[lindex $data_banks 0] getMaster] getWidth]) / $dbu}]
-set bank_height [expr {double([[[lindex $data_banks 0] getMaster] getHeight]) / $dbu}]
 set ram_width [expr {double([[[lindex $syndrome_rams 0] getMaster] getWidth]) / $dbu}]
 set ram_height [expr {double([[[lindex $syndrome_rams 0] getMaster] getHeight]) / $dbu}]
 
