@@ -5,7 +5,7 @@ SHELL := /bin/bash
 
 TOP := puttyroot
 BUILD_DIR ?= build/$(TOP)
-THREADS ?= 8
+THREADS := 8
 
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FUNC_SDC := constraints/func.sdc
