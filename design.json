@@ -9,6 +9,7 @@
     "rtl/row_syndrome.sv",
     "rtl/data_writer.sv",
     "rtl/bm_solver.sv",
+    "rtl/chien_slice.sv",
     "rtl/chien_search.sv",
     "rtl/rs_decoder.sv",
     "rtl/corrector.sv",
