@@ -93,7 +93,7 @@ module puttyroot_tb;
 
   typedef struct {
     int slot;
-    longint start;
+    int start;
     int length;
     int cut;
     int cut_beat;
@@ -182,7 +182,7 @@ module puttyroot_tb;
   real period_ns = 0.909;
   realtime high_time;
   realtime low_time;
-  longint cycle = 0;
+  int cycle = 0;
 
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
@@ -238,10 +238,10 @@ module puttyroot_tb;
   logic [31:0] shadow_rows_failed = '0;
   logic [31:0] shadow_bits = '0;
   logic [31:0] shadow_last_status = '0;
-  longint irq_change_edge = 0;
+  int irq_change_edge = 0;
   int writes_in_flight = 0;
   bit irq_check_hold = 1'b0;
-  bit irq_reported = 1'b0;
+  int irq_wrong_since = 0;
 
   function automatic void set_irq_status(logic [2:0] value);
     if (value != shadow_irq_status) begin
@@ -666,7 +666,7 @@ module puttyroot_tb;
   string job_label [JOB_SLOTS];
   int next_slot = 0;
   stream_job_t job_queue [$];
-  longint last_queued_start = 0;
+  int last_queued_start = 0;
 
   function automatic int take_slot(string label);
     int slot;
@@ -710,7 +710,7 @@ module puttyroot_tb;
     job_decoded[slot] = 1'b0;
   endtask
 
-  function automatic void queue_job(int slot, longint start, int cut = CUT_NONE, int cut_beat = 0, int length = FRAME_BEATS);
+  function automatic void queue_job(int slot, int start, int cut = CUT_NONE, int cut_beat = 0, int length = FRAME_BEATS);
     stream_job_t job;
     if (start < cycle + 2) begin
       fail($sformatf("stream job %s queued for edge %0d, too late", job_label[slot], start));
@@ -783,24 +783,24 @@ module puttyroot_tb;
 
   // Reset history, kept on clk rising edges
   int core_low_run = 0;
-  longint core_low_edge = 0;
-  longint core_high_edge = 0;
-  longint any_reset_edge = 0;
+  int core_low_edge = 0;
+  int core_high_edge = 0;
+  int any_reset_edge = 0;
   int reset_generation = 0;
   int axil_reset_generation = 0;
   bit reset_pending = 1'b1;
-  longint both_high_edge = 0;
+  int both_high_edge = 0;
   int access_count = 0;
 
   // Expected output frames
   frame_output_t ring_beats [RING_SLOTS];
-  longint ring_cycle [RING_SLOTS];
-  longint ring_start [RING_SLOTS];
+  int ring_cycle [RING_SLOTS];
+  int ring_start [RING_SLOTS];
   int ring_sequence [RING_SLOTS];
   int ring_head = 0;
   int ring_count = 0;
-  longint observed_latency [$];
-  longint observed_first [$];
+  int observed_latency [$];
+  int observed_first [$];
 
   function automatic void flush_ring();
     ring_head = 0;
@@ -810,14 +810,14 @@ module puttyroot_tb;
   // Receiver rules, applied to each sampled beat
   bit frame_open = 1'b0;
   int frame_beat = 0;
-  longint frame_start_edge = 0;
+  int frame_start_edge = 0;
   int frame_level = 1;
   int frame_sequence = 0;
   int frame_slot = NONE;
   bit frame_from_slot = 1'b0;
   frame_beats_t frame_capture;
   bit have_accept = 1'b0;
-  longint last_accept_edge = 0;
+  int last_accept_edge = 0;
   int next_sequence = 0;
   int ctrl_writes_in_flight = 0;
 
@@ -935,11 +935,12 @@ module puttyroot_tb;
   logic [1:0] b_hold_resp;
   logic [1:0] r_hold_resp;
   logic [31:0] r_hold_data;
-  bit axil_low_before = 1'b0;
-  longint last_aw_edge = 0;
-  longint last_ar_edge = 0;
-  longint last_b_edge = 0;
-  longint last_r_edge = 0;
+  int axil_low_run = 0;
+  bit write_waited = 1'b0;
+  int last_aw_edge = 0;
+  int last_ar_edge = 0;
+  int last_b_edge = 0;
+  int last_r_edge = 0;
 
   function automatic void check_response_code(logic [1:0] response, string channel);
     if (response != OKAY && response != SLVERR) begin
@@ -957,15 +958,17 @@ module puttyroot_tb;
     bit b;
     bit r;
 
-    // idle after an edge that sampled axil_rst_n low
-    if (axil_low_before && (awready_seen || wready_seen || arready_seen || bvalid_seen || rvalid_seen)) begin
-      fail("AXI4-Lite outputs not idle after an edge with axil_rst_n low");
+    // idle from the second edge that samples axil_rst_n low, since the reset has a boundary register
+    if (axil_low_run >= 2 && (awready_seen || wready_seen || arready_seen || bvalid_seen || rvalid_seen)) begin
+      fail($sformatf("AXI4-Lite outputs not idle in axil_rst_n (awready %b wready %b arready %b bvalid %b rvalid %b)",
+                     awready_seen, wready_seen, arready_seen, bvalid_seen, rvalid_seen));
     end
-    axil_low_before = !axil_rst_n;
+    axil_low_run = axil_rst_n ? 0 : axil_low_run + 1;
     if (!axil_rst_n) begin
       outstanding = 0;
       b_hold = 1'b0;
       r_hold = 1'b0;
+      write_waited = 1'b0;
       return;
     end
 
@@ -1005,7 +1008,7 @@ module puttyroot_tb;
       access_count++;
       if (outstanding != 0) fail("access taken while another is outstanding");
       if (aw && ar) fail("read and write taken together");
-      if (ar && s_axil_awvalid && s_axil_wvalid) fail("read taken while a write waits");
+      if (ar && write_waited && s_axil_awvalid && s_axil_wvalid) fail("read taken while a write waits");
       if (both_high_edge != 0 && cycle - both_high_edge < 4) begin
         fail("access taken before the second axil_clk edge after the resets");
       end
@@ -1016,6 +1019,8 @@ module puttyroot_tb;
       if (ar) last_ar_edge = cycle;
     end
 
+    // arready is registered, so a write that only appears on the handshake edge cannot be seen
+    write_waited = s_axil_awvalid && s_axil_wvalid && !aw;
     b_hold = bvalid_seen && !s_axil_bready;
     b_hold_resp = bresp_seen;
     r_hold = rvalid_seen && !s_axil_rready;
@@ -1126,13 +1131,14 @@ module puttyroot_tb;
     if (cycle - irq_change_edge < IRQ_SETTLE || cycle - any_reset_edge < IRQ_SETTLE) return;
     expected = |(shadow_irq_status & shadow_irq_enable);
     if (irq !== expected) begin
-      if (!irq_reported) begin
+      if (irq_wrong_since == 0) begin
         fail($sformatf("irq is %b, IRQ_STATUS %b and IRQ_ENABLE %b give %b",
                        irq, shadow_irq_status, shadow_irq_enable, expected));
+        irq_wrong_since = cycle;
       end
-      irq_reported = 1'b1;
-    end else begin
-      irq_reported = 1'b0;
+    end else if (irq_wrong_since != 0) begin
+      note($sformatf("irq right again after %0d cycles", cycle - irq_wrong_since));
+      irq_wrong_since = 0;
     end
   endfunction
 
@@ -1191,7 +1197,7 @@ module puttyroot_tb;
     end while (axil_clk !== 1'b0);
   endtask
 
-  task automatic axil_wait_until(longint when);
+  task automatic axil_wait_until(int when);
     if (when % 2 != 0) begin
       fail($sformatf("stimulus: access at %0d is not on an axil_clk step", when));
     end
@@ -1206,7 +1212,7 @@ module puttyroot_tb;
   // outcome: 0 not taken, 1 taken, 2 response seen, 3 complete
   task automatic axil_write(input logic [7:0] address, input logic [31:0] data, input logic [3:0] strobe,
                             output logic [1:0] response, output int outcome,
-                            input longint when = 0, input int hold = 0);
+                            input int when = 0, input int hold = 0);
     int waited;
     int generation;
     int axil_generation;
@@ -1275,7 +1281,7 @@ module puttyroot_tb;
   endtask
 
   task automatic axil_read(input logic [7:0] address, output logic [31:0] data, output logic [1:0] response,
-                           output int outcome, input longint when = 0, input int hold = 0);
+                           output int outcome, input int when = 0, input int hold = 0);
     int waited;
     int axil_generation;
     data = 'x;
@@ -1326,7 +1332,7 @@ module puttyroot_tb;
   endtask
 
   task automatic write_ok(input logic [7:0] address, input logic [31:0] data, input logic [3:0] strobe = 4'hF,
-                          input longint when = 0);
+                          input int when = 0);
     logic [1:0] response;
     int outcome;
     axil_write(address, data, strobe, response, outcome, when);
@@ -1335,7 +1341,7 @@ module puttyroot_tb;
     end
   endtask
 
-  task automatic read_value(input logic [7:0] address, output logic [31:0] data, input longint when = 0);
+  task automatic read_value(input logic [7:0] address, output logic [31:0] data, input int when = 0);
     logic [1:0] response;
     int outcome;
     axil_read(address, data, response, outcome, when);
@@ -1344,7 +1350,7 @@ module puttyroot_tb;
     end
   endtask
 
-  task automatic read_expect(input logic [7:0] address, input string label, input longint when = 0);
+  task automatic read_expect(input logic [7:0] address, input string label, input int when = 0);
     logic [31:0] data;
     read_value(address, data, when);
     if (data !== expected_register(address)) begin
@@ -1385,7 +1391,7 @@ module puttyroot_tb;
   endtask
 
   // First sampled low on edge when, first sampled high on edge when + length
-  task automatic pulse_reset_at(input longint when, input bit core, input bit axil, input int length);
+  task automatic pulse_reset_at(input int when, input bit core, input bit axil, input int length);
     if (cycle > when - 2) begin
       fail($sformatf("stimulus: reset meant for edge %0d asked at %0d", when, cycle));
     end
@@ -1399,16 +1405,16 @@ module puttyroot_tb;
     driver_active = 1'b0;
   endfunction
 
-  task automatic wait_until(longint when);
+  task automatic wait_until(int when);
     while (cycle < when) @(negedge clk);
   endtask
 
-  function automatic longint next_step(longint from);
+  function automatic int next_step(int from);
     return (from % 2 == 0) ? from : from + 1;
   endfunction
 
-  function automatic longint next_start();
-    longint start;
+  function automatic int next_start();
+    int start;
     start = cycle + 8;
     if (have_accept && last_accept_edge + FRAME_SPACING > start) start = last_accept_edge + FRAME_SPACING;
     if (last_queued_start != 0 && last_queued_start + FRAME_SPACING > start) start = last_queued_start + FRAME_SPACING;
@@ -1444,7 +1450,7 @@ module puttyroot_tb;
                              input int level1, input int level2, input int level3, input int uncorrectable,
                              input int failed_level, input int ctrl_level = NONE);
     int slot;
-    longint start;
+    int start;
     slot = take_slot(label);
     prepare(slot, data_kind, recipe, level, level1, level2, level3, uncorrectable, failed_level);
     set_ctrl({(ctrl_level == NONE) ? 2'(level) : 2'(ctrl_level), 1'b1});
@@ -1543,7 +1549,7 @@ module puttyroot_tb;
   task automatic test_framing();
     int slot;
     int clean;
-    longint start;
+    int start;
 
     configure(3'b110, 3'b100);
     clean = take_slot("clean");
@@ -1605,9 +1611,9 @@ module puttyroot_tb;
     int first_kept;
     string name;
     int slot;
-    longint present;
-    longint handshake;
-    longint event_edge;
+    int present;
+    int handshake;
+    int event_edge;
     int latency;
     logic [31:0] value;
     logic [7:0] address;
@@ -1673,8 +1679,8 @@ module puttyroot_tb;
     logic [1:0] response;
     int outcome;
     int slot;
-    longint present;
-    longint write_done;
+    int present;
+    int write_done;
 
     // reset values
     check_registers("reset values");
@@ -1818,8 +1824,8 @@ module puttyroot_tb;
 
   task automatic test_reset_core();
     int slot;
-    longint start;
-    longint present;
+    int start;
+    int present;
     logic [1:0] response;
     int outcome;
     logic [31:0] value;
@@ -1880,8 +1886,8 @@ module puttyroot_tb;
 
   task automatic test_reset_axil();
     int slot;
-    longint start;
-    longint assert_edge;
+    int start;
+    int assert_edge;
     logic [1:0] response;
     int outcome;
 
@@ -1941,12 +1947,15 @@ module puttyroot_tb;
     logic [31:0] value;
     logic [1:0] response;
     int outcome;
-    longint present;
+    int present;
 
     for (int k = 0; k < 24; k++) begin
       present = next_step(cycle + 6);
       old_enable = shadow_irq_enable;
       new_enable = old_enable ^ 3'b101;
+
+      // IRQ_ENABLE is unknown from the cut write until it is read back
+      irq_check_hold = 1'b1;
       fork
         if (k < 16) begin
           axil_write(ADDR_IRQ_ENABLE, {29'b0, new_enable}, 4'hF, response, outcome, present);
@@ -1956,18 +1965,20 @@ module puttyroot_tb;
         pulse_reset_at(present + 1 + k % 16, 1'b0, 1'b1, 4);
       join
 
-      // the first access new_enable the reset gets its own response
+      // the first access after the reset gets its own response
       read_value(ADDR_IRQ_ENABLE, value);
       if (k < 16) begin
         if (value[2:0] !== old_enable && value[2:0] !== new_enable) begin
           fail($sformatf("axil_rst_n %0d cycles into a write: IRQ_ENABLE reads %h", k + 1, value));
         end
-        performed[k] = (value[2:0] === new_enable);
+        performed[k] = int'(value[2:0] === new_enable);
         set_irq_enable(value[2:0]);
+        irq_change_edge = cycle;
       end else if (value !== {29'b0, shadow_irq_enable}) begin
         fail($sformatf("axil_rst_n %0d cycles into a read: the next read returns %h", k % 16 + 1, value));
       end
-      read_expect(ADDR_ID, "first read of ID new_enable axil_rst_n");
+      irq_check_hold = 1'b0;
+      read_expect(ADDR_ID, "first read of ID after axil_rst_n");
     end
 
     switches = 0;
@@ -1983,7 +1994,7 @@ module puttyroot_tb;
 
   task automatic test_reset_both();
     int slot;
-    longint present;
+    int present;
     logic [1:0] response;
     int outcome;
     logic [31:0] value;
@@ -2033,7 +2044,7 @@ module puttyroot_tb;
 
   task automatic test_workload();
     int slots [8];
-    longint start;
+    int start;
     real spacing;
     real throughput;
     bit same;
