@@ -1256,6 +1256,7 @@ module puttyroot_tb;
     end
     if (outcome == 1 && s_axil_bvalid && axil_generation == axil_reset_generation) begin
       outcome = 2;
+      response = s_axil_bresp;
       repeat (hold) begin
         if (axil_generation == axil_reset_generation) axil_step();
       end
@@ -1272,7 +1273,7 @@ module puttyroot_tb;
     end
 
     // a write performed before rst_n is undone by it
-    if (outcome >= 2 && response !== SLVERR && generation == reset_generation) begin
+    if (outcome >= 2 && response == OKAY && generation == reset_generation) begin
       apply_write(address, data, strobe);
     end
     writes_in_flight--;
@@ -1314,6 +1315,7 @@ module puttyroot_tb;
     end
     if (outcome == 1 && s_axil_rvalid && axil_generation == axil_reset_generation) begin
       outcome = 2;
+      response = s_axil_rresp;
       repeat (hold) begin
         if (axil_generation == axil_reset_generation) axil_step();
       end
