@@ -82,6 +82,8 @@ module puttyroot_tb;
   localparam int RECIPE_UNC_FIVE_ROWS = 43;
   localparam int RECIPE_UNC_HEAVY_ROW = 44;
   localparam int RECIPE_UNC_ALL_ROWS = 45;
+  localparam int RECIPE_UNC_RS2_ERRORS = 46;
+  localparam int RECIPE_UNC_RS3_ERRORS = 47;
   localparam int RECIPE_WORST = 50;
 
   // Directed row patterns
@@ -643,6 +645,32 @@ module puttyroot_tb;
       end
       RECIPE_UNC_ALL_ROWS: begin
         for (int r = 0; r < 64; r++) add_errors(beats, r, 5, REGION_ANY);
+      end
+      RECIPE_UNC_RS2_ERRORS: begin
+        special = pick_rows(4, '0);
+        moderate = pick_rows(1, special);
+        row = 0;
+        for (int r = 0; r < 64; r++) begin
+          if (special[r]) begin
+            add_pattern(beats, r, PATTERN_LEVEL1_MISCORRECT, row);
+            row++;
+          end else if (moderate[r]) begin
+            add_errors(beats, r, 6, REGION_ANY);
+          end
+        end
+      end
+      RECIPE_UNC_RS3_ERRORS: begin
+        special = pick_rows(2, '0);
+        heavy = pick_rows(1, special);
+        row = 0;
+        for (int r = 0; r < 64; r++) begin
+          if (special[r]) begin
+            add_pattern(beats, r, PATTERN_LEVEL2_MISCORRECT, row);
+            row++;
+          end else if (heavy[r]) begin
+            add_errors(beats, r, 8, REGION_ANY);
+          end
+        end
       end
       RECIPE_WORST: begin
         heavy = pick_rows(4, '0);
@@ -1544,6 +1572,8 @@ module puttyroot_tb;
     send_recipe("5 erasures at level 3", DATA_ZEROS, RECIPE_UNC_FIVE_ROWS, 3, 5, 0, 0, 1, 3);
     send_recipe("12 errors in a row", DATA_RANDOM, RECIPE_UNC_HEAVY_ROW, 3, 4, 0, 3, 1, 3);
     send_recipe("every row fails level 1", DATA_RANDOM, RECIPE_UNC_ALL_ROWS, 3, 64, 0, 0, 1, 2);
+    send_recipe("4 level-1 miscorrections and an erasure", DATA_RANDOM, RECIPE_UNC_RS2_ERRORS, 3, 1, 0, 0, 1, 2);
+    send_recipe("2 level-2 miscorrections and an erasure", DATA_RANDOM, RECIPE_UNC_RS3_ERRORS, 3, 3, NONE, 0, 1, 3);
     drain();
     check_registers("after uncorrectable frames");
   endtask
@@ -1551,6 +1581,7 @@ module puttyroot_tb;
   task automatic test_framing();
     int slot;
     int clean;
+    int errored;
     int start;
 
     configure(3'b110, 3'b100);
@@ -1578,31 +1609,38 @@ module puttyroot_tb;
     queue_job(clean, start + FRAME_SPACING + 620, CUT_NO_USER, 0, 40);
     queue_job(clean, start + FRAME_SPACING + 700, CUT_USER_ONLY, 0, 3);
 
-    // aborts, each from an accepted start
+    // aborts of frames with errors in every row, so that corrections of the slot are in flight
+    errored = take_slot("4 errors a row");
+    prepare(errored, DATA_RANDOM, RECIPE_L1_EVERY_ROW, 3, 0, 0, 0, 0, 0);
     start = start + 2 * FRAME_SPACING;
-    queue_job(clean, start, CUT_GAP, 300);
-    queue_job(clean, start + FRAME_SPACING, CUT_USER, 100);
+    queue_job(errored, start, CUT_GAP, 300);
+    queue_job(errored, start + FRAME_SPACING, CUT_USER, 100);
     wait_until(start + 2);
     note("aborts: gap, tuser");
     start = start + 2 * FRAME_SPACING;
-    queue_job(clean, start, CUT_LAST, 500);
-    queue_job(clean, start + FRAME_SPACING, CUT_NO_LAST);
+    queue_job(errored, start, CUT_LAST, 500);
+    queue_job(errored, start + FRAME_SPACING, CUT_NO_LAST);
     wait_until(start + 2);
     note("aborts: early tlast, no tlast");
-    start = start + 2 * FRAME_SPACING;
-    queue_job(clean, start, CUT_GAP, 591);
-    queue_job(clean, start + FRAME_SPACING, CUT_GAP, 1);
-    wait_until(start + 2);
-    note("aborts: gap before beat 591, gap after beat 0");
-    start = start + 2 * FRAME_SPACING;
-    queue_job(clean, start, CUT_LAST, 0);
 
-    // aborted starts count in the sequence number
-    slot = take_slot("after the aborts");
+    // the slot of the last abort, used again
+    start = start + 2 * FRAME_SPACING;
+    queue_job(errored, start, CUT_GAP, 591);
+    slot = take_slot("slot used again after an abort");
     prepare(slot, DATA_RANDOM, RECIPE_L2_EIGHT, 3, 8, 8, 0, 0, 0);
     queue_job(slot, start + FRAME_SPACING);
     wait_until(start + 2);
-    note("abort: tlast on beat 0");
+    note("abort: gap before beat 591, then a frame in the slot of the previous abort");
+    start = start + 2 * FRAME_SPACING;
+    queue_job(errored, start, CUT_GAP, 1);
+    queue_job(errored, start + FRAME_SPACING, CUT_LAST, 0);
+    wait_until(start + 2);
+    note("aborts: gap after beat 0, tlast on beat 0");
+
+    // aborted starts count in the sequence number
+    slot = take_slot("after the aborts");
+    prepare(slot, DATA_RANDOM, RECIPE_L3_EIGHT, 3, 8, 4, 4, 0, 0);
+    queue_job(slot, start + 2 * FRAME_SPACING);
     drain();
     check_registers("after framing errors");
   endtask
