@@ -111,6 +111,16 @@ has been run yet.
        every corner, and the constraints add 40 ps to the setup and hold
        uncertainty of paths between the two clocks, both ways.
      - Timing sign-off at the slow and fast corners
+   * - S3
+     - The two columns of a level decode apart, so a level-1 miscorrection that
+       leaves one of O9 and O11 right is listed by one column only. With
+       2e + f of 8 in each column, level 2 can then list up to 8 rows with
+       flips and need up to 16 passes, not 8.
+     - Low
+     - None in the hardware. One such frame still ends inside the schedule,
+       and a run of them can only lead to frames reported as late and
+       uncorrectable, never to wrong data without the late bit.
+     - Open: no bench run drives columns that list different rows yet
 
 Not taken
 ---------

@@ -106,7 +106,8 @@ Bits     Field                 Meaning
 Registers
 ---------
 
-Byte addresses; every register is 32 bits. Reads of an unmapped address
+Byte addresses; every register is 32 bits, and address bits 1:0 are not
+decoded. Reads of an unmapped address
 return 0 with OKAY, and writes to one are ignored with OKAY.
 
 =======  =================  ======  ==========  ===================================================
