@@ -76,6 +76,9 @@ module puttyroot_tb;
   localparam int RECIPE_MIS_L2_ONLY = 33;
   localparam int RECIPE_MIS_L1_ONLY = 34;
   localparam int RECIPE_MIS_BOTH = 35;
+  localparam int RECIPE_MIS_L1_FOUR = 36;
+  localparam int RECIPE_MIS_L1_ERASED = 37;
+  localparam int RECIPE_MIS_L2_TWO = 38;
   localparam int RECIPE_UNC_ONE_ROW = 40;
   localparam int RECIPE_UNC_EIGHT_ERRORS = 41;
   localparam int RECIPE_UNC_NINE_ROWS = 42;
@@ -619,6 +622,41 @@ module puttyroot_tb;
           end
         end
       end
+      RECIPE_MIS_L1_FOUR: begin
+        special = pick_rows(4, '0);
+        row = 0;
+        for (int r = 0; r < 64; r++) begin
+          if (special[r]) begin
+            add_pattern(beats, r, PATTERN_LEVEL1_MISCORRECT, row);
+            row++;
+          end else begin
+            add_errors(beats, r, random_below(5), REGION_ANY);
+          end
+        end
+      end
+      RECIPE_MIS_L1_ERASED: begin
+        special = pick_rows(2, '0);
+        moderate = pick_rows(4, special);
+        row = 2;
+        for (int r = 0; r < 64; r++) begin
+          if (special[r]) begin
+            add_pattern(beats, r, PATTERN_LEVEL1_MISCORRECT, row);
+            row++;
+          end else if (moderate[r]) begin
+            add_errors(beats, r, 5 + random_below(2), REGION_ANY);
+          end
+        end
+      end
+      RECIPE_MIS_L2_TWO: begin
+        special = pick_rows(2, '0);
+        row = 0;
+        for (int r = 0; r < 64; r++) begin
+          if (special[r]) begin
+            add_pattern(beats, r, PATTERN_LEVEL2_MISCORRECT, row);
+            row++;
+          end
+        end
+      end
       RECIPE_UNC_ONE_ROW: begin
         special = pick_rows(1, '0);
         for (int r = 0; r < 64; r++) add_errors(beats, r, special[r] ? 5 : random_below(5), REGION_ANY);
@@ -966,6 +1004,7 @@ module puttyroot_tb;
   int axil_low_run = 0;
   bit write_waited = 1'b0;
   int last_aw_edge = 0;
+  int last_aw_generation = 0;
   int last_ar_edge = 0;
   int last_b_edge = 0;
   int last_r_edge = 0;
@@ -1043,7 +1082,10 @@ module puttyroot_tb;
       if (core_low_run >= 5) fail("access taken while rst_n is low");
       response_must_fail = (core_low_run >= 1) || (cycle - core_low_edge <= 1);
       outstanding = aw ? 1 : 2;
-      if (aw) last_aw_edge = cycle;
+      if (aw) begin
+        last_aw_edge = cycle;
+        last_aw_generation = reset_generation;
+      end
       if (ar) last_ar_edge = cycle;
     end
 
@@ -1255,7 +1297,6 @@ module puttyroot_tb;
     end else begin
       axil_step();
     end
-    generation = reset_generation;
     axil_generation = axil_reset_generation;
 
     // address and data together
@@ -1275,6 +1316,9 @@ module puttyroot_tb;
     end
     s_axil_awvalid = 1'b0;
     s_axil_wvalid = 1'b0;
+
+    // a write taken before rst_n is undone by it, one taken after it stands
+    generation = last_aw_generation;
 
     // response
     waited = 0;
@@ -1300,7 +1344,6 @@ module puttyroot_tb;
       fail($sformatf("write to %h: no response after %0d steps (outcome %0d)", address, waited, outcome));
     end
 
-    // a write performed before rst_n is undone by it
     if (outcome >= 2 && response == OKAY && generation == reset_generation) begin
       apply_write(address, data, strobe);
     end
@@ -1559,6 +1602,9 @@ module puttyroot_tb;
     send_recipe("both miscorrect", DATA_RANDOM, RECIPE_MIS_BOTH, 3, 3, 4, 1, 0, 0);
     send_recipe("level 2 miscorrects, max_level 2", DATA_RANDOM, RECIPE_MIS_L2_ONLY, 2, 1, 1, 0, 0, 0);
     send_recipe("level 1 miscorrects, max_level 1", DATA_ONES, RECIPE_MIS_L1_ONLY, 1, 0, 0, 0, 0, 0);
+    send_recipe("4 level-1 miscorrections", DATA_RANDOM, RECIPE_MIS_L1_FOUR, 3, 0, 4, 0, 0, 0);
+    send_recipe("2 level-1 miscorrections, 4 erasures", DATA_RANDOM, RECIPE_MIS_L1_ERASED, 2, 4, 6, 0, 0, 0);
+    send_recipe("2 level-2 miscorrections", DATA_ZEROS, RECIPE_MIS_L2_TWO, 3, 2, 2, 2, 0, 0);
     drain();
     check_registers("after miscorrected frames");
   endtask
@@ -1922,6 +1968,36 @@ module puttyroot_tb;
       drain();
       check_registers("after a frame following rst_n");
     end
+
+    // rst_n alone from each cycle of a write's request and reply, then of a read's
+    sweep_core_reset();
+  endtask
+
+  // Every cut access gets a response, and a write taken before the reset never lands after it
+  task automatic sweep_core_reset();
+    logic [31:0] value;
+    logic [1:0] response;
+    int outcome;
+    int present;
+
+    for (int k = 0; k < 24; k++) begin
+      configure(3'b110, 3'b000);
+      present = next_step(cycle + 6);
+      fork
+        if (k < 16) begin
+          axil_write(ADDR_CTRL, 32'h7, 4'hF, response, outcome, present);
+        end else begin
+          axil_read(ADDR_FRAMES_DROPPED, value, response, outcome, present);
+        end
+        pulse_reset_at(present + 1 + k % 16, 1'b1, 1'b0, 4);
+      join
+      if (outcome != 3) begin
+        fail($sformatf("rst_n %0d cycles into an access: no response (outcome %0d)", k % 16 + 1, outcome));
+      end
+      read_expect(ADDR_CTRL, $sformatf("CTRL after rst_n %0d cycles into an access", k % 16 + 1));
+      read_expect(ADDR_ID, "ID after rst_n");
+    end
+    note("rst_n sweep: every cut access answered");
   endtask
 
   task automatic test_reset_axil();
