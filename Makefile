@@ -34,7 +34,7 @@ export PLATFORM_DIR
 
 # Cell choice
 # FAx1 comes in one weak size, and as the XOR3 of the Chien trees its sum
-# output took 140 to 190 ps a stage at SS once placed, so it is barred.
+# output took over 100 ps a stage at SS once placed, so it is barred.
 export DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* FAx1*
 export CLOCK_GATE_CELL := ICGx1_ASAP7_75t_L
 export CLOCK_GATE_MIN_BITS := 8

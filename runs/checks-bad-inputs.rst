@@ -1,0 +1,48 @@
+checks-bad-inputs: the layout checks fail on bad input
+======================================================
+
+The flow's own checks and the floorplan check were each run once on a layout
+spoiled on purpose, to see that they fail. Both inputs were made from the
+placed layout of place-01 in a scratch folder and are not kept.
+
+Floorplan check
+---------------
+
+In a copy of ``place.def``, bank 1 was turned to MX (DEF ``FS``), the pin of
+``m_axis_tdata[0]`` was moved to the north edge, and the SI pin of one
+corrector flop was taken off its chain. ``scripts/check_floorplan.py`` then
+exited with 1::
+
+  FAIL  macro u_data_bank1.u_macro is in R0 or MY (FS)
+  FAIL  macros: syndrome column R0, bank pairs R0 and MY (N FS N FN)
+  FAIL  pins: 67 west, 66 east, 120 south, 1 north, 1 on the wrong side (m_axis_tdata[0] on north)
+  FAIL  chains: 8 chains of 330 to 818 flops, 488 flops on none (chain 4 forks or stops after 330 flops (0 next cells))
+  FAIL  chains: lengths balanced within 2%
+  check_floorplan: FAIL, 5 checks failed
+
+Flow checks
+-----------
+
+A layout session read ``place.odb`` with a copy of the functional SDC that
+names a port that does not exist (``scan_outx*``) and sets no delay on
+``scan_out``. It turned bank 0 to R180, moved bank 1 onto the syndrome
+column and took one flop's VDD pin off its net, then ran
+``flow/checks.tcl``::
+
+  constraints: 1 names in bad_func.sdc match nothing
+  Warning: There are 8 unconstrained endpoints.
+  checks: axil_core_rst_n$_DFF_P_/VDD is not on its supply
+  checks: unconstrained endpoints; macro u_data_bank0.u_macro is turned R180;
+    macro u_data_bank0.u_macro overlaps u_syn_ram1.u_macro; ...; 1 supply pins unconnected
+
+Each check stops the script with an error, and the layout tool then exits
+with 1, which fails the make target.
+
+The supply check had also failed once on a real input. The first scan
+stitching added its lockup latch without joining its supply pins, and the
+check stopped placement until the flow ran ``global_connect`` after
+stitching.
+
+Not checked: the overlap test took bank 0 in its turned position, so the
+separate move of bank 1 was not seen as an overlap of its own. The
+utilization, keep-out and layer checks were not spoiled.
