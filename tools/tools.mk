@@ -9,10 +9,8 @@ SIM_TOOL := poppy
 SYNTH = $(SYNTH_TOOL) tools/synth.tcl
 
 # Layout
-# laypnr runs the flow's OpenROAD scripts as they stand. Its own commands
-# live in the hook files below, which the flow sources where they exist.
+# laypnr runs the flow's OpenROAD scripts as they stand.
 PNR = $(PNR_TOOL) -exit
-export PNR_HOOKS := $(CURDIR)/tools/hooks
 
 # Equivalence
 LEC = tools/eqcheck.sh
