@@ -83,8 +83,9 @@ puts [format "floorplan: core %.3f x %.3f um, %d rows, cells %.1f um2, macros %.
   $core_width $core_height $rows $cell_area $macro_area]
 
 # Place the macro row
-# West to east: the syndrome column with its pins west, then bank pairs A and
-# B back to back with pins outward, each pin edge on its own channel.
+# From west to east stand the syndrome column with its pins west, then bank
+# pairs A and B back to back with pins outward, each pin edge on its own
+# channel.
 set core_left $core_margin
 set core_top [expr {$core_margin + $core_height}]
 set bank_width [expr {double([[[lindex $data_banks 0] getMaster] getWidth]) / $dbu}]

@@ -15,13 +15,6 @@ foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
   read_lef -library $lef
 }
 
-# Run an optional tool hook of this name.
-proc run_hook {name} {
-  if {[info exists ::env(PNR_HOOKS)] && [file exists $::env(PNR_HOOKS)/$name.tcl]} {
-    uplevel #0 [list source $::env(PNR_HOOKS)/$name.tcl]
-  }
-}
-
 # Read an SDC and stop if any of its names matches nothing.
 proc read_constraints {file} {
   with_output_to_variable messages {read_sdc $file}
