@@ -14,3 +14,11 @@ PNR = $(PNR_TOOL) -exit
 
 # Equivalence
 LEC = tools/eqcheck.sh
+
+# Simulation checks
+# Netlists run from an unknown state on the kit's cell models, with their
+# specify blocks off.
+export SIM_TOOL
+export SIM_FLAGS := --timescale 1ns/1ps -nospecify --threads 4 --build-threads 4
+XCHECK = tools/xcheck.sh
+SCAN_SHIFT = tools/scan_shift.sh
