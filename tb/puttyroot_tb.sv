@@ -278,8 +278,9 @@ module puttyroot_tb;
     return (shadow_ctrl[2:1] == 2'd0) ? 1 : int'(shadow_ctrl[2:1]);
   endfunction
 
+  // address bits 1:0 are not decoded
   function automatic logic [31:0] expected_register(logic [7:0] address);
-    case (address)
+    case (address & 8'hFC)
       ADDR_ID: return ID_VALUE;
       ADDR_CTRL: return shadow_ctrl;
       ADDR_IRQ_STATUS: return {29'b0, shadow_irq_status};
@@ -295,7 +296,7 @@ module puttyroot_tb;
   endfunction
 
   function automatic void apply_write(logic [7:0] address, logic [31:0] data, logic [3:0] strobe);
-    case (address)
+    case (address & 8'hFC)
       ADDR_CTRL: if (strobe[0]) shadow_ctrl = {29'b0, data[2:0]};
       ADDR_IRQ_STATUS: if (strobe[0]) set_irq_status(shadow_irq_status & ~data[2:0]);
       ADDR_IRQ_ENABLE: if (strobe[0]) set_irq_enable(data[2:0]);
@@ -1795,6 +1796,13 @@ module puttyroot_tb;
     read_expect(ADDR_IRQ_ENABLE, "IRQ_ENABLE with upper strobes");
     write_ok(ADDR_IRQ_ENABLE, 32'h0);
     write_ok(ADDR_CTRL, 32'h6);
+
+    // address bits 1:0 are not decoded
+    write_ok(ADDR_IRQ_ENABLE | 8'h3, 32'h2);
+    read_expect(ADDR_IRQ_ENABLE | 8'h1, "IRQ_ENABLE at an unaligned address");
+    read_expect(ADDR_ID | 8'h2, "ID at an unaligned address");
+    write_ok(ADDR_IRQ_ENABLE | 8'h2, 32'h0);
+    read_expect(ADDR_IRQ_ENABLE, "IRQ_ENABLE");
 
     // dropped starts, IRQ_STATUS and irq
     note("interrupt causes");
