@@ -112,4 +112,6 @@ ci-flow: place
 	$(MAKE) check-floorplan
 	$(MAKE) vt-mix
 
+include scripts/checks.mk
+
 .DELETE_ON_ERROR:

@@ -3,7 +3,7 @@
 module puttyroot
   import puttyroot_pkg::*;
 #(
-  parameter int CHIEN_WIDTH = 64
+  parameter int CHIEN_WIDTH = 80
 ) (
   input  logic        clk,
   input  logic        axil_clk,

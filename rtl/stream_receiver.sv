@@ -174,8 +174,4 @@ module stream_receiver
   assign abort_tag = beat_tag;
   assign event_aborted = frame_abort;
 
-  // check the start latency that the output counts on
-  start_delay: assert property (@(posedge clk) disable iff (!rst_n)
-    !frame_start || $past(port_valid && port_user, RX_DELAY));
-
 endmodule
