@@ -125,7 +125,8 @@ Offset   Name               Access  Reset       Fields
 0x24     LAST_STATUS        RO      0           Bits 31:0 of the last status beat sent
 =======  =================  ======  ==========  ===================================================
 
-RC: a write of any value, with any byte strobe set, clears the counter.
+Bits that the table does not name read 0. RC: a write of any value, with any
+byte strobe set, clears the counter.
 Counters saturate at 0xFFFFFFFF. Byte strobes apply to CTRL, IRQ_STATUS and
 IRQ_ENABLE. ``irq`` is high while ``IRQ_STATUS & IRQ_ENABLE`` is nonzero.
 
@@ -176,6 +177,13 @@ axil_rst_n low         2 axil_clk       The slave returns to idle and drops an o
                                         core has taken effect.
 both low               4 clk cycles     Both of the above
 =====================  ===============  ===================================================
+
+Each reset passes through one register at the boundary, so it takes effect
+one cycle of its clock after the port samples it low. An access that the
+register file performs in the clk cycle before ``rst_n`` reaches it is
+answered OKAY, and the reset then returns the registers to their reset
+values. The slave's outputs are idle from the second ``axil_clk`` edge that
+samples ``axil_rst_n`` low.
 
 A start is accepted from the beat sampled on the second clock edge after the
 one that first samples ``rst_n`` high. The slave raises ``s_axil_awready``
