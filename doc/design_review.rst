@@ -6,8 +6,10 @@ and who were given only the requirements and the plan. They worked concrete
 cases through it and reported faults that they could show. The table keeps
 each fault with its failing case, its severity, the fix taken into the plan
 of record, and the bench run or flow check that must show the fix. The bench
-runs are named as in the specification, section Verification. None of them
-has been run yet.
+runs are named as in the specification, section Verification. Of these,
+``test=workload`` has passed at W = 64 and 80 with the output latency of
+1,600 cycles that the RTL had before the fix of S4. The other bench runs are
+not recorded yet.
 
 .. list-table::
    :header-rows: 1
@@ -69,17 +71,21 @@ has been run yet.
        levels meet frame N+1's first rows.
      - Medium
      - The schedule budgets the bank stalls, the older frame has priority on
-       the BM solver and Chien search, and the worst chain after a worst older
-       frame is shown to end before the decode deadline.
+       the BM solver and Chien search, and the schedule bounds the worst chain
+       after a worst older frame. With the RS decoder as built, that bound
+       passes the decode deadline by 17 cycles at W = 80, but it is
+       pessimistic (see S4).
      - ``test=workload`` with every flip in one bank
    * - R6
      - At CHIEN_WIDTH 96, pass 0 covers sent bits 0 to 95. Errors at bits 5
        and 90 lie in two words, which one word mask cannot carry.
      - Medium
      - The search hands over its root vector with the pass's first sent bit,
-       the corrector splits it into at most two word masks, and the queue
-       counts word masks.
-     - The bench runs at the chosen width, and a synthesis at CHIEN_WIDTH 96
+       the corrector splits it into as many word masks as a pass can touch
+       (two at the chosen width of 80, three at widths where a pass spans
+       three words), and the queue counts word masks.
+     - The bench runs at the chosen width, W = 80, and placement at W = 56,
+       64, 80 and 96 (place-05, place-01, place-06, place-04)
    * - R7
      - The kit's model of fakeram_256x64 ORs each write into the old word. A
        flip from 1 to 0 is lost, and slot reuse ORs frame N+2 into frame N.
@@ -121,6 +127,26 @@ has been run yet.
        and a run of them can only lead to frames reported as late and
        uncorrectable, never to wrong data without the late bit.
      - Open: no bench run drives columns that list different rows yet
+   * - S4
+     - The RS decoder as built takes 231 cycles from start to done at level 2
+       and 167 at level 3, against budgets of 100 and 80. In a simulation of
+       the frame sequencer with the worst correctable frames back to back and
+       10-cycle rows (W = 64), the last pass started at cycle 1,479, about 20
+       cycles before the decode deadline of 1,500.
+     - Medium
+     - The output latency moved from 1,600 to 1,700 cycles and the decode
+       deadline from 1,500 to 1,600, inside the specification's limit of
+       1,780 cycles. The buffer is final by cycle 1,696.
+     - ``test=workload`` (latency and bit-exact output on every frame)
+   * - S5
+     - The frame sequencer synthesizes to about 3,600 cells and the corrector
+       to about 5,600, against plan estimates of 1,500 and 2,000. The
+       sequencer holds two prefetched jobs of 80 bits and an 8-entry fix
+       queue, and the corrector holds the queue of 16 word masks of 64 bits.
+     - Low
+     - None. The block still places near 48,000 cells at W = 80 (48,810 in
+       place-06).
+     - Run record place-width (cells by unit and by width)
 
 Not taken
 ---------

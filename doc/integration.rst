@@ -28,7 +28,8 @@ The LEF gives each pin's position. The stream input should come from the
 channel sequencer on the west side, and the stream output goes to the host
 buffer on the east side. Neither stream has backpressure, so the source must
 send a frame's 592 beats on consecutive cycles and the sink must take every
-output beat.
+output beat. The 513 output beats of a frame start 1,700 clk cycles after its
+first input beat (Puttyroot-ECC interface, section Output stream).
 
 The block routes signals on M1 to M7 and puts its supply straps on M7, so
 the chip can route over it on M8 and M9 only.
@@ -131,6 +132,9 @@ through them in the SS and FF views is an estimate.
 Open items
 ----------
 
-The block is not signed off. No synthesis, layout or sign-off run has been
-made yet, so the size, the clock insertion delay, the power and the hand-off
-views do not exist yet, and every figure in these notes is a plan figure.
+The block is not signed off. It has been synthesized and placed (runs
+place-01 to place-09 in Runs), and with CHIEN_WIDTH at 80 it holds about
+48,800 placed cells (place-06). It has not been through the clock tree,
+routing or sign-off, so the clock insertion delay, the power and the hand-off
+views do not exist yet. The size above and the other figures in these notes
+are plan figures.

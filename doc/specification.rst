@@ -11,14 +11,16 @@ outer code has recovered its missing syndromes.
 The block is one flat ASAP7 macro, ``puttyroot``, closed at 1,100 MHz at the
 slow corner (SS, 0.63 V, 100 C). It takes a frame as 592 beats of 64 bits,
 corrects it in a buffer that holds two frames, and sends 512 data beats and a
-status beat a fixed 1,600 cycles after the frame's first beat. A frame may
+status beat a fixed 1,700 cycles after the frame's first beat. A frame may
 start every 1,184 cycles, which gives 4,096 bytes x 1,100 MHz / 1,184 =
 3,805 MB/s of data.
 
 The ports, registers, status beat and resets are specified in Puttyroot-ECC
 interface, and the units and the signals between them in Puttyroot-ECC
-microarchitecture. No synthesis or layout run has been made yet, so every
-size, time and margin below is a plan figure or an estimate.
+microarchitecture. Figures marked as estimates are still estimates. A figure
+that has been measured names its run, which is a bench run or one of the
+runs place-01 to place-09 in the table of Runs, which took the design
+through placement.
 
 Data flow
 ---------
@@ -39,25 +41,50 @@ applies them to the data banks by read-modify-write or drops them. At levels
 the rows that must be decoded again. At the fixed latency the corrector reads
 the frame out of its slot and appends the status beat.
 
-=====================  ======================  ============================================  ======
-Unit                   Module                  Function                                      Cells
-=====================  ======================  ============================================  ======
-Receiver               stream_receiver         Framing, spacing, slots, boundary registers   600
-Row syndrome unit      row_syndrome            S1 to S15 of each row from 64-bit beats       6,000
-Data writer            data_writer             Eight data words a row into the banks         900
-BM solver              bm_solver               Inversionless Berlekamp-Massey, t = 4, 6, 8   6,000
-Chien search           chien_search            Roots, root count and outer error terms       24,000
-Outer RS decoder       rs_decoder              Errors-and-erasures decode of two columns     5,000
-Corrector              corrector               Mask queue, read-modify-write, output         2,000
-Frame sequencer        frame_sequencer         Slots, levels, row queue, undo passes         1,500
-Registers              ecc_regs, axil_slave    Register file, counters, AXI4-Lite slave      1,500
-=====================  ======================  ============================================  ======
+=====================  ======================  ============================================  ======  ======
+Unit                   Module                  Function                                      Cells   Plan
+=====================  ======================  ============================================  ======  ======
+Receiver               stream_receiver         Framing, spacing, slots, boundary registers   582     600
+Row syndrome unit      row_syndrome            S1 to S15 of each row from 64-bit beats       4,390   6,000
+Data writer            data_writer             Eight data words a row into the banks         523     900
+BM solver              bm_solver               Inversionless Berlekamp-Massey, t = 4, 6, 8   7,367   6,000
+Chien search           chien_search            Roots, root count and outer error terms       16,273  24,000
+Outer RS decoder       rs_decoder              Errors-and-erasures decode of two columns     5,808   5,000
+Corrector              corrector               Mask queue, read-modify-write, output         5,637   2,000
+Frame sequencer        frame_sequencer         Slots, levels, row queue, undo passes         3,633   1,500
+Registers              ecc_regs, axil_slave    Register file, counters, AXI4-Lite slave      1,416   1,500
+Top level              puttyroot               Clock gates, reset boundary registers         335
+=====================  ======================  ============================================  ======  ======
 
-The cell counts are estimates after synthesis at CHIEN_WIDTH = 64, and they
-add up to 47,500, or about 48,000 with the clock gates and boundary
-registers. The Chien search grows in proportion to CHIEN_WIDTH, which is
-accepted from 56 to 96, so the block is about 44,500 cells at 56 and 59,500
-at 96 (estimates).
+The cell counts were measured at CHIEN_WIDTH = 64 on commit 2457bd1, by a
+synthesis that keeps every unit apart so that cells can be counted by unit
+(run record place-width). They add up to about 46,000. The flat netlist is
+optimized across the units and is smaller (40,433 cells after synthesis and
+43,047 placed in place-01), so the table gives the shares of the units rather
+than the size of the block. The Plan column keeps the estimates that the
+floorplan was first sized from.
+
+The Chien search grows with CHIEN_WIDTH (W), which is accepted from 56 to 96
+with the frame period unchanged. CHIEN_WIDTH is set to 80 in the RTL, because
+that width places nearest the planned 48,000 cells:
+
+=======  ========  ============
+W        Run       Placed cells
+=======  ========  ============
+56       place-05  43,503
+64       place-01  43,047
+80       place-06  48,810
+96       place-04  50,830
+=======  ========  ============
+
+The block is therefore about 48,800 placed cells at W = 80, before the clock
+tree and hold repair add their cells.
+
+Pass p of a row covers sent bits pW to pW + W - 1. At widths 56 to 74, 80
+and 96 a pass touches at most two data words, and at 75 to 79 and 81 to 95 a
+pass can cover three. The corrector works out the worst case from
+CHIEN_WIDTH and splits a pass's roots into at most that many word masks: one
+at 64, two at 56, 80 and 96, and three at 88.
 
 =====================  ===============  ===============  =======================================================
 Instance               Macro            Size (um)        Contents
@@ -238,11 +265,11 @@ sequence               Accepted frames, counted from 0 after ``rst_n``
 Decode deadline
 ~~~~~~~~~~~~~~~
 
-No row pass of a frame starts 1,500 cycles or later after its first beat. A
+No row pass of a frame starts 1,600 cycles or later after its first beat. A
 frame that is still being decoded then is uncorrectable and late, and its
 failed_level is the level that was cut off. The untimed model never predicts
-late, and the schedule below shows why valid traffic never reaches the
-deadline.
+late, and the schedule below explains why valid traffic is not expected to
+reach the deadline.
 
 Schedule
 --------
@@ -268,22 +295,24 @@ The schedule rests on these figures:
 =======================================  ==========================================================
 Item                                     Value
 =======================================  ==========================================================
-Passes a row, P = ⌈592 / W⌉              11 at W = 56, 10 at 64, 7 at 96
-BM solver, cycles a job                  8 at t = 4 (required), 10 at t = 6, 12 at t = 8 (estimates)
+Passes a row, P = ⌈592 / W⌉              11 at W = 56, 10 at 64, 8 at 80, 7 at 96, one a cycle
+BM solver, cycles a job                  6 at t = 4 as built (8 required), 10 at t = 6 and 12 at
+                                         t = 8 (estimates)
 Read-modify-write                        2 bank cycles a word mask
 Masks of a row in one bank               4 at level 1. At levels 2 and 3, 4 at W = 64, where a
-                                         pass is one word, and up to 6 and 8 at W = 56 and 96,
-                                         where a pass can touch two words
+                                         pass is one word, and up to 6 and 8 at W = 56, 80 and
+                                         96, where a pass can touch two words
 First level-1 job                        Cycle 20 (estimate)
 Fill of a level                          20 cycles for the first solve and the last result
-RS decode, both columns                  100 cycles at level 2, 80 at level 3 (budget)
+RS decode, both columns                  231 cycles at level 2 and 167 at level 3, from start to
+                                         done, as built (budgets 100 and 80)
 =======================================  ==========================================================
 
-The RS times are budgets for the RS decoder. It takes 64 cycles to read both
-columns, one row a cycle, which leaves 36 cycles at level 2 and 16 at level 3
-for the key equation, the search of the 64 positions and the list of fixes.
-Each cycle that the decoder takes beyond its budget moves every later step of
-the frame by one cycle.
+The RS decoder reads both columns in 64 cycles, one row a cycle, and then
+takes 167 cycles at level 2 and 103 at level 3 for the key equation, the
+search of the 64 positions and the list of fixes. The plan had budgeted 36
+and 16 cycles for this work. Each cycle of the decoder moves every later step
+of the frame by one cycle.
 
 Level 1 and the banks
 ~~~~~~~~~~~~~~~~~~~~~
@@ -305,20 +334,23 @@ At levels 2 and 3 a pass takes the longest of P, the solver's time and the
 row's writes (2 cycles a mask), and a level's n passes take n times that plus
 the fill of 20 cycles.
 
-=======================================  ===========  ===========  ===========
-Step (end cycle)                         W = 56       W = 64       W = 96
-=======================================  ===========  ===========  ===========
-Passes a row, P                          11           10           7
-Input                                    592          592          592
-Level 1                                  849          827          783
-Level-2 RS (+100)                        949          927          883
-Level-2 pass interval                    12           10           12
-Level-2 passes (+8 intervals + 20)       1,065        1,027        999
-Level-3 RS (+80)                         1,145        1,107        1,079
-Level-3 pass interval                    16           12           16
-Level-3 passes (+4 intervals + 20)       1,229        1,175        1,163
-Last read-modify-write                   1,245        1,183        1,179
-=======================================  ===========  ===========  ===========
+=======================================  ===========  ===========  ===========  ===========
+Step (end cycle)                         W = 56       W = 64       W = 80       W = 96
+=======================================  ===========  ===========  ===========  ===========
+Passes a row, P                          11           10           8            7
+Input                                    592          592          592          592
+Level 1                                  849          827          783          783
+Level-2 RS (+231)                        1,080        1,058        1,014        1,014
+Level-2 pass interval                    12           10           12           12
+Level-2 passes (+8 intervals + 20)       1,196        1,158        1,130        1,130
+Level-3 RS (+167)                        1,363        1,325        1,297        1,297
+Level-3 pass interval                    16           12           16           16
+Level-3 passes (+4 intervals + 20)       1,447        1,393        1,381        1,381
+Last read-modify-write (+2 a mask)       1,463        1,401        1,397        1,397
+=======================================  ===========  ===========  ===========  ===========
+
+The last row of level 3 has 8 masks, or 4 at W = 64, so its writes end 16 or
+8 cycles after its pass.
 
 Sharing between frames
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -338,37 +370,60 @@ does not grow from frame to frame. Over a frame period the two units are
 busy for at most the level-1 span (from the first job at cycle 20) and the
 level-2 and level-3 passes.
 
-=======================================  ===========  ===========  ===========
-Figure                                   W = 56       W = 64       W = 96
-=======================================  ===========  ===========  ===========
-Level-2 and level-3 pass time            200          168          200
-Chain end after a worst older frame      1,465        1,371        1,399
-Margin to the 1,500-cycle deadline       35           129          101
-Busy cycles a frame                      1,029        975          963
-Spare of the 1,184-cycle period          155          209          221
-=======================================  ===========  ===========  ===========
+=======================================  ===========  ===========  ===========  ===========
+Figure                                   W = 56       W = 64       W = 80       W = 96
+=======================================  ===========  ===========  ===========  ===========
+Level-2 and level-3 pass time            200          168          200          200
+Chain end after a worst older frame      1,683        1,589        1,617        1,617
+Margin to the 1,600-cycle deadline       -83          11           -17          -17
+Busy cycles a frame                      1,029        975          963          963
+Spare of the 1,184-cycle period          155          209          221          221
+=======================================  ===========  ===========  ===========  ===========
 
 The chain end after a worst older frame is the last read-modify-write plus
-the older frame's pass time plus one younger pass of 20 cycles.
+the older frame's pass time plus one younger pass of 20 cycles (at W = 80,
+1,397 + 200 + 20 = 1,617). The pass time is 8 level-2 intervals and 4
+level-3 intervals, each level with its fill of 20 cycles (8 x 12 + 20 +
+4 x 16 + 20 = 200 at W = 80). The busy cycles are the level-1 span from
+cycle 20 plus the pass time (783 - 20 + 200 = 963 at W = 80).
+
+This bound is pessimistic. It adds every level-2 and level-3 pass of the
+older frame to the younger frame's chain, but those passes end by cycle
+1,683 of the older frame at the latest, which is cycle 499 of the younger,
+so they fall within the younger frame's input. During input the younger
+frame's level 1 is paced by its bank, at 14.1 cycles a row, and not by the
+search, at P cycles a row, so part of the older frame's passes runs in
+solver and search cycles that the younger frame leaves idle. The bound is
+kept as it is, and it shows a negative margin at W = 56, 80 and 96.
 
 Latency and deadline
 ~~~~~~~~~~~~~~~~~~~~
 
-Valid traffic never reaches the decode deadline. The receiver accepts frames
-at least 1,184 cycles apart, so at most two frames share the solver and the
-search, and the worst chain above ends at least 35 cycles before cycle 1,500
-at every accepted width. A frame that fails an RS decode stops there, and one
-that fails after its last level has run no more passes than the worst
-correctable frame. The deadline exists so that no frame can move the output,
-whatever it holds.
+Valid traffic is not expected to reach the decode deadline. The receiver
+accepts frames at least 1,184 cycles apart, so at most two frames share the
+solver and the search. The bound above ends before cycle 1,600 only at
+W = 64, and at the chosen W = 80 it passes the deadline by 17 cycles, but it
+is pessimistic, as explained above. The measurements leave more room. In a
+simulation of the frame sequencer with the worst correctable frames back to
+back and 10-cycle rows (W = 64), the last pass started at cycle 1,479, which
+is 121 cycles before the deadline. The bench run ``test=workload``, which
+sends the same frames, gave no late frame at W = 64 and 80 even with the
+earlier deadline of 1,500 cycles. A frame that fails an RS decode stops
+there, and one that fails after its last level has run no more passes than
+the worst correctable frame. The deadline exists so that no frame can move
+the output, whatever it holds.
 
-The output latency of 1,600 cycles follows from the deadline. A pass that
-starts just before cycle 1,500 gives its result within 64 cycles (at most 12
+The deadline was moved from the plan's 1,500 cycles to 1,600, and the output
+latency from 1,600 to 1,700, because the RS decoder takes 231 and 167 cycles
+against its budgets of 100 and 80 (Puttyroot-ECC design review, row S4).
+
+The output latency of 1,700 cycles follows from the deadline. A pass that
+starts just before cycle 1,600 gives its result within 64 cycles (at most 12
 cycles of solver, 11 search passes and the search pipeline), so every mask of
-the frame is committed or dropped by cycle 1,564. The corrector's queue then
+the frame is committed or dropped by cycle 1,664. The corrector's queue then
 holds at most 16 masks, which take 32 bank cycles, so the buffer is final by
-cycle 1,596. The first output beat leaves at cycle 1,600, 180 cycles inside
-the limit of 1,780, and the status beat at cycle 2,112. The slot is next
+cycle 1,696. The first output beat leaves at cycle 1,700, 80 cycles inside
+the limit of 1,780, and the status beat at cycle 2,212. The slot is next
 written by frame N+2, no earlier than cycle 2,368.
 
 Known limit
@@ -378,9 +433,10 @@ The pass count above assumes that the two columns of a level list the same
 rows. A level-1 miscorrection can leave one of O9 and O11 right, so the two
 columns can list different rows, and level 2 can then need up to 16 passes
 (f plus two for each row that either column lists as an error). A single
-frame of that kind still ends its decode by about cycle 1,350 at W = 56, but
-a run of them can delay each other past cycle 1,500, and the later frames are
-then reported late. This case needs rows with at least 5 errors whose
+frame of that kind still ends its decode by about cycle 1,490 at W = 80 (8
+more level-2 intervals, 1,397 + 8 x 12) and 1,560 at W = 56, but a run of
+them can delay each other past cycle 1,600, and the later frames are then
+reported late. This case needs rows with at least 5 errors whose
 miscorrection leaves one outer symbol right, which has a chance of about one
 in 1,000 for each miscorrected row (estimate). The bench does not build it.
 
@@ -491,11 +547,10 @@ Core at 48%, 10,731 / 0.48                        22,357
 The average of 0.15 um^2 a cell is assumed because XOR trees and pipeline
 registers dominate the design. In the ASAP7 kit an XOR2xp5 takes 0.131 um^2,
 a scan flip-flop (SDFHx1) 0.365 um^2 and a NAND2xp5 0.058 um^2. The core is
-then sqrt(22,357 x 1.6) = 189 um wide and 118 um high. At W = 56 the same
-arithmetic gives about 184 x 115 um, and at W = 96 about 204 x 127 um
-(estimates). The floorplan script sizes the core from the synthesized
-netlist, so these follow the real count, and the die adds a margin of about
-2 um around the core.
+then sqrt(22,357 x 1.6) = 189 um wide and 118 um high. The floorplan script
+sizes the core from the synthesized netlist, so the real core follows the
+real count (184.4 x 114.5 um at W = 64 in place-01), and the die adds a
+margin of about 2 um around the core.
 
 All six macros stand along the north edge, flush with the core edge, in R0 or
 MY only. A macro's pins are all on one side edge (on M4), west in R0 and east
@@ -620,7 +675,7 @@ arithmetic, the encoder, an error injector and the decoder described above.
 The self-checking testbench is written from this specification and the
 interface description by a different author than the RTL, and uses the model
 as its scoreboard. For each accepted frame it compares every output beat
-with the model, bit for bit, and checks that the first beat leaves 1,600
+with the model, bit for bit, and checks that the first beat leaves 1,700
 cycles after the first input beat. It keeps its own count of events to check
 the counters, the interrupt causes and ``LAST_STATUS``. The bench runs are:
 
@@ -648,7 +703,10 @@ test=workload        The worst correctable frame back to back, one every 1,184 c
 The workload run prints ``FIGURE throughput_mbyte_s`` and
 ``FIGURE latency_cycles`` against the targets of 3,800 MB/s and 1,780
 cycles, and its activity gives the power figure. All runs together should
-take under 15 seconds in Verilator.
+take under 15 seconds in Verilator. At W = 64 and 80, with the earlier
+latency of 1,600 cycles, the workload run passed bit-exact on every frame
+with ``latency_cycles`` of 1,600 and no late frame. Its run at the latency
+of 1,700 cycles is not recorded yet.
 
 Sign-off runs every bench run on the synthesized and on the final netlist,
 from random start states, and measures line and branch coverage and the
@@ -667,4 +725,7 @@ cover the rest:
   (utilization, keep-outs, pin sides, macro orientation, chains and routing
   layers).
 
-None of these has been run yet.
+The floorplan check passed on place-01, and the scan shift and four-state
+simulations passed on the placed netlist at W = 64 (run records scan-shift
+and xcheck). The final netlist does not exist yet, so these must be repeated on
+it, and the Vt mix after the ECO and the leakage have not been measured.
