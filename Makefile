@@ -52,7 +52,7 @@ SYNTH_DIR := $(BUILD_DIR)/synth
 export SYNTH_DIR
 export SYNTH_BY_UNIT := 0
 
-.PHONY: synth synth-units floorplan place early eqcheck check-floorplan ci ci-bench ci-flow vt-mix
+.PHONY: synth synth-units floorplan place cts route final early eqcheck check-floorplan ci ci-bench ci-flow vt-mix vt-mix-final clock-report picture signoff
 
 # Synthesis
 synth: $(SYNTH_DIR)/synth.v
@@ -85,6 +85,27 @@ $(LAYOUT_DIR)/place.def: $(LAYOUT_DIR)/floorplan.odb $(FLOW_COMMON) \
     flow/place.tcl flow/scan_stitch.tcl flow/pins.tcl flow/report.tcl flow/checks.tcl
 	$(PNR) flow/place.tcl 2>&1 | tee $(LAYOUT_DIR)/place.log
 
+cts: $(LAYOUT_DIR)/cts.odb
+
+$(LAYOUT_DIR)/cts.odb: $(LAYOUT_DIR)/place.def $(FLOW_COMMON) flow/cts.tcl flow/report.tcl
+	$(PNR) flow/cts.tcl 2>&1 | tee $(LAYOUT_DIR)/cts.log
+
+route: $(LAYOUT_DIR)/route.odb
+
+$(LAYOUT_DIR)/route.odb: $(LAYOUT_DIR)/cts.odb $(FLOW_COMMON) flow/route.tcl flow/report.tcl
+	$(PNR) flow/route.tcl 2>&1 | tee $(LAYOUT_DIR)/route.log
+
+final: $(LAYOUT_DIR)/final.gds
+
+$(LAYOUT_DIR)/final.def: $(LAYOUT_DIR)/route.odb $(FLOW_COMMON) flow/final.tcl
+	$(PNR) flow/final.tcl 2>&1 | tee $(LAYOUT_DIR)/final.log
+
+$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def scripts/stream_gds.py
+	$(PYTHON_EXE) scripts/stream_gds.py --def $< --out $@ --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --tech-lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
+	  --gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+	  $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
+
 # Checks
 early: $(LAYOUT_DIR)/place.def
 	signoff run signoff/$(TOP).toml --early $<
@@ -99,6 +120,34 @@ check-floorplan: $(LAYOUT_DIR)/place.def
 vt-mix: $(LAYOUT_DIR)/place.def
 	python3 scripts/vt_mix.py $(SYNTH_DIR)/synth.v
 	python3 scripts/vt_mix.py $<
+
+vt-mix-final: $(LAYOUT_DIR)/final.def
+	python3 scripts/vt_mix.py $<
+
+# Clock trees and utilization of the routed database, one corner a session
+clock-report: $(LAYOUT_DIR)/route.odb
+	for corner in slow fast; do \
+	  REPORT_CORNER=$$corner REPORT_DB=$< $(PNR) flow/clock_report.tcl 2>&1 \
+	    | tee $(LAYOUT_DIR)/clock_report_$$corner.log || exit 1; \
+	done
+
+# Layout picture
+picture: $(LAYOUT_DIR)/final.def flow/picture.tcl
+	PICTURE=$(LAYOUT_DIR)/layout.png QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl
+
+# Sign-off
+# A clean build to GDS, the sign-off command, and the project's own checks.
+# Every step runs, and the target fails if any of them failed.
+signoff:
+	rm -rf $(BUILD_DIR)
+	$(MAKE) final
+	status=0; \
+	signoff run signoff/$(TOP).toml || status=1; \
+	$(MAKE) xcheck || status=1; \
+	$(MAKE) scan-shift SCAN_NETLIST=$(LAYOUT_DIR)/final.v || status=1; \
+	$(MAKE) vt-mix-final || status=1; \
+	$(MAKE) clock-report || status=1; \
+	exit $$status
 
 # Continuous integration
 ci: ci-bench ci-flow

@@ -35,3 +35,34 @@ set clock_layers M4-M7
 set place_density 0.60
 set scan_chains 8
 set lockup_cell DLLx1_ASAP7_75t_L
+
+# Clock tree
+set clock_max_slew 60
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_cluster_size 20
+set clock_cluster_diameter 50
+set clock_delay_buffer BUFx4_ASAP7_75t_L
+set clock_balance_tolerance 10
+set setup_margin 10
+set hold_margin 5
+
+# Routing
+set route_adjustment_lower {M2-M3 0.20}
+set route_adjustment_upper {M4-M7 0.10}
+set route_setup_floor -30
+# Three edges west of the centre stay one track over the reserve, where the
+# router still finds free tracks. They are let through until the placement
+# there is spread.
+set route_max_overflow 3
+set route_iterations 30
+
+# Fill
+# Every flavour's fill is offered, since a gap takes the implant of the cells
+# beside it.
+set fill_cells {}
+foreach flavour {L SL R} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$flavour
+  }
+}
