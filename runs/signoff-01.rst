@@ -21,6 +21,11 @@ The report's lines, as printed::
   PASS  corners      11 of 11 items passed, 164 s
   PASS  lvs          7 of 7 items passed, 212 s
   PASS  equiv        6 of 6 items passed, 301 s
+  PASS  exceptions   3 of 3 items passed, 461 s
+  PASS  clocks       16 of 16 items passed, 461 s
+  PASS  constrained  19 of 19 items passed, 461 s
+  PASS  sdc          21 of 21 items passed, 461 s
+  PASS  macros       11 of 11 items passed, 546 s
 
 Setup, hold and the electrical limits pass in both modes at SS and FF, on
 extracted wires. The worst functional setup paths at SS end at
@@ -61,13 +66,21 @@ merge, given only the SLVT library's GDS, stopped with "81 cells have no
 layout" and exit code 1. The clock report, pointed at a database that does
 not exist, stopped at ``read_db`` and make failed.
 
+The clocks check, which holds the clock-pin slew, the built trees and the
+port registers' skew, passed at every corner.
+
+When this record was written, after 16 minutes, the run had not yet reported
+routing, drc, power, ir, the bench runs, gate simulation, coverage or
+mutants, so those results are unknown here and no verdict line was read.
+
 Misses
 ------
 
 Each miss stands in the pending list. The structure check wants an
 ``[[allow]]`` entry for the 33 address and data inputs that the register
-file does not decode. The remaining items of this run are given in the
-pending list as the report gave them.
+file does not decode. The router's own checker left one M4 spacing marker at the syndrome
+column's pins (route-01), which the routing check is expected to report, and
+it is listed too.
 
 Not checked
 -----------
