@@ -26,6 +26,8 @@ The report's lines, as printed::
   PASS  constrained  19 of 19 items passed, 461 s
   PASS  sdc          21 of 21 items passed, 461 s
   PASS  macros       11 of 11 items passed, 546 s
+  FAIL  routing      4 of 5 items passed, 715 s
+          fail rules/Metal_Spacing/M4: 1 in .../routing/violations.txt: _06620_ and inst:u_syn_ram1.u_macro at 39.918 99.384 um
 
 Setup, hold and the electrical limits pass in both modes at SS and FF, on
 extracted wires. The worst functional setup paths at SS end at
@@ -69,8 +71,8 @@ not exist, stopped at ``read_db`` and make failed.
 The clocks check, which holds the clock-pin slew, the built trees and the
 port registers' skew, passed at every corner.
 
-When this record was written, after 16 minutes, the run had not yet reported
-routing, drc, power, ir, the bench runs, gate simulation, coverage or
+When this record was written, after 12 minutes, the run had not yet reported
+drc, power, ir, the bench runs, gate simulation, coverage or
 mutants, so those results are unknown here and no verdict line was read.
 
 Misses
@@ -79,8 +81,7 @@ Misses
 Each miss stands in the pending list. The structure check wants an
 ``[[allow]]`` entry for the 33 address and data inputs that the register
 file does not decode. The router's own checker left one M4 spacing marker at the syndrome
-column's pins (route-01), which the routing check is expected to report, and
-it is listed too.
+column's pins (route-01), and the routing check failed on it.
 
 Not checked
 -----------
