@@ -71,7 +71,7 @@ not exist, stopped at ``read_db`` and make failed.
 The clocks check, which holds the clock-pin slew, the built trees and the
 port registers' skew, passed at every corner.
 
-When this record was written, after 12 minutes, the run had not yet reported
+When this record was written, after about 17 minutes, the run had not yet reported
 drc, power, ir, the bench runs, gate simulation, coverage or
 mutants, so those results are unknown here and no verdict line was read.
 
