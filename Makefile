@@ -152,8 +152,9 @@ signoff:
 # Continuous integration
 ci: ci-bench ci-flow
 
+# The bench passes, so mutants and coverage run with it on every landing.
 ci-bench:
-	signoff run signoff/$(TOP).toml --only lock,design,bench
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/ci-bench
 
 ci-flow: place
 	$(MAKE) eqcheck
