@@ -37,3 +37,20 @@ reason = "Scan flops and their eight chains are added after global placement, so
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "Lockup latch where a scan chain passes from the axil_clk flops to the clk flops. It is transparent while axil_clk is low and holds the last axil_clk bit for half a cycle in shift."
+
+[[allow]]
+what = "unread_input"
+names = [
+  "s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]",
+  "s_axil_awaddr[1]", "s_axil_wdata[3]", "s_axil_wdata[4]",
+  "s_axil_wdata[5]", "s_axil_wdata[6]", "s_axil_wdata[7]", "s_axil_wdata[8]",
+  "s_axil_wdata[9]", "s_axil_wdata[10]", "s_axil_wdata[11]",
+  "s_axil_wdata[12]", "s_axil_wdata[13]", "s_axil_wdata[14]",
+  "s_axil_wdata[15]", "s_axil_wdata[16]", "s_axil_wdata[17]",
+  "s_axil_wdata[18]", "s_axil_wdata[19]", "s_axil_wdata[20]",
+  "s_axil_wdata[21]", "s_axil_wdata[22]", "s_axil_wdata[23]",
+  "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]",
+  "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]",
+  "s_axil_wdata[30]", "s_axil_wdata[31]"
+]
+reason = "Registers are 32-bit words, so address bits 1:0 are not decoded. No register field lies behind write data bits 31:3, and those bits of a write are ignored."
