@@ -52,7 +52,7 @@ SYNTH_DIR := $(BUILD_DIR)/synth
 export SYNTH_DIR
 export SYNTH_BY_UNIT := 0
 
-.PHONY: synth synth-units floorplan place cts route final early eqcheck check-floorplan ci ci-bench ci-flow vt-mix vt-mix-final clock-report picture signoff
+.PHONY: synth synth-units floorplan place cts route eco final early eqcheck check-floorplan ci ci-bench ci-flow vt-mix vt-mix-final clock-report picture signoff
 
 # Synthesis
 synth: $(SYNTH_DIR)/synth.v
@@ -95,9 +95,14 @@ route: $(LAYOUT_DIR)/route.odb
 $(LAYOUT_DIR)/route.odb: $(LAYOUT_DIR)/cts.odb $(FLOW_COMMON) flow/route.tcl flow/report.tcl
 	$(PNR) flow/route.tcl 2>&1 | tee $(LAYOUT_DIR)/route.log
 
+eco: $(LAYOUT_DIR)/eco.odb
+
+$(LAYOUT_DIR)/eco.odb: $(LAYOUT_DIR)/route.odb $(FLOW_COMMON) flow/eco.tcl flow/report.tcl
+	$(PNR) flow/eco.tcl 2>&1 | tee $(LAYOUT_DIR)/eco.log
+
 final: $(LAYOUT_DIR)/final.gds
 
-$(LAYOUT_DIR)/final.def: $(LAYOUT_DIR)/route.odb $(FLOW_COMMON) flow/final.tcl
+$(LAYOUT_DIR)/final.def: $(LAYOUT_DIR)/eco.odb $(FLOW_COMMON) flow/final.tcl
 	$(PNR) flow/final.tcl 2>&1 | tee $(LAYOUT_DIR)/final.log
 
 $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def scripts/stream_gds.py
@@ -125,7 +130,7 @@ vt-mix-final: $(LAYOUT_DIR)/final.def
 	python3 scripts/vt_mix.py $<
 
 # Clock trees and utilization of the routed database, one corner a session
-clock-report: $(LAYOUT_DIR)/route.odb
+clock-report: $(LAYOUT_DIR)/eco.odb
 	for corner in slow fast; do \
 	  REPORT_CORNER=$$corner REPORT_DB=$< $(PNR) flow/clock_report.tcl 2>&1 \
 	    | tee $(LAYOUT_DIR)/clock_report_$$corner.log || exit 1; \

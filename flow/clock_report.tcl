@@ -24,7 +24,12 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Extract the wires
+# Timing reads the extracted wires only from a SPEF.
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(LAYOUT_DIR)/clock_report_$corner.spef
+read_spef $::env(LAYOUT_DIR)/clock_report_$corner.spef
 
 # Collect the registers on data port paths
 # Ports reach their registers through port buffers and chains of hold

@@ -33,6 +33,7 @@ set clock_layers M4-M7
 
 # Placement
 set place_density 0.60
+set place_routing_target 0.9
 set scan_chains 8
 set lockup_cell DLLx1_ASAP7_75t_L
 
@@ -43,7 +44,11 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_cluster_size 20
 set clock_cluster_diameter 50
 set clock_delay_buffer BUFx4_ASAP7_75t_L
-set clock_balance_tolerance 10
+set clock_delay_cells {}
+foreach size {2 3 4 5 6f 8 10 12} {
+  lappend clock_delay_cells BUFx${size}_ASAP7_75t_L
+}
+set clock_balance_tolerance 5
 set setup_margin 10
 set hold_margin 5
 
@@ -51,10 +56,7 @@ set hold_margin 5
 set route_adjustment_lower {M2-M3 0.20}
 set route_adjustment_upper {M4-M7 0.10}
 set route_setup_floor -30
-# Three edges west of the centre stay one track over the reserve, where the
-# router still finds free tracks. They are let through until the placement
-# there is spread.
-set route_max_overflow 3
+set route_max_overflow 0
 set route_iterations 30
 
 # Fill

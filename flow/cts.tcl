@@ -106,33 +106,10 @@ foreach entry $sram_clock_pins {
 }
 estimate_parasitics -placement
 
-# Balance the two trees
-# Paths between clk and axil_clk are timed as one 909 ps cycle, so the
-# shorter tree is delayed at its root until the mean register arrivals agree
-# at SS.
-set ::clock_tree_built 1
-set delay_buffers 0
-while {1} {
-  set core_mean [mean_clock_arrival clk slow]
-  set bus_mean [mean_clock_arrival axil_clk slow]
-  set gap [expr {$core_mean - $bus_mean}]
-  puts [format "cts: mean arrival clk %.1f ps, axil_clk %.1f ps" $core_mean $bus_mean]
-  if {abs($gap) <= $clock_balance_tolerance || $delay_buffers >= 12} {
-    break
-  }
-  set port [expr {$gap > 0 ? "axil_clk" : "clk"}]
-  set root [[$block findBTerm $port] getNet]
-  set box [[$block findBTerm $port] getBBox]
-  insert_buffer -buffer_cell $clock_delay_buffer -net [$root getName] \
-    -location [list [expr {double([$box xCenter]) / $dbu}] [expr {double([$box yMax]) / $dbu + 2.0}]] \
-    -buffer_name clock_balance_${port}_$delay_buffers -net_name clock_balance_${port}_net_$delay_buffers
-  incr delay_buffers
-  estimate_parasitics -placement
-}
-puts "cts: $delay_buffers delay buffers at the tree roots"
-
 # Read the constraints against the built tree
-# Port delays now count from the mean register arrival.
+# Port delays now count from the mean register arrival. The two trees are
+# balanced later, on global routes.
+set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 set_max_transition -clock_path $clock_max_slew [all_clocks]

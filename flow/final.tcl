@@ -3,8 +3,8 @@
 source flow/setup.tcl
 source flow/config.tcl
 
-# Read the routed stage
-read_db $::env(LAYOUT_DIR)/route.odb
+# Read the routed stage after its ECO
+read_db $::env(LAYOUT_DIR)/eco.odb
 set block [ord::get_db_block]
 
 # Fill the rows

@@ -20,8 +20,17 @@ source flow/scan_stitch.tcl
 global_connect
 source flow/pins.tcl
 
-# Place for timing
-global_placement -timing_driven -density $place_density
+# Place for timing and routing
+# The Chien array's AO32 and XOR cells fill under half of their area, but
+# with the locator broadcast and the result buses back to the syndrome column
+# their edges ran one track over the global router's reserve. The placer
+# swells the cells of such tiles until demand is 90% of the reserve it reads
+# here, since repair on global routes later adds hold buffers and upsizes
+# cells in the same tiles.
+set_global_routing_layer_adjustment {*}$route_adjustment_lower
+set_global_routing_layer_adjustment {*}$route_adjustment_upper
+global_placement -timing_driven -routability_driven -routability_target_rc_metric $place_routing_target \
+  -density $place_density
 write_db $::env(LAYOUT_DIR)/global_place.odb
 
 # Repair and legalize

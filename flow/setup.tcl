@@ -24,3 +24,19 @@ proc read_constraints {file} {
     error "constraints: $unmatched names in $file match nothing"
   }
 }
+
+# Take a buffer out and give its loads to its input net.
+proc remove_buffer {buffer} {
+  set block [ord::get_db_block]
+  set input [[$buffer getFirstInput] getNet]
+  set output [[$buffer getFirstOutput] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $buffer} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+  return $input
+}
