@@ -2,13 +2,18 @@ Runs
 ====
 
 Runs place-01 to place-09 were made from commit 2457bd1 with ``make place``,
-the variants as their records describe. Later runs were made from commit
-cf0723f (CHIEN_WIDTH = 80) with ``make place``, ``make cts`` and
-``make route``. Slack is setup at SS and hold at FF, in the functional
-constraints with ``scan_en`` left open as the flow reads them. It is measured
-on estimated wires with ideal clocks after placement, on estimated wires with
-the built tree after the tree, on global routes at global routing, and on
-extracted wires after detailed routing.
+the variants as their records describe. Runs place-10 to route-03 were made
+from commit cf0723f (CHIEN_WIDTH = 80) with ``make place``, ``make cts`` and
+``make route``. Runs place-11 to eco-01 were made from a fresh synthesis of
+the RTL of commit 2555c61 (checkout 2d6e166), with the flow of commit
+9bca0c8 and the variants that ``signoff-02.rst`` describes. place-13 and
+cts-05 were made twice, with the same results.
+
+Slack is setup at SS and hold at FF, in the functional constraints with
+``scan_en`` left open as the flow reads them. It is measured on estimated
+wires with ideal clocks after placement, on estimated wires with the built
+tree after the tree, on global routes at global routing, and on extracted
+wires after detailed routing.
 
 ========  ===========================  ================  =======  ============  ======  ========  ========  ====  =========  ============
 Run       Netlist                      Stage             clk WNS  axil_clk WNS  TNS     Hold WNS  Overflow  DRC   Cell area  Placed cells
@@ -28,13 +33,27 @@ cts-02    W = 80, SRAM leaf buffers    clock tree        5.2      100.4         
 route-01  cts-01, stock adjustment     global routing    25.5     94.9          0       6.2       1,601     none  8,301.2    56,173
 route-02  cts-01, 0.20 and 0.10        global routing    13.4     99.4          0       6.2       4         none  8,328.6    56,627
 route-03  cts-02, 0.20 and 0.10        detailed routing  25.2     112.6         0       5.4       3         1     8,149.0    54,024
+place-11  W = 80, routing aim 1.0      placement         44.0     182.6         0       -40.1     none      none  7,508.7    48,673
+cts-03    place-11, no balance         clock tree        8.4      94.2          0       5.1       none      none  8,007.5    53,138
+route-04  cts-03                       global routing    41.9     not kept      0       7.8       5         none  not kept   not kept
+place-12  place-11, AO32 padded        placement         22.7     196.1         0       -40.6     none      none  7,504.6    48,765
+cts-04    place-12, no balance         clock tree        9.0      117.0         0       5.1       none      none  7,994.0    53,000
+route-05  cts-04                       global routing    35.6     82.4          0       7.9       5         none  8,121.0    53,813
+place-13  W = 80, routing aim 0.9      placement         18.4     183.1         0       -39.7     none      none  7,509.8    48,687
+cts-05    place-13, no balance         clock tree        14.8     129.4         0       5.1       none      none  8,036.3    53,453
+route-06  cts-05, balanced             detailed routing  27.6     111.5         0       6.1       0         1     8,139.6    54,467
+route-07  cts-05, balanced, trimmed    detailed routing  43.9     81.0          0       6.5       0         1     8,134.9    54,406
+eco-01    route-07                     routing ECO       43.9     68.0          0       6.8       0         1     8,134.8    54,405
 ========  ===========================  ================  =======  ============  ======  ========  ========  ====  =========  ============
 
 Slacks and TNS are in ps, cell area in um2. W is CHIEN_WIDTH. TNS is the
 sum over both clocks. Cell area and placed cells leave out taps and macros.
 Up to place-10, hold is left to the clock tree step. Overflow counts global
 routing edges over the reserved capacity, and DRC the detailed router's
-markers.
+markers. The layout tool times extracted wires only once they are written to
+a SPEF and read back, which the flow does from route-07 on. The detailed
+routing figures of route-03 and route-06 are therefore on global-route
+estimates. Only the gate line of route-04 was kept.
 
 Records
 -------
@@ -50,4 +69,6 @@ Record                                 Decision
 ``cts-01.rst``                         Each SRAM gets its own leaf clock buffer (cts-01, cts-02)
 ``route-01.rst``                       Global routing keeps less of M4 to M7 free (route-01 to 03)
 ``signoff-01.rst``                     First whole sign-off, on route-03, and the misses it left
+``signoff-02.rst``                     Routing aim, tree balance on routed wires and the routing ECO
+                                       (place-11 to eco-01), and the second whole sign-off
 =====================================  ==========================================================
