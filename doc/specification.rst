@@ -725,7 +725,17 @@ cover the rest:
   (utilization, keep-outs, pin sides, macro orientation, chains and routing
   layers).
 
-The floorplan check passed on place-01, and the scan shift and four-state
-simulations passed on the placed netlist at W = 64 (run records scan-shift
-and xcheck). The final netlist does not exist yet, so these must be repeated on
-it, and the Vt mix after the ECO and the leakage have not been measured.
+The floorplan check passed on every placement from place-01 on. The scan
+shift passed on the final netlist of eco-01, and the four-state simulation on
+the RTL and the synthesized netlist, not yet on the routed one (run record
+signoff-02). The Vt mix after the ECO and the leakage have not been measured,
+because the leakage-recovery ECO is not written.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 2555c61. At that commit the bench, coverage and
+mutants pass, and the whole sign-off run of signoff-02 passed gate-level
+simulation, equivalence and the RTL comparison on the final netlist. A later
+change to ``rtl/`` needs a reason from a report, a review or a failing test,
+and the same checks again.
