@@ -10,48 +10,51 @@ flat ASAP7 macro, `puttyroot`, for 1,100 MHz at the slow corner, with four
 
 ![Routed layout of puttyroot](doc/layout.png)
 
-The picture is the routed layout of run route-03 (commit cf0723f): the six
-SRAMs along the north edge, the stream input on the west edge and the output
-on the east.
+The picture is the routed layout of run eco-01 (flow of commit 9bca0c8,
+RTL of commit 2555c61): the six SRAMs along the north edge, the stream input
+on the west edge and the output on the east.
 
 **Status: not signed off.** The design is synthesized, placed, routed and
-streamed to GDS, and the first whole sign-off run (signoff-01) left the misses
-listed in `signoff/pending`. The leakage-recovery ECO has not been written.
+streamed to GDS. The last whole sign-off run (signoff-02) passed 25 checks,
+among them slack in both modes at SS and FF, gate-level simulation,
+equivalence, DRC, LVS and power, and left the misses listed in
+`signoff/pending`. The leakage-recovery ECO has not been written.
 
 ## Targets and results
 
-| Target | Limit | Measured | Run, commit |
+| Target | Limit | Measured | Run |
 |---|---|---|---|
-| clk at SS | 909 ps | met, setup WNS +25.2 ps routed | route-03, cf0723f |
-| Hold at FF | 8 ps uncertainty | met, WNS +5.4 ps routed | route-03, cf0723f |
-| Sign-off slack, both modes, SS and FF | no negative slack | pass | signoff-01, cf0723f |
-| Throughput | at least 3,800 MB/s | 3,805.8 MB/s | bench `test=workload`, 2555c61 |
-| Frame latency, equal for every frame | at most 1,780 cycles | 1,700 cycles | bench `test=workload`, 2555c61 |
-| Placed cells | about 48,000 | 48,810 placed, 54,024 after clock tree and hold repair | place-10, route-03, cf0723f |
-| Utilization | 48% | 48.00% at floorplan, 52.47% routed | place-10, signoff-01, cf0723f |
-| SLVT share | at most 25% of cells | 0.8% | signoff-01, cf0723f |
+| clk at SS, both modes, extracted | 909 ps, no negative slack | met, worst setup slack +54.3 ps | signoff-02 |
+| Hold at FF | no negative slack | met, worst hold slack +6.4 ps | signoff-02 |
+| Throughput | at least 3,800 MB/s | 3,805.8 MB/s | signoff-02, `test=workload` |
+| Frame latency, equal for every frame | at most 1,780 cycles | 1,700 cycles | signoff-02, `test=workload` |
+| Placed cells | about 48,000 | 48,687 placed, 54,405 after clock tree and hold repair | place-13, eco-01 |
+| Utilization | 48% | 47.99% at floorplan, 52.36% routed | place-13, signoff-02 |
+| Routing | no overflow, no marker | no overflow, 1 marker at a syndrome RAM pin | eco-01 |
+| Static IR drop | 2% a rail | 2.66% VDD, 2.24% VSS, at the SRAM pins | signoff-02 |
+| Power at the workload | | 45.4 mW | signoff-02 |
+| SLVT share | at most 25% of cells | 1.2% | signoff-02 |
 | RVT share after leakage recovery | at least 35% of cells | 0.0%, ECO not written | open |
-| Static IR drop | 2% a rail | see `runs/signoff-01.rst` | signoff-01, cf0723f |
-| Coverage | 90% lines and branches | 98.3% lines, 97.6% branches | `signoff --only coverage`, 9e14021 |
-| Mutants | 26 of 30, 14 of 20 control | 27 of 30 and 19 of 20 caught | `signoff --only mutants`, cf0723f |
+| Coverage | 90% lines and branches | pass | signoff-02 |
+| Mutants | 26 of 30, 14 of 20 control | pass | signoff-02 |
 
-The bench figures at commit 2555c61 come from `signoff run --only
-lock,design,bench`. The layout figures come from the RTL before the latency
-moved from 1,600 to 1,700 cycles, which changed two counters' constants, so
-they stand until the layout is rebuilt at 2555c61 or later.
+Every figure of the table comes from the whole sign-off run signoff-02 and
+the stage runs it took, with the RTL of commit 2555c61 and the flow of commit
+9bca0c8. `runs/runs.rst` has every run.
 
 ## What is closed and what is open
 
 Closed: the specification, reference model and testbench; all twelve bench
-runs bit-exact against the model; coverage and mutants; synthesis and
-placement at the chosen `CHIEN_WIDTH` of 80; equivalence of the placed
-netlist with the RTL; the floorplan and scan checks; the clock trees, routing
-and GDS of route-03.
+runs bit-exact against the model, on the RTL and on the final netlist;
+coverage and mutants; synthesis, placement, clock trees and routing at the
+chosen `CHIEN_WIDTH` of 80, with timing met at both corners in both modes;
+equivalence; DRC and LVS; the floorplan, scan shift and four-state checks.
+The RTL is frozen at commit 2555c61.
 
-Open, each with its figure in `signoff/pending`: the structure check's
-unread inputs, one router spacing marker, three global-routing edges over the
-reserve, and the RVT floor of the leakage-recovery ECO. The RTL is not
-frozen yet.
+Open, each with its figure in `signoff/pending`: the static IR drop at the
+SRAM supply pins, one router spacing marker between the two stacked syndrome
+RAMs, the sign-off figures not yet recorded in `runs/signoff.csv`, and the RVT
+floor of the leakage-recovery ECO.
 
 ## Using the repository
 
