@@ -52,7 +52,7 @@ SYNTH_DIR := $(BUILD_DIR)/synth
 export SYNTH_DIR
 export SYNTH_BY_UNIT := 0
 
-.PHONY: synth synth-units floorplan place cts route eco final early eqcheck check-floorplan ci ci-bench ci-flow vt-mix vt-mix-final clock-report picture signoff
+.PHONY: synth synth-units floorplan place cts route eco final early equivalence check-floorplan ci ci-bench ci-flow vt-mix vt-mix-final clock-report picture signoff
 
 # Synthesis
 synth: $(SYNTH_DIR)/synth.v
@@ -115,8 +115,8 @@ $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def scripts/stream_gds.py
 early: $(LAYOUT_DIR)/place.def
 	signoff run signoff/$(TOP).toml --early $<
 
-eqcheck: $(LAYOUT_DIR)/place.def
-	$(LEC) $(LAYOUT_DIR)/place.v $(BUILD_DIR)/eqcheck
+equivalence: $(LAYOUT_DIR)/place.def
+	$(LEC) $(LAYOUT_DIR)/place.v $(BUILD_DIR)/equivalence
 
 check-floorplan: $(LAYOUT_DIR)/place.def
 	python3 scripts/check_floorplan.py --config flow/config.tcl \
@@ -162,7 +162,7 @@ ci-bench:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/ci-bench
 
 ci-flow: place
-	$(MAKE) eqcheck
+	$(MAKE) equivalence
 	$(MAKE) early
 	$(MAKE) check-floorplan
 	$(MAKE) vt-mix
