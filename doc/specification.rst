@@ -552,12 +552,15 @@ sizes the core from the synthesized netlist, so the real core follows the
 real count (184.4 x 114.5 um at W = 64 in place-01), and the die adds a
 margin of about 2 um around the core.
 
-All six macros stand along the north edge, flush with the core edge, in R0 or
-MY only. A macro's pins are all on one side edge (on M4), west in R0 and east
-in MY, and each pin edge faces its own channel of about 10 um that opens to
+All six macros stand along the north edge, in R0 or MY only, and all but the
+lower syndrome RAM are flush with the core edge. A macro's pins are all on
+one side edge (on M4), west in R0 and east in MY, and each pin edge faces its own channel of about 10 um that opens to
 the south. The two syndrome RAMs are stacked in R0 into one column of
-43.2 um, with its west edge at about 20% of the width (38 um) and its pins
-facing a channel on its west side. The four data banks follow as two
+45.36 um, with a gap of 2.16 um (eight rows) between them. The gap keeps the
+upper RAM's lowest M4 pins 72 nm or more from the lower RAM's M4 obstruction,
+as the spacing rule needs, and keeps both RAMs' pins on the M4 tracks. The
+column's west edge is at about 20% of the width (38 um), and its pins face a
+channel on its west side. The four data banks follow as two
 back-to-back pairs, slot A and then slot B. In each pair the west bank is in
 R0 and the east bank in MY, so the pins face outward.
 

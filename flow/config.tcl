@@ -6,6 +6,10 @@ set core_aspect 1.6
 set core_margin 2.16
 set site_name asap7sc7p5t
 set syndrome_column_at 0.20
+# The lower syndrome RAM stands eight rows below the upper one, which keeps
+# both on the M4 tracks and clears the upper RAM's lowest pins of the M4
+# obstruction below them.
+set syndrome_gap 2.16
 set channel_width 10.0
 set macro_halo 1.0
 set tap_cell TAPCELL_ASAP7_75t_L
@@ -23,8 +27,9 @@ set m5_strap_width 0.12
 set m5_strap_pitch 5.4
 set m6_strap_width 0.288
 set m6_strap_pitch 10.8
+set sram_m6_strap_pitch 2.7
 set m7_strap_width 0.544
-set m7_strap_pitch 21.6
+set m7_strap_pitch 10.8
 set m7_cut_pitch {0.34 0.08}
 
 # Routing layers

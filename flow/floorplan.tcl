@@ -94,7 +94,7 @@ set ram_height [expr {double([[[lindex $syndrome_rams 0] getMaster] getHeight]) 
 
 set column_x [expr {$core_left + round($syndrome_column_at * $core_width / $site_width) * $site_width}]
 set x [expr {$column_x}]
-foreach ram $syndrome_rams offset [list $ram_height [expr {2 * $ram_height}]] {
+foreach ram $syndrome_rams offset [list $ram_height [expr {2 * $ram_height + $syndrome_gap}]] {
   place_macro -macro_name [$ram getName] -location [list $x [expr {$core_top - $offset}]] -orientation R0 -exact
 }
 set x [expr {$x + $ram_width + $channel_width}]
@@ -120,7 +120,7 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
 # through placement and are made soft before hold repair, so that the SRAM
 # inputs' hold buffers can stand there.
 set channel_bottom [expr {$core_top - $bank_height}]
-set syndrome_bottom [expr {$core_top - 2 * $ram_height}]
+set syndrome_bottom [expr {$core_top - 2 * $ram_height - $syndrome_gap}]
 set bank_left [expr {double([[[lindex $data_banks 0] getBBox] xMin]) / $dbu}]
 set pair_a_right [expr {double([[[lindex $data_banks 1] getBBox] xMax]) / $dbu}]
 set pair_b_left [expr {double([[[lindex $data_banks 2] getBBox] xMin]) / $dbu}]

@@ -84,6 +84,10 @@ def read_def(path, sites):
         fail(f"{path} has no units or die area")
     scale = float(units.group(1))
     design["die"] = [int(value) / scale for value in die.groups()]
+    tracks = re.search(r"^TRACKS Y -?\d+ DO \d+ STEP (\d+) LAYER M4 ;", text, re.M)
+    if not tracks:
+        fail(f"{path} has no M4 tracks")
+    design["m4_pitch"] = int(tracks.group(1)) / scale
     design["rows"] = []
     for match in re.finditer(r"^ROW \S+ (\S+) (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
         if match.group(1) not in sites:
@@ -202,9 +206,17 @@ def check_macros(design, lefs, settings, core, report):
         report.check(component["orient"] in ("N", "FN"), f"macro {name} is in R0 or MY ({component['orient']})")
         inside = boxes[name][0] >= core[0] - 1e-3 and boxes[name][2] <= core[2] + 1e-3 and boxes[name][1] >= core[1] - 1e-3
         report.check(inside, f"macro {name} lies inside the core")
-    report.check(all(abs(boxes[name][3] - core[3]) < 1e-3 for name in [rams[0]] + banks)
-                 and abs(boxes[rams[1]][3] - boxes[rams[0]][1]) < 1e-3 and abs(boxes[rams[1]][0] - boxes[rams[0]][0]) < 1e-3,
-                 "macros: banks and the syndrome column are flush with the core's north edge")
+    report.check(all(abs(boxes[name][3] - core[3]) < 1e-3 for name in [rams[0]] + banks),
+                 "macros: banks and the upper syndrome RAM are flush with the core's north edge")
+
+    # the lower RAM's pins stay on the M4 tracks that the upper one's meet
+    gap = boxes[rams[0]][1] - boxes[rams[1]][3]
+    steps = (boxes[rams[0]][1] - boxes[rams[1]][1]) / design["m4_pitch"]
+    on_tracks = abs(steps - round(steps)) < 1e-3
+    report.check(abs(gap - settings["syndrome_gap"]) < 1e-3 and gap > 0 and on_tracks
+                 and abs(boxes[rams[1]][0] - boxes[rams[0]][0]) < 1e-3,
+                 f"macros: lower syndrome RAM {round(gap, 3) + 0.0:.3f} um below the upper one, aligned west, "
+                 f"{'both' if on_tracks else 'not both'} on the M4 tracks")
 
     # order and pin edges, west to east
     column_west = boxes[rams[0]][0]
