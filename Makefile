@@ -138,7 +138,9 @@ clock-report: $(LAYOUT_DIR)/eco.odb
 
 # Layout picture
 picture: $(LAYOUT_DIR)/final.def flow/picture.tcl
-	PICTURE=$(LAYOUT_DIR)/layout.png QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl
+	PICTURE=$(LAYOUT_DIR)/layout_full.png QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl
+	convert $(LAYOUT_DIR)/layout_full.png -resize 640x -colors 32 png8:$(LAYOUT_DIR)/layout.png
+	@echo "picture: wrote $(LAYOUT_DIR)/layout.png, $$(stat -c %s $(LAYOUT_DIR)/layout.png) bytes"
 
 # Sign-off
 # A clean build to GDS, the sign-off command, and the project's own checks.
