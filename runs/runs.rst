@@ -7,7 +7,9 @@ from commit cf0723f (CHIEN_WIDTH = 80) with ``make place``, ``make cts`` and
 ``make route``. Runs place-11 to eco-01 were made from a fresh synthesis of
 the RTL of commit 2555c61 (checkout 2d6e166), with the flow of commit
 9bca0c8 and the variants that ``signoff-02.rst`` describes. place-13 and
-cts-05 were made twice, with the same results.
+cts-05 were made twice, with the same results. Runs place-14 to eco-02 were
+made from that synthesis again, with the floorplan and power grid of commit
+2a518cb.
 
 Slack is setup at SS and hold at FF, in the functional constraints with
 ``scan_en`` left open as the flow reads them. It is measured on estimated
@@ -44,6 +46,10 @@ cts-05    place-13, no balance         clock tree        14.8     129.4         
 route-06  cts-05, balanced             detailed routing  27.6     111.5         0       6.1       0         1     8,139.6    54,467
 route-07  cts-05, balanced, trimmed    detailed routing  43.9     81.0          0       6.5       0         1     8,134.9    54,406
 eco-01    route-07                     routing ECO       43.9     68.0          0       6.8       0         1     8,134.8    54,405
+place-14  W = 80, SRAM gap and grid    placement         18.0     140.5         0       -21.0     none      none  7,514.8    48,743
+cts-06    place-14, no balance         clock tree        7.9      110.8         0       5.2       none      none  8,016.9    53,169
+route-08  cts-06, balanced, trimmed    detailed routing  34.4     126.3         0       4.8       0         0     8,111.0    54,246
+eco-02    route-08                     routing ECO       34.4     110.5         0       6.1       0         0     8,110.9    54,245
 ========  ===========================  ================  =======  ============  ======  ========  ========  ====  =========  ============
 
 Slacks and TNS are in ps, cell area in um2. W is CHIEN_WIDTH. TNS is the
@@ -71,4 +77,6 @@ Record                                 Decision
 ``signoff-01.rst``                     First whole sign-off, on route-03, and the misses it left
 ``signoff-02.rst``                     Routing aim, tree balance on routed wires and the routing ECO
                                        (place-11 to eco-01), and the second whole sign-off
+``signoff-03.rst``                     Gap between the syndrome RAMs, M7 and SRAM M6 straps at closer
+                                       pitch (place-14 to eco-02), and the third whole sign-off
 =====================================  ==========================================================
