@@ -593,15 +593,22 @@ Power grid and IR drop
 
 The grid has M1 and M2 rails along the rows, M5 and M6 straps, and M7 straps
 that are the block's supply pins (``VDD`` and ``VSS``). The M5 straps cross
-the macros and connect to their M4 supply pins. Signals route on M1 to M7.
+the macros and connect to their M4 supply pins. Over the SRAMs a grid of its
+own adds M6 straps 2.7 um apart for each net, joined to the M5 straps below
+and the M7 straps above. The M7 straps of each net stand 10.8 um apart, so
+one of each net crosses every SRAM (16.72 um wide). Signals route on M1 to
+M7.
 
 The static drop on each rail must stay within 2% of the supply. The drop is
 analysed at the typical corner, where the supply is 0.7 V, so the limit is
 14 mV on ``VDD`` and 14 mV on ``VSS``, counted from the M7 pins. Each SRAM is
 taken as 2 mW, 12 mW for all six. The logic's power is taken from the
-workload run's activity on the final netlist, which does not exist yet. Most
-of the drop is expected in the thin M1 and M2 rails between via stacks, so
-the M5 strap pitch is the main setting of the grid.
+workload run's activity on the final netlist. With M7 straps 21.6 um apart,
+the SRAMs' current ran along single M6 straps to the nearest M7 strap, and the
+drop reached 2.66% at the syndrome RAMs (run record signoff-02). With the
+grid above it is 0.56% on ``VDD`` and 0.58% on ``VSS`` (signoff-03), about a
+quarter of the limit, which leaves the chip's own share of the drop to the
+levels above the block.
 
 Timing
 ~~~~~~
