@@ -10,51 +10,55 @@ flat ASAP7 macro, `puttyroot`, for 1,100 MHz at the slow corner, with four
 
 ![Routed layout of puttyroot](doc/layout.png)
 
-The picture is the routed layout of run eco-01 (flow of commit 9bca0c8,
-RTL of commit 2555c61): the six SRAMs along the north edge, the stream input
-on the west edge and the output on the east.
+The picture is the routed layout of run eco-02 (flow of commit 2a518cb, RTL
+of commit 2555c61): the two syndrome RAMs and the four data banks along the
+north edge with their hatched pin channels, the stream input on the west edge
+and the output on the east. Power straps and signal wires are hidden.
 
-**Status: not signed off.** The design is synthesized, placed, routed and
-streamed to GDS. The last whole sign-off run (signoff-02) passed 25 checks,
-among them slack in both modes at SS and FF, gate-level simulation,
-equivalence, DRC, LVS and power, and left the misses listed in
-`signoff/pending`. The leakage-recovery ECO has not been written.
+**Status: not signed off.** The whole sign-off run of the block, signoff-03,
+ends `SIGNOFF PASS puttyroot: 28 passed`. The block is not signed off as a
+deliverable, because the project's own Vt-mix script fails: RVT is 0% of the
+cells against the 35% floor, which the leakage-recovery ECO is to reach, and
+that ECO has not been written (`signoff/pending`).
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| clk at SS, both modes, extracted | 909 ps, no negative slack | met, worst setup slack +54.3 ps | signoff-02 |
-| Hold at FF | no negative slack | met, worst hold slack +6.4 ps | signoff-02 |
-| Throughput | at least 3,800 MB/s | 3,805.8 MB/s | signoff-02, `test=workload` |
-| Frame latency, equal for every frame | at most 1,780 cycles | 1,700 cycles | signoff-02, `test=workload` |
-| Placed cells | about 48,000 | 48,687 placed, 54,405 after clock tree and hold repair | place-13, eco-01 |
-| Utilization | 48% | 47.99% at floorplan, 52.36% routed | place-13, signoff-02 |
-| Routing | no overflow, no marker | no overflow, 1 marker at a syndrome RAM pin | eco-01 |
-| Static IR drop | 2% a rail | 2.66% VDD, 2.24% VSS, at the SRAM pins | signoff-02 |
-| Power at the workload | | 45.4 mW | signoff-02 |
-| SLVT share | at most 25% of cells | 1.2% | signoff-02 |
+| Sign-off verdict | SIGNOFF PASS | PASS, 28 checks | signoff-03 |
+| clk at SS, both modes, extracted | 909 ps, no negative slack | worst setup slack +44.5 ps | signoff-03 |
+| Hold at FF, both modes | no negative slack | worst hold slack +5.5 ps | signoff-03 |
+| Throughput | at least 3,800 MB/s | 3,805.8 MB/s | signoff-03, `test=workload` |
+| Frame latency, equal for every frame | at most 1,780 cycles | 1,700 cycles | signoff-03, `test=workload` |
+| Placed cells | about 48,000 | 48,743 placed, 54,245 after clock tree and hold repair | place-14, eco-02 |
+| Utilization | 48% | 47.99% at floorplan, 52.26% routed | place-14, signoff-03 |
+| Routing | no overflow, no marker | none, none | route-08, signoff-03 |
+| Static IR drop | 2% a rail, SRAMs at 2 mW | 0.56% VDD, 0.58% VSS | signoff-03 |
+| Power at the workload, TT | | 45.6 mW | signoff-03 |
+| Clock skew at SS | port registers within 30 ps of the mean | within 16.4 ps, 49.0 ps over all registers | signoff-03 clock report |
+| SLVT share | at most 25% of cells | 1.8% | signoff-03 |
 | RVT share after leakage recovery | at least 35% of cells | 0.0%, ECO not written | open |
-| Coverage | 90% lines and branches | pass | signoff-02 |
-| Mutants | 26 of 30, 14 of 20 control | pass | signoff-02 |
+| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | pass | signoff-03 |
 
-Every figure of the table comes from the whole sign-off run signoff-02 and
-the stage runs it took, with the RTL of commit 2555c61 and the flow of commit
-9bca0c8. `runs/runs.rst` has every run.
+Every figure comes from the whole sign-off run signoff-03 and the stage runs
+it took, with the RTL of commit 2555c61 and the flow of commit 2a518cb.
+`runs/runs.rst` has every run and `runs/signoff.csv` the recorded figures.
+Paths through the SRAMs rest on their typical-only Liberty, so those timing
+figures are estimates, and the SRAMs' power is the Liberty figure plus the
+2 mW that the specification adds.
 
 ## What is closed and what is open
 
 Closed: the specification, reference model and testbench; all twelve bench
 runs bit-exact against the model, on the RTL and on the final netlist;
-coverage and mutants; synthesis, placement, clock trees and routing at the
-chosen `CHIEN_WIDTH` of 80, with timing met at both corners in both modes;
-equivalence; DRC and LVS; the floorplan, scan shift and four-state checks.
-The RTL is frozen at commit 2555c61.
+coverage and mutants; synthesis, placement, clock trees, routing, GDS and the
+whole sign-off of the block at the chosen `CHIEN_WIDTH` of 80; the floorplan,
+scan shift and four-state checks. The RTL is frozen at commit 2555c61.
 
-Open, each with its figure in `signoff/pending`: the static IR drop at the
-SRAM supply pins, one router spacing marker between the two stacked syndrome
-RAMs, the sign-off figures not yet recorded in `runs/signoff.csv`, and the RVT
-floor of the leakage-recovery ECO.
+Open: the leakage-recovery ECO, with its own sign-off configuration, the RVT
+floor of 35% and leakage at TT before and after; the hand-off views (LEF,
+Liberty, SPEF and SDC) as make targets; and weakness S3 of the design review
+(columns that list different rows at level 2), which no bench run drives.
 
 ## Using the repository
 
