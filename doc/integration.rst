@@ -132,9 +132,10 @@ through them in the SS and FF views is an estimate.
 Open items
 ----------
 
-The block is not signed off. It has been synthesized and placed (runs
-place-01 to place-09 in Runs), and with CHIEN_WIDTH at 80 it holds about
-48,800 placed cells (place-06). It has not been through the clock tree,
-routing or sign-off, so the clock insertion delay, the power and the hand-off
-views do not exist yet. The size above and the other figures in these notes
-are plan figures.
+The block is not signed off as a deliverable. Its whole sign-off run
+(signoff-03 in Runs) passes, with a mean clk insertion delay at SS of 277.8 ps,
+45.6 mW at the workload and a static drop of 0.58% at most. The leakage-recovery ECO,
+which must bring RVT to 35% of the cells, is not written, and ``make
+handoff`` does not exist yet: the views in the table above are what it will
+write. The GDS and the final netlist of the last layout are in
+``build/puttyroot/layout/`` after ``make signoff``.
