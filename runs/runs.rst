@@ -79,4 +79,6 @@ Record                                 Decision
                                        (place-11 to eco-01), and the second whole sign-off
 ``signoff-03.rst``                     Gap between the syndrome RAMs, M7 and SRAM M6 straps at closer
                                        pitch (place-14 to eco-02), and the third whole sign-off
+``signoff-04.rst``                     ``make signoff`` from a clean checkout: the same layout, and
+                                       SIGNOFF PASS
 =====================================  ==========================================================
