@@ -98,3 +98,15 @@ min = 3800
 [[goal]]
 figure = "bench_latency_cycles"
 max = 1780
+
+# Outline at 48% utilization for the planned size, as a 1.6:1 rectangle
+[[goal]]
+figure = "die_area_um2"
+min = 23100
+max = 24800
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.52
+max = 1.68
