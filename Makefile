@@ -170,5 +170,7 @@ ci-flow: place
 	$(MAKE) vt-mix
 
 include scripts/checks.mk
+include scripts/eco.mk
+include scripts/views.mk
 
 .DELETE_ON_ERROR:
