@@ -48,6 +48,21 @@ export SDC_FILE := $(FUNC_SDC)
 
 include tools/tools.mk
 
+# Content stamps
+# Stages depend on a stamp of each source rather than on the source, and a
+# stamp is rewritten only when its file's checksum changes. A fresh checkout
+# over a kept build folder then redoes only what changed. The stamps are
+# brought up to date while the Makefile is read, so make -n plans the same.
+STAMP_DIR := $(BUILD_DIR)/stamps
+STAMPED := $(sort $(RTL_FILES) design.json $(wildcard constraints/*.sdc flow/*.tcl scripts/*.py eco/*) tools/synth.tcl)
+stamp_changes := $(shell scripts/content_stamps.sh $(STAMP_DIR) $(STAMPED))
+$(if $(stamp_changes),$(info $(stamp_changes)))
+stamps = $(patsubst %,$(STAMP_DIR)/%.sha256,$(1))
+
+$(STAMP_DIR)/%.sha256:
+	@echo "stamps: $* is not among the stamped inputs or cannot be read"
+	@exit 1
+
 SYNTH_DIR := $(BUILD_DIR)/synth
 export SYNTH_DIR
 export SYNTH_BY_UNIT := 0
@@ -57,7 +72,7 @@ export SYNTH_BY_UNIT := 0
 # Synthesis
 synth: $(SYNTH_DIR)/synth.v
 
-$(SYNTH_DIR)/synth.v: $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl
+$(SYNTH_DIR)/synth.v: $(call stamps,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl)
 	@mkdir -p $(SYNTH_DIR)
 	$(SYNTH) 2>&1 | tee $(SYNTH_DIR)/synth.log
 
@@ -74,38 +89,38 @@ FLOW_COMMON := flow/setup.tcl flow/config.tcl
 
 floorplan: $(LAYOUT_DIR)/floorplan.odb
 
-$(LAYOUT_DIR)/floorplan.odb: $(SYNTH_DIR)/synth.v $(FUNC_SDC) $(FLOW_COMMON) \
-    flow/floorplan.tcl flow/scan_insert.tcl flow/pins.tcl flow/power_grid.tcl
+$(LAYOUT_DIR)/floorplan.odb: $(SYNTH_DIR)/synth.v $(call stamps,$(FUNC_SDC) $(FLOW_COMMON) \
+    flow/floorplan.tcl flow/scan_insert.tcl flow/pins.tcl flow/power_grid.tcl)
 	@mkdir -p $(LAYOUT_DIR)
 	$(PNR) flow/floorplan.tcl 2>&1 | tee $(LAYOUT_DIR)/floorplan.log
 
 place: $(LAYOUT_DIR)/place.def
 
-$(LAYOUT_DIR)/place.def: $(LAYOUT_DIR)/floorplan.odb $(FLOW_COMMON) \
-    flow/place.tcl flow/scan_stitch.tcl flow/pins.tcl flow/report.tcl flow/checks.tcl
+$(LAYOUT_DIR)/place.def: $(LAYOUT_DIR)/floorplan.odb $(call stamps,$(FLOW_COMMON) \
+    flow/place.tcl flow/scan_stitch.tcl flow/pins.tcl flow/report.tcl flow/checks.tcl)
 	$(PNR) flow/place.tcl 2>&1 | tee $(LAYOUT_DIR)/place.log
 
 cts: $(LAYOUT_DIR)/cts.odb
 
-$(LAYOUT_DIR)/cts.odb: $(LAYOUT_DIR)/place.def $(FLOW_COMMON) flow/cts.tcl flow/report.tcl
+$(LAYOUT_DIR)/cts.odb: $(LAYOUT_DIR)/place.def $(call stamps,$(FLOW_COMMON) flow/cts.tcl flow/report.tcl)
 	$(PNR) flow/cts.tcl 2>&1 | tee $(LAYOUT_DIR)/cts.log
 
 route: $(LAYOUT_DIR)/route.odb
 
-$(LAYOUT_DIR)/route.odb: $(LAYOUT_DIR)/cts.odb $(FLOW_COMMON) flow/route.tcl flow/report.tcl
+$(LAYOUT_DIR)/route.odb: $(LAYOUT_DIR)/cts.odb $(call stamps,$(FLOW_COMMON) flow/route.tcl flow/report.tcl)
 	$(PNR) flow/route.tcl 2>&1 | tee $(LAYOUT_DIR)/route.log
 
 eco: $(LAYOUT_DIR)/eco.odb
 
-$(LAYOUT_DIR)/eco.odb: $(LAYOUT_DIR)/route.odb $(FLOW_COMMON) flow/eco.tcl flow/report.tcl
+$(LAYOUT_DIR)/eco.odb: $(LAYOUT_DIR)/route.odb $(call stamps,$(FLOW_COMMON) flow/eco.tcl flow/report.tcl)
 	$(PNR) flow/eco.tcl 2>&1 | tee $(LAYOUT_DIR)/eco.log
 
 final: $(LAYOUT_DIR)/final.gds
 
-$(LAYOUT_DIR)/final.def: $(LAYOUT_DIR)/eco.odb $(FLOW_COMMON) flow/final.tcl
+$(LAYOUT_DIR)/final.def: $(LAYOUT_DIR)/eco.odb $(call stamps,$(FLOW_COMMON) flow/final.tcl)
 	$(PNR) flow/final.tcl 2>&1 | tee $(LAYOUT_DIR)/final.log
 
-$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def scripts/stream_gds.py
+$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def $(call stamps,scripts/stream_gds.py)
 	$(PYTHON_EXE) scripts/stream_gds.py --def $< --out $@ --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --tech-lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
 	  --gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
@@ -130,10 +145,13 @@ vt-mix-final: $(LAYOUT_DIR)/final.def
 	python3 scripts/vt_mix.py $<
 
 # Clock trees and utilization of the routed database, one corner a session
-clock-report: $(LAYOUT_DIR)/eco.odb
+CLOCK_REPORT_DB ?= $(LAYOUT_DIR)/eco.odb
+CLOCK_REPORT_DIR ?= $(LAYOUT_DIR)
+
+clock-report: $(CLOCK_REPORT_DB)
 	for corner in slow fast; do \
-	  REPORT_CORNER=$$corner REPORT_DB=$< $(PNR) flow/clock_report.tcl 2>&1 \
-	    | tee $(LAYOUT_DIR)/clock_report_$$corner.log || exit 1; \
+	  LAYOUT_DIR=$(CLOCK_REPORT_DIR) REPORT_CORNER=$$corner REPORT_DB=$< $(PNR) flow/clock_report.tcl 2>&1 \
+	    | tee $(CLOCK_REPORT_DIR)/clock_report_$$corner.log || exit 1; \
 	done
 
 # Layout picture
@@ -143,18 +161,32 @@ picture: $(LAYOUT_DIR)/final.def flow/picture.tcl
 	@echo "picture: wrote $(LAYOUT_DIR)/layout.png, $$(stat -c %s $(LAYOUT_DIR)/layout.png) bytes"
 
 # Sign-off
-# A clean build to GDS, the sign-off command, and the project's own checks.
-# Every step runs, and the target fails if any of them failed.
+# Both levels are built to GDS and judged by the sign-off command, and the
+# project's own checks run on both final netlists. Every step runs, each
+# failure is noted, and the target fails at the end if any step failed. Only
+# the recursive make lines run under make -n, which keeps a dry run from
+# starting the sign-off command.
+SIGNOFF_FAILURES := $(BUILD_DIR)/signoff_failures.txt
+
 signoff:
-	rm -rf $(BUILD_DIR)
-	$(MAKE) final
-	status=0; \
-	signoff run signoff/$(TOP).toml || status=1; \
-	$(MAKE) xcheck || status=1; \
-	$(MAKE) scan-shift SCAN_NETLIST=$(LAYOUT_DIR)/final.v || status=1; \
-	$(MAKE) vt-mix-final || status=1; \
-	$(MAKE) clock-report || status=1; \
-	exit $$status
+	@mkdir -p $(BUILD_DIR) && rm -f $(SIGNOFF_FAILURES)
+	$(MAKE) final || echo "build of $(TOP)" >> $(SIGNOFF_FAILURES)
+	signoff run signoff/$(TOP).toml || echo "sign-off of $(TOP)" >> $(SIGNOFF_FAILURES)
+	$(MAKE) leakage-eco || echo "leakage-recovery ECO" >> $(SIGNOFF_FAILURES)
+	signoff run signoff/$(TOP)_eco.toml || echo "sign-off of $(TOP)_eco" >> $(SIGNOFF_FAILURES)
+	$(MAKE) xcheck || echo "four-state check of the RTL and synthesis netlist" >> $(SIGNOFF_FAILURES)
+	$(MAKE) xcheck-final scan-shift-final || echo "own checks of $(LAYOUT_DIR)/final.v" >> $(SIGNOFF_FAILURES)
+	$(MAKE) xcheck-final scan-shift-final FINAL_LAYOUT_DIR=$(ECO_LAYOUT_DIR) \
+	  || echo "own checks of $(ECO_LAYOUT_DIR)/final.v" >> $(SIGNOFF_FAILURES)
+	$(MAKE) vt-mix-final || echo "Vt mix of $(TOP)" >> $(SIGNOFF_FAILURES)
+	$(MAKE) vt-mix-eco || echo "Vt mix of the ECO" >> $(SIGNOFF_FAILURES)
+	$(MAKE) clock-report || echo "clock report of $(TOP)" >> $(SIGNOFF_FAILURES)
+	$(MAKE) clock-report CLOCK_REPORT_DB=$(ECO_LAYOUT_DIR)/final.odb CLOCK_REPORT_DIR=$(ECO_LAYOUT_DIR) \
+	  || echo "clock report of the ECO" >> $(SIGNOFF_FAILURES)
+	@if [ -s $(SIGNOFF_FAILURES) ]; then \
+	  echo "signoff: FAIL in $$(wc -l < $(SIGNOFF_FAILURES)) steps:"; sed 's/^/  /' $(SIGNOFF_FAILURES); exit 1; \
+	fi
+	@echo "signoff: every step passed"
 
 # Continuous integration
 ci: ci-bench ci-flow

@@ -4,7 +4,7 @@ CHECKS_DIR := $(BUILD_DIR)/checks
 MACRO_MODELS := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))')
 SCAN_NETLIST ?= $(LAYOUT_DIR)/place.v
 
-.PHONY: xcheck xcheck-rtl xcheck-synth xcheck-placed scan-shift
+.PHONY: xcheck xcheck-rtl xcheck-synth xcheck-placed xcheck-final scan-shift scan-shift-final
 
 # Cell models
 # The kit models its cells at RVT only. LVT and SLVT cells have the same
@@ -37,3 +37,23 @@ scan-shift: $(LAYOUT_DIR)/place.def $(CELL_MODELS)
 	  --plusargs $(CHECKS_DIR)/scan_shift/chains.f
 	$(SCAN_SHIFT) $(CHECKS_DIR)/scan_shift $(CELL_MODELS) $(SCAN_NETLIST) \
 	  $(CHECKS_DIR)/scan_shift/chains.f $(MACRO_MODELS)
+
+# Checks of a final netlist
+# The netlist and the folder of its results follow FINAL_LAYOUT_DIR, so the
+# same targets serve the leakage-recovery ECO. The netlist is written with
+# the final DEF. The chains are stitched at placement, whose log gives their
+# lengths at both levels.
+FINAL_LAYOUT_DIR ?= $(LAYOUT_DIR)
+FINAL_NETLIST := $(FINAL_LAYOUT_DIR)/final.v
+FINAL_CHECKS_DIR := $(dir $(FINAL_LAYOUT_DIR))checks/final
+
+xcheck-final: $(FINAL_LAYOUT_DIR)/final.def $(CELL_MODELS)
+	$(XCHECK) $(FINAL_CHECKS_DIR)/xcheck $(CELL_MODELS) $(FINAL_NETLIST) $(MACRO_MODELS)
+
+scan-shift-final: $(FINAL_LAYOUT_DIR)/final.def $(CELL_MODELS)
+	@mkdir -p $(FINAL_CHECKS_DIR)/scan_shift
+	@rm -f $(FINAL_CHECKS_DIR)/scan_shift/chains.f
+	python3 scripts/scan_chains.py $(FINAL_NETLIST) --log $(LAYOUT_DIR)/place.log \
+	  --plusargs $(FINAL_CHECKS_DIR)/scan_shift/chains.f
+	$(SCAN_SHIFT) $(FINAL_CHECKS_DIR)/scan_shift $(CELL_MODELS) $(FINAL_NETLIST) \
+	  $(FINAL_CHECKS_DIR)/scan_shift/chains.f $(MACRO_MODELS)
