@@ -54,3 +54,50 @@ names = [
   "s_axil_wdata[30]", "s_axil_wdata[31]"
 ]
 reason = "Registers are 32-bit words, so address bits 1:0 are not decoded. No register field lies behind write data bits 31:3, and those bits of a write are ignored."
+
+# Own checks, each seen to fail on a planted fault. The faults damage built
+# files of the copy, and make then needs every stage file behind its target.
+[[fault]]
+name = "scan_flop_held"
+build = "python3 tests/faults/scan_flop_held.py"
+command = "make scan-shift-final"
+says = "SCAN SHIFT FAIL"
+needs = [
+  "build/puttyroot/layout/floorplan.odb", "build/puttyroot/layout/place.def",
+  "build/puttyroot/layout/cts.odb", "build/puttyroot/layout/route.odb",
+  "build/puttyroot/layout/eco.odb", "build/puttyroot/layout/final.def",
+  "build/puttyroot/layout/final.v", "build/puttyroot/checks/cells.v"
+]
+
+[[fault]]
+name = "unreset_flop"
+build = "python3 tests/faults/unreset_flop.py"
+command = "make xcheck-final"
+says = "XCHECK FAIL"
+needs = [
+  "build/puttyroot/layout/floorplan.odb", "build/puttyroot/layout/place.def",
+  "build/puttyroot/layout/cts.odb", "build/puttyroot/layout/route.odb",
+  "build/puttyroot/layout/eco.odb", "build/puttyroot/layout/final.def",
+  "build/puttyroot/layout/final.v", "build/puttyroot/checks/cells.v"
+]
+
+[[fault]]
+name = "slvt_excess"
+build = "python3 tests/faults/slvt_excess.py"
+command = "make vt-mix-final"
+says = "vt_mix: FAIL, SLVT is"
+needs = [
+  "build/puttyroot/layout/floorplan.odb", "build/puttyroot/layout/place.def",
+  "build/puttyroot/layout/cts.odb", "build/puttyroot/layout/route.odb",
+  "build/puttyroot/layout/eco.odb", "build/puttyroot/layout/final.def"
+]
+
+[[fault]]
+name = "macro_moved"
+build = "python3 tests/faults/macro_moved.py"
+command = "make check-floorplan"
+says = "FAIL  macros: banks and the upper syndrome RAM are flush with the core's north edge"
+needs = [
+  "build/puttyroot/layout/floorplan.odb", "build/puttyroot/layout/floorplan.def",
+  "build/puttyroot/layout/place.def"
+]
