@@ -162,10 +162,11 @@ picture: $(LAYOUT_DIR)/final.def flow/picture.tcl
 
 # Sign-off
 # Both levels are built to GDS and judged by the sign-off command, and the
-# project's own checks run on both final netlists. Every step runs, each
-# failure is noted, and the target fails at the end if any step failed. Only
-# the recursive make lines run under make -n, which keeps a dry run from
-# starting the sign-off command.
+# project's own checks run on both final netlists. The views are built ahead
+# of the ECO's sign-off, which compares the committed ones with them. Every
+# step runs, each failure is noted, and the target fails at the end if any
+# step failed. Only the recursive make lines run under make -n, which keeps a
+# dry run from starting the sign-off command.
 SIGNOFF_FAILURES := $(BUILD_DIR)/signoff_failures.txt
 
 signoff:
@@ -173,6 +174,7 @@ signoff:
 	$(MAKE) final || echo "build of $(TOP)" >> $(SIGNOFF_FAILURES)
 	signoff run signoff/$(TOP).toml || echo "sign-off of $(TOP)" >> $(SIGNOFF_FAILURES)
 	$(MAKE) leakage-eco || echo "leakage-recovery ECO" >> $(SIGNOFF_FAILURES)
+	$(MAKE) views || echo "hand-off views" >> $(SIGNOFF_FAILURES)
 	signoff run signoff/$(TOP)_eco.toml || echo "sign-off of $(TOP)_eco" >> $(SIGNOFF_FAILURES)
 	$(MAKE) xcheck || echo "four-state check of the RTL and synthesis netlist" >> $(SIGNOFF_FAILURES)
 	$(MAKE) xcheck-final scan-shift-final || echo "own checks of $(LAYOUT_DIR)/final.v" >> $(SIGNOFF_FAILURES)
