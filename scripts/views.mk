@@ -2,8 +2,8 @@
 
 # Source layout
 # VIEWS_SOURCE names the layout folder whose final database, netlist and GDS
-# the views are taken from.
-VIEWS_SOURCE ?= $(LAYOUT_DIR)
+# the views are taken from, by default that of the leakage-recovery ECO.
+VIEWS_SOURCE ?= $(ECO_LAYOUT_DIR)
 VIEWS_DIR := build/$(TOP)_eco/views
 VIEW_CORNERS := ss tt ff
 VIEW_MODES := func shift
