@@ -53,19 +53,27 @@ if {$worst_slack eq ""} {
 set total [sta::time_sta_ui [sta::total_negative_slack_cmd $delay]]
 puts $report [format "  %s total negative slack %.1f ps" $check $total]
 
-# Count register inputs that the timer leaves untimed
-# A clock gate whose test enable is held high passes no rising edge here, so
-# in shift mode its registers are untimed in this session, though sign-off
-# times them.
-set data_pins [all_registers -data_pins]
+# Count registers that no check reaches
+# A clock gate whose test enable is held high can leave its registers
+# untimed, so a register counts as timed once any data input has a check.
+set registers [all_registers -cells]
 set untimed 0
-foreach pin $data_pins {
-  set value [get_property $pin slack_$delay]
-  if {![string is double -strict $value] || abs($value) > 1e20} {
+foreach cell $registers {
+  set timed 0
+  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+    if {![get_property $pin is_register_clock]} {
+      set value [get_property $pin slack_$delay]
+      if {[string is double -strict $value] && abs($value) < 1e20} {
+        set timed 1
+        break
+      }
+    }
+  }
+  if {!$timed} {
     incr untimed
   }
 }
-puts $report "  register and macro data pins without a $check check: $untimed of [llength $data_pins]"
+puts $report "  registers and macros without a $check check: $untimed of [llength $registers]"
 
 # Report cells by unit at the functional slow corner
 if {$mode eq "func" && $corner eq "slow"} {
