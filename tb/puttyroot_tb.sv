@@ -88,13 +88,21 @@ module puttyroot_tb;
   localparam int RECIPE_UNC_RS2_ERRORS = 46;
   localparam int RECIPE_UNC_RS3_ERRORS = 47;
   localparam int RECIPE_WORST = 50;
+  localparam int RECIPE_SPLIT_LEVEL2 = 51;
+  localparam int RECIPE_SPLIT_LEVEL3 = 52;
 
   // Directed row patterns
   localparam int PATTERN_LEVEL1_FAIL_ROOTS = 0;
   localparam int PATTERN_LEVEL1_MISCORRECT = 1;
   localparam int PATTERN_LEVEL2_FAIL_ROOTS = 2;
   localparam int PATTERN_LEVEL2_MISCORRECT = 3;
+  localparam int PATTERN_LEVEL1_KEEPS_O11 = 4;
+  localparam int PATTERN_LEVEL1_KEEPS_O9 = 5;
+  localparam int PATTERN_LEVEL2_KEEPS_O15 = 6;
+  localparam int PATTERN_LEVEL2_KEEPS_O13 = 7;
+  localparam int PATTERN_KINDS = 8;
   localparam int PATTERN_ROWS = 8;
+  localparam int PATTERN_WIDTH = 12;
 
   typedef struct {
     int slot;
@@ -322,25 +330,16 @@ module puttyroot_tb;
     shadow_last_status = status[31:0];
   endfunction
 
-  // Directed row patterns
-  logic [9:0] level1_fail_roots [0:8 * PATTERN_ROWS - 1];
-  logic [9:0] level1_miscorrect [0:8 * PATTERN_ROWS - 1];
-  logic [9:0] level2_fail_roots [0:8 * PATTERN_ROWS - 1];
-  logic [9:0] level2_miscorrect [0:8 * PATTERN_ROWS - 1];
-
-  function automatic void store_pattern(int kind, int index, logic [9:0] value);
-    case (kind)
-      PATTERN_LEVEL1_MISCORRECT: level1_miscorrect[index] = value;
-      default: level2_miscorrect[index] = value;
-    endcase
-  endfunction
+  // Directed row patterns, PATTERN_WIDTH sent bits a row with 3ff for none
+  logic [9:0] patterns [PATTERN_KINDS][PATTERN_ROWS * PATTERN_WIDTH];
+  logic [9:0] hex_rows [0:8 * PATTERN_ROWS - 1];
 
   // Read lines 'errors N s1 .. sN'; other lines are comments or roots
   function automatic void read_miscorrections(string path, int kind);
     int file;
     string line;
     int count;
-    int positions [8];
+    int positions [PATTERN_WIDTH];
     int rows;
     file = $fopen(path, "r");
     if (file == 0) begin
@@ -354,13 +353,14 @@ module puttyroot_tb;
       count = 0;
       if (line.len() > 7 && line.substr(0, 6) == "errors ") begin
         // The simulator's $sscanf can return -1 on a line shorter than the format, so trust the count field
-        void'($sscanf(line, "errors %d %d %d %d %d %d %d %d %d", count, positions[0], positions[1], positions[2],
-                      positions[3], positions[4], positions[5], positions[6], positions[7]));
-        if (count < 1 || count > 8) begin
+        void'($sscanf(line, "errors %d %d %d %d %d %d %d %d %d %d %d %d %d", count, positions[0], positions[1],
+                      positions[2], positions[3], positions[4], positions[5], positions[6], positions[7],
+                      positions[8], positions[9], positions[10], positions[11]));
+        if (count < 1 || count > PATTERN_WIDTH) begin
           fail($sformatf("%s: cannot read '%s'", path, line));
         end
-        for (int k = 0; k < 8; k++) begin
-          store_pattern(kind, 8 * rows + k, (k < count) ? 10'(positions[k]) : 10'h3FF);
+        for (int k = 0; k < PATTERN_WIDTH; k++) begin
+          patterns[kind][PATTERN_WIDTH * rows + k] = (k < count) ? 10'(positions[k]) : 10'h3FF;
         end
         rows++;
       end
@@ -368,27 +368,34 @@ module puttyroot_tb;
     $fclose(file);
   endfunction
 
-  task automatic load_patterns();
+  // Hex files hold 8 sent bits a row
+  task automatic read_hex_rows(string path, int kind);
     for (int i = 0; i < 8 * PATTERN_ROWS; i++) begin
-      level1_fail_roots[i] = 10'h3FF;
-      level1_miscorrect[i] = 10'h3FF;
-      level2_fail_roots[i] = 10'h3FF;
-      level2_miscorrect[i] = 10'h3FF;
+      hex_rows[i] = 10'h3FF;
     end
-    $readmemh("tests/cases/rows_level1_fail_roots.hex", level1_fail_roots);
-    $readmemh("tests/cases/rows_level2_fail_roots.hex", level2_fail_roots);
-    read_miscorrections("tests/cases/level1_miscorrection.txt", PATTERN_LEVEL1_MISCORRECT);
-    read_miscorrections("tests/cases/level2_miscorrection.txt", PATTERN_LEVEL2_MISCORRECT);
+    $readmemh(path, hex_rows);
+    for (int r = 0; r < PATTERN_ROWS; r++) begin
+      for (int k = 0; k < 8; k++) begin
+        patterns[kind][PATTERN_WIDTH * r + k] = hex_rows[8 * r + k];
+      end
+    end
   endtask
 
-  function automatic logic [9:0] pattern_entry(int kind, int index);
-    case (kind)
-      PATTERN_LEVEL1_FAIL_ROOTS: return level1_fail_roots[index];
-      PATTERN_LEVEL1_MISCORRECT: return level1_miscorrect[index];
-      PATTERN_LEVEL2_FAIL_ROOTS: return level2_fail_roots[index];
-      default: return level2_miscorrect[index];
-    endcase
-  endfunction
+  task automatic load_patterns();
+    for (int kind = 0; kind < PATTERN_KINDS; kind++) begin
+      for (int i = 0; i < PATTERN_ROWS * PATTERN_WIDTH; i++) begin
+        patterns[kind][i] = 10'h3FF;
+      end
+    end
+    read_hex_rows("tests/cases/rows_level1_fail_roots.hex", PATTERN_LEVEL1_FAIL_ROOTS);
+    read_hex_rows("tests/cases/rows_level2_fail_roots.hex", PATTERN_LEVEL2_FAIL_ROOTS);
+    read_miscorrections("tests/cases/level1_miscorrection.txt", PATTERN_LEVEL1_MISCORRECT);
+    read_miscorrections("tests/cases/level2_miscorrection.txt", PATTERN_LEVEL2_MISCORRECT);
+    read_miscorrections("tests/cases/level1_miscorrection_o11_right.txt", PATTERN_LEVEL1_KEEPS_O11);
+    read_miscorrections("tests/cases/level1_miscorrection_o9_right.txt", PATTERN_LEVEL1_KEEPS_O9);
+    read_miscorrections("tests/cases/level2_miscorrection_o15_right.txt", PATTERN_LEVEL2_KEEPS_O15);
+    read_miscorrections("tests/cases/level2_miscorrection_o13_right.txt", PATTERN_LEVEL2_KEEPS_O13);
+  endtask
 
   // Frame construction
   function automatic frame_data_t make_data(int kind);
@@ -445,11 +452,11 @@ module puttyroot_tb;
 
   function automatic void add_pattern(ref frame_beats_t beats, input int row, input int kind, input int index);
     logic [9:0] position;
-    if (pattern_entry(kind, 8 * index) == 10'h3FF) begin
+    if (patterns[kind][PATTERN_WIDTH * index] == 10'h3FF) begin
       fail($sformatf("row pattern %0d of table %0d is missing", index, kind));
     end
-    for (int k = 0; k < 8; k++) begin
-      position = pattern_entry(kind, 8 * index + k);
+    for (int k = 0; k < PATTERN_WIDTH; k++) begin
+      position = patterns[kind][PATTERN_WIDTH * index + k];
       if (position != 10'h3FF) begin
         flip_bit(beats, row, int'(position));
       end
@@ -720,6 +727,41 @@ module puttyroot_tb;
           else add_word_errors(beats, r, 8'b0101_0101);
         end
       end
+      RECIPE_SPLIT_LEVEL2: begin
+        special = pick_rows(4, '0);
+        heavy = pick_rows(4, special);
+        row = 0;
+        for (int r = 0; r < 64; r++) begin
+          if (special[r]) begin
+            add_pattern(beats, r, PATTERN_LEVEL1_KEEPS_O11, row % 4);
+            row++;
+          end else if (heavy[r]) begin
+            add_pattern(beats, r, PATTERN_LEVEL1_KEEPS_O9, (row + 1) % 4);
+            row++;
+          end else begin
+            add_word_errors(beats, r, 8'b0101_0101);
+          end
+        end
+      end
+      RECIPE_SPLIT_LEVEL3: begin
+        special = pick_rows(2, '0);
+        heavy = pick_rows(2, special);
+        moderate = pick_rows(4, special | heavy);
+        row = 0;
+        for (int r = 0; r < 64; r++) begin
+          if (special[r]) begin
+            add_pattern(beats, r, PATTERN_LEVEL2_KEEPS_O15, row % 2);
+            row++;
+          end else if (heavy[r]) begin
+            add_pattern(beats, r, PATTERN_LEVEL2_KEEPS_O13, row % 2);
+            row++;
+          end else if (moderate[r]) begin
+            add_errors(beats, r, 5 + random_below(2), REGION_DATA);
+          end else begin
+            add_word_errors(beats, r, 8'b0101_0101);
+          end
+        end
+      end
       default: ;
     endcase
     return beats;
@@ -753,18 +795,129 @@ module puttyroot_tb;
         && !status[1];
   endfunction
 
+  // Row passes of each level, found with the model's row and column decodes
+  int passes [4];
+  int listed_erased [4];
+  int listed_lower [4];
+  int listed_upper [4];
+  int listed_both [4];
+
+  function automatic void count_passes(frame_beats_t beats, int max_level);
+    syndromes_t received [64];
+    logic [39:0] outer [64];
+    int flips_level [64];
+    bit failed [64];
+    row_result_t result;
+    column_t column_a;
+    column_t column_b;
+    column_t fix_a;
+    column_t fix_b;
+    logic [63:0] erased;
+    logic [63:0] rows_a;
+    logic [63:0] rows_b;
+    bit ok_a;
+    bit ok_b;
+    int first;
+
+    for (int level = 0; level < 4; level++) begin
+      passes[level] = 0;
+      listed_erased[level] = 0;
+      listed_lower[level] = 0;
+      listed_upper[level] = 0;
+      listed_both[level] = 0;
+    end
+
+    // decode level 1
+    for (int r = 0; r < 64; r++) begin
+      received[r] = row_syndromes(beats, r);
+      outer[r] = received[r][79:40];
+      flips_level[r] = 0;
+      failed[r] = 1'b0;
+      if (received[r][39:0] != '0) begin
+        passes[1]++;
+        result = decode_row(level_syndromes(received[r], outer[r], 1), 4);
+        if (result.ok) begin
+          flips_level[r] = 1;
+          outer[r] = received[r][79:40] ^ result.terms;
+        end else begin
+          failed[r] = 1'b1;
+        end
+      end
+    end
+
+    // list rows by column and pass them at levels 2 and 3
+    for (int level = 2; level <= max_level; level++) begin
+      first = (level == 2) ? 0 : 20;
+      for (int r = 0; r < 64; r++) begin
+        erased[r] = failed[r];
+        column_a[r] = outer[r][first +: 10];
+        column_b[r] = outer[r][first + 10 +: 10];
+      end
+      ok_a = rs_decode_column(column_a, erased, (level == 2) ? 8 : 4, fix_a, rows_a);
+      ok_b = rs_decode_column(column_b, erased, (level == 2) ? 8 : 4, fix_b, rows_b);
+      if (!ok_a || !ok_b) begin
+        return;
+      end
+      for (int r = 0; r < 64; r++) begin
+        outer[r][first +: 10] = outer[r][first +: 10] ^ fix_a[r];
+        outer[r][first + 10 +: 10] = outer[r][first + 10 +: 10] ^ fix_b[r];
+        if (erased[r]) listed_erased[level]++;
+        else if (rows_a[r] && rows_b[r]) listed_both[level]++;
+        else if (rows_a[r]) listed_lower[level]++;
+        else if (rows_b[r]) listed_upper[level]++;
+        if (erased[r] || rows_a[r] || rows_b[r]) begin
+          if (flips_level[r] != 0) begin
+            passes[level]++;
+            flips_level[r] = 0;
+          end
+          passes[level]++;
+          result = decode_row(level_syndromes(received[r], outer[r], level), 2 * level + 2);
+          failed[r] = !result.ok;
+          if (result.ok) begin
+            flips_level[r] = level;
+            if (level == 2) outer[r][39:20] = received[r][79:60] ^ result.terms[39:20];
+          end
+        end
+      end
+    end
+  endfunction
+
+  function automatic string pass_summary();
+    string text;
+    text = $sformatf("%0d level-1 passes", passes[1]);
+    for (int level = 2; level <= 3; level++) begin
+      text = {text, $sformatf("; level %0d lists %0d erased, %0d by O%0d only, %0d by O%0d only, %0d by both, %0d passes",
+                              level, listed_erased[level], listed_lower[level], (level == 2) ? 9 : 13,
+                              listed_upper[level], (level == 2) ? 11 : 15, listed_both[level], passes[level])};
+    end
+    return text;
+  endfunction
+
   // Build a frame and check that the model decodes it the way the test means
   task automatic prepare(input int slot, input int data_kind, input int recipe, input int level,
                          input int level1, input int level2, input int level3, input int uncorrectable,
-                         input int failed_level);
+                         input int failed_level, input int split2 = NONE, input int passes2 = NONE,
+                         input int split3 = NONE, input int passes3 = NONE);
     logic [63:0] status;
+    bit counts_match;
     for (int attempt = 0; attempt < 8; attempt++) begin
       job_beats[slot] = build_frame(data_kind, recipe);
       job_output[slot] = decode_frame(job_beats[slot], level, 0);
       job_level[slot] = level;
       job_decoded[slot] = 1'b1;
       status = status_of(job_output[slot]);
-      if (status_matches(status, level1, level2, level3, uncorrectable, failed_level)) begin
+      counts_match = 1'b1;
+      if (split2 != NONE || passes2 != NONE || split3 != NONE || passes3 != NONE) begin
+        count_passes(job_beats[slot], level);
+        counts_match = (split2 == NONE || (listed_lower[2] == split2 && listed_upper[2] == split2))
+                    && (passes2 == NONE || passes[2] == passes2)
+                    && (split3 == NONE || (listed_lower[3] == split3 && listed_upper[3] == split3))
+                    && (passes3 == NONE || passes[3] == passes3);
+      end
+      if (status_matches(status, level1, level2, level3, uncorrectable, failed_level) && counts_match) begin
+        if (split2 != NONE || passes2 != NONE || split3 != NONE || passes3 != NONE) begin
+          note($sformatf("%s: %s", job_label[slot], pass_summary()));
+        end
         return;
       end
     end
@@ -1169,6 +1322,10 @@ module puttyroot_tb;
     if (m_axis_tlast !== (output_beat == OUTPUT_BEATS - 1)) begin
       fail($sformatf("frame %0d: m_axis_tlast is %b on beat %0d", ring_sequence[slot], m_axis_tlast, output_beat));
     end
+    if (output_beat == OUTPUT_BEATS - 1 && m_axis_tdata[1] === 1'b1) begin
+      fail($sformatf("frame %0d: late bit set in the status beat, decoding was cut off at the deadline",
+                     ring_sequence[slot]));
+    end
     if (m_axis_tdata !== expected) begin
       beat_errors++;
       if (output_beat == OUTPUT_BEATS - 1) begin
@@ -1533,6 +1690,33 @@ module puttyroot_tb;
     wait_until(start + 1);
   endtask
 
+  // Build a frame of a heavy recipe, checked for its status and its row passes
+  task automatic prepare_heavy(input int slot, input int recipe);
+    case (recipe)
+      RECIPE_SPLIT_LEVEL2: prepare(slot, DATA_RANDOM, recipe, 3, 0, 4, 4, 0, 0, 4, 16, 0, 4);
+      RECIPE_SPLIT_LEVEL3: prepare(slot, DATA_RANDOM, recipe, 3, 8, 8, 2, 1, 3, 0, 8, 2, 8);
+      default: prepare(slot, DATA_RANDOM, RECIPE_WORST, 3, 8, 4, 4, 0, 0, 0, 8, 0, 4);
+    endcase
+  endtask
+
+  // Send count frames one every 1,184 cycles, alternating between two recipes
+  task automatic send_back_to_back(input string label, input int count, input int first_recipe,
+                                   input int second_recipe);
+    int slots [JOB_SLOTS];
+    int start;
+    set_ctrl(3'b111);
+    for (int f = 0; f < count; f++) begin
+      slots[f] = take_slot($sformatf("%s %0d", label, f));
+      prepare_heavy(slots[f], (f % 2 == 0) ? first_recipe : second_recipe);
+    end
+    note($sformatf("%0d frames (%s), one every 1,184 cycles", count, label));
+    start = next_start();
+    for (int f = 0; f < count; f++) begin
+      queue_job(slots[f], start + f * FRAME_SPACING);
+    end
+    drain();
+  endtask
+
   // Power-up: both resets for the minimum of 4 clk cycles
   task automatic start_run();
     rst_n = 1'b0;
@@ -1608,6 +1792,13 @@ module puttyroot_tb;
     send_recipe("2 level-2 miscorrections", DATA_ZEROS, RECIPE_MIS_L2_TWO, 3, 2, 2, 2, 0, 0);
     drain();
     check_registers("after miscorrected frames");
+
+    // columns that list different rows
+    send_back_to_back("O9 and O11 list 4 rows each", 1, RECIPE_SPLIT_LEVEL2, RECIPE_SPLIT_LEVEL2);
+    send_back_to_back("O9 and O11 list 4 rows each", 4, RECIPE_SPLIT_LEVEL2, RECIPE_SPLIT_LEVEL2);
+    send_back_to_back("O13 and O15 list 2 rows each", 1, RECIPE_SPLIT_LEVEL3, RECIPE_SPLIT_LEVEL3);
+    send_back_to_back("O13 and O15 list 2 rows each", 4, RECIPE_SPLIT_LEVEL3, RECIPE_SPLIT_LEVEL3);
+    check_registers("after frames with split lists");
   endtask
 
   task automatic test_uncorrectable();
@@ -2176,7 +2367,7 @@ module puttyroot_tb;
     configure(3'b111, 3'b111);
     for (int f = 0; f < 8; f++) begin
       slots[f] = take_slot($sformatf("worst frame %0d", f));
-      prepare(slots[f], DATA_RANDOM, RECIPE_WORST, 3, 8, 4, 4, 0, 0);
+      prepare_heavy(slots[f], RECIPE_WORST);
     end
     note("8 worst correctable frames, one every 1,184 cycles");
     observed_first.delete();
@@ -2201,6 +2392,11 @@ module puttyroot_tb;
       $display("FIGURE throughput_mbyte_s %.1f", throughput);
       $display("FIGURE latency_cycles %0d", observed_latency[0]);
     end
+
+    // older frames whose level-2 passes meet the level 1 of a worst frame
+    send_back_to_back("split level 2, then worst", 2, RECIPE_SPLIT_LEVEL2, RECIPE_WORST);
+    send_back_to_back("split level 2, then worst", 8, RECIPE_SPLIT_LEVEL2, RECIPE_WORST);
+    check_registers("after the split pairs");
   endtask
 
   // Run
