@@ -99,12 +99,19 @@ Leakage fell by only 7%, because the six SRAMs' Liberty views give 0.773 mW
 of it. The standard cells' own leakage, from the power check's instance
 list, fell from 0.085 mW to 0.026 mW.
 
+``signoff run signoff/puttyroot_eco.toml --only layout,goals`` passed
+placement, macros, grid, routing, power and ir (static drop 0.58%), with
+antenna not applicable on this kit. Of the goals, leakage, die area and
+aspect passed. The two bench goals had no figure, because the bench was not
+part of that run, so the group ended in error.
+
 Open
 ----
 
-The layout group (placement, macros, grid, routing, antenna, ir), lvs and
-drc were not run on the ECO database here. The GDS places RVT cells and
-fill beside LVT ones where the closed database had none, so drc is the check
-most likely to find something new. Setup on clk now has 21 ps at sign-off,
-against 45 ps before, and 4,233 cells have less than 25 ps in the flow's timing, so a
-new closed database with less slack will give fewer RVT cells.
+drc, lvs and the logic checks (equiv, rtl, gatesim, structure, crossings)
+were not run on the ECO database here, and neither was a whole sign-off.
+The GDS places RVT cells and fill beside LVT ones where the closed database
+had none, so drc is the check most likely to find something new. Setup on
+clk now has 21 ps at sign-off, against 45 ps before, and 4,233 cells have
+less than 25 ps in the flow's timing, so a new closed database with less
+slack will give fewer RVT cells.
