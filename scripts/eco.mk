@@ -10,9 +10,9 @@ ECO_ENV := ECO_START=$(ECO_START) ECO_LAYOUT_DIR=$(ECO_LAYOUT_DIR)
 leakage-eco: $(ECO_LAYOUT_DIR)/final.gds
 
 # Swap threshold voltages by slack on the closed database
-$(ECO_LAYOUT_DIR)/final.def: $(LAYOUT_DIR)/final.def $(FLOW_COMMON) $(FUNC_SDC) $(SHIFT_SDC) \
-    flow/leakage_common.tcl flow/leakage_parasitics.tcl flow/leakage_recovery.tcl \
-    flow/leakage_report.tcl
+$(ECO_LAYOUT_DIR)/final.def $(ECO_LAYOUT_DIR)/final.odb $(ECO_LAYOUT_DIR)/final.v &: $(LAYOUT_DIR)/final.def \
+    $(call stamps,$(FLOW_COMMON) $(FUNC_SDC) $(SHIFT_SDC) flow/leakage_common.tcl flow/leakage_parasitics.tcl \
+    flow/leakage_recovery.tcl flow/leakage_report.tcl)
 	@mkdir -p $(ECO_LAYOUT_DIR)
 	$(ECO_ENV) $(PNR) flow/leakage_parasitics.tcl 2>&1 | tee $(ECO_LAYOUT_DIR)/parasitics.log
 	$(ECO_ENV) $(PNR) flow/leakage_recovery.tcl 2>&1 | tee $(ECO_LAYOUT_DIR)/leakage_recovery.log
@@ -26,7 +26,7 @@ $(ECO_LAYOUT_DIR)/final.def: $(LAYOUT_DIR)/final.def $(FLOW_COMMON) $(FUNC_SDC) 
 	  done; \
 	done
 
-$(ECO_LAYOUT_DIR)/final.gds: $(ECO_LAYOUT_DIR)/final.def scripts/stream_gds.py
+$(ECO_LAYOUT_DIR)/final.gds: $(ECO_LAYOUT_DIR)/final.def $(call stamps,scripts/stream_gds.py)
 	$(PYTHON_EXE) scripts/stream_gds.py --def $< --out $@ --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --tech-lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
 	  --gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
