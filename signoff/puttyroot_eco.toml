@@ -69,3 +69,19 @@ reason = "Only threshold voltages change, by a swap between footprint twins, so 
 [[goal]]
 figure = "leakage_power_mw"
 max = 0.858
+
+# Hand-off views, committed and compared with the ones just built
+[[rebuilt]]
+committed = "views/puttyroot.lef"
+built = "build/puttyroot_eco/views/puttyroot.lef"
+
+[[rebuilt]]
+committed = "views/puttyroot_*.lib"
+built = "build/puttyroot_eco/views/puttyroot_*.lib"
+
+# The Vt mix check must fail on an ECO database short of RVT
+[[fault]]
+name = "rvt_shortfall"
+build = "python3 tests/faults/rvt_shortfall.py"
+command = "python3 scripts/vt_mix.py --min-rvt 35 --max-slvt 25 build/puttyroot_eco/layout/final.def"
+says = "vt_mix: FAIL, RVT is"
