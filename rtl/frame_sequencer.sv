@@ -244,7 +244,15 @@ module frame_sequencer
   assign fix_head_row = fix_queue_row[fix_read];
   assign fix_head_a = fix_queue_a[fix_read];
   assign fix_head_b = fix_queue_b[fix_read];
+
+  // The decoder gives its fixes while it searches and decides only at done,
+  // so the queue is held until a done without fail and emptied by a fail.
+  logic        fix_decided;
+  logic        fix_flush;
+
   assign fix_owner_open = slot_open[rs_owner] && slot_tag[rs_owner] == rs_owner_tag;
+  assign fix_decided = slot_rs_done[rs_owner] && !slot_rs_fail[rs_owner];
+  assign fix_flush = rs_done && rs_active && rs_fail;
   assign fix_in_flight = (read_valid && read_op == OP_FIX) || (exec_valid && exec_op == OP_FIX);
   assign fix_drop = fix_entries != 0 && !fix_owner_open && !fix_in_flight;
   assign fix_push = rs_fix_valid && rs_active && fix_owner_open;
@@ -281,7 +289,7 @@ module frame_sequencer
   always_comb begin
     for (int s = 0; s < 2; s++) begin
       level1_ready[s] = slot_state[s] == SLOT_LEVEL1 && !slot_late[s] && slot_next_row[s] < slot_rows[s];
-      fix_ready[s] = fix_entries != 0 && rs_owner == 1'(s) && fix_owner_open;
+      fix_ready[s] = fix_entries != 0 && rs_owner == 1'(s) && fix_owner_open && fix_decided;
       pass_ready[s] = level1_ready[s] || fix_ready[s];
     end
     pass_slot = pass_ready[current_older] ? current_older : younger_slot;
@@ -610,6 +618,9 @@ module frame_sequencer
       fix_entries <= 4'd0;
       fix_read <= 3'd0;
       fix_write <= 3'd0;
+    end else if (fix_flush) begin
+      fix_entries <= 4'd0;
+      fix_read <= fix_write;
     end else begin
       fix_entries <= fix_entries + 4'(fix_push) - 4'(fix_pop);
       fix_read <= fix_read + 3'(fix_pop);
