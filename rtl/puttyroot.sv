@@ -3,7 +3,7 @@
 module puttyroot
   import puttyroot_pkg::*;
 #(
-  parameter int CHIEN_WIDTH = 80
+  parameter int CHIEN_WIDTH = 64
 ) (
   input  logic        clk,
   input  logic        axil_clk,

@@ -11,8 +11,8 @@ package puttyroot_pkg;
   localparam int FRAME_PERIOD = 1184;
 
   // fixed schedule, in clk cycles from the first input beat at the port
-  localparam int OUTPUT_LATENCY = 1700;
-  localparam int DECODE_DEADLINE = 1600;
+  localparam int OUTPUT_LATENCY = 1770;
+  localparam int DECODE_DEADLINE = 1670;
 
   localparam logic [31:0] BLOCK_ID = 32'h5052_0100;
 

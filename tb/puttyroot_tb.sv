@@ -7,7 +7,7 @@ module puttyroot_tb;
   localparam int FRAME_BEATS = 592;
   localparam int OUTPUT_BEATS = 513;
   localparam int FRAME_SPACING = 1184;
-  localparam int OUTPUT_LATENCY = 1700;
+  localparam int OUTPUT_LATENCY = 1770;
   localparam int IRQ_SETTLE = 12;
   localparam int ACCESS_TIMEOUT = 100;
   localparam int JOB_SLOTS = 16;
