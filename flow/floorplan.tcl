@@ -42,10 +42,8 @@ if {[llength $data_banks] != 4 || [llength $syndrome_rams] != 2} {
 }
 
 # Size the core
-# Taps take one tap width in every two tap distances of a row and two at the
-# row ends. The three macro groups cut each row beside them twice more, which
-# adds two end taps a cut. The core grows until cells, taps and macros fill
-# the target.
+# The three macro groups cut each row beside them twice, which adds two end
+# taps a cut.
 foreach lib [[ord::get_db] getLibs] {
   set site [$lib findSite $site_name]
   if {$site ne "NULL"} {
@@ -58,12 +56,8 @@ set tap_master [[ord::get_db] findMaster $tap_cell]
 set tap_width [expr {double([$tap_master getWidth]) / $dbu}]
 set bank_height [expr {double([[[lindex $data_banks 0] getMaster] getHeight]) / $dbu}]
 set cut_tap_area [expr {3 * 2 * $bank_height * $tap_width}]
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-for {set pass 0} {$pass < 4} {incr pass} {
-  set core_width [expr {sqrt($core_area * $core_aspect)}]
-  set tap_share [expr {$tap_width / (2.0 * $tap_distance) + 2.0 * $tap_width / $core_width}]
-  set core_area [expr {($cell_area + $cut_tap_area + $macro_area * (1.0 - $tap_share)) / ($core_utilization - $tap_share)}]
-}
+set utilization [expr {100.0 * ($cell_area + $cut_tap_area + $macro_area) / $core_area}]
+puts [format "floorplan: cells, macros and cut taps fill %.1f%% of a %.0f um2 core" $utilization $core_area]
 
 # Snap the core to whole sites and rows
 # Rows come in eights, so that the core top sits on the M4 track grid and the

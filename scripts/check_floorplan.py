@@ -439,7 +439,7 @@ def main():
     args = parser.parse_args()
 
     settings = read_config(args.config)
-    for key in ("core_utilization", "core_aspect", "syndrome_column_at", "channel_width", "macro_halo",
+    for key in ("core_area", "core_aspect", "syndrome_column_at", "channel_width", "macro_halo",
                 "signal_layers", "clock_layers"):
         if key not in settings:
             fail(f"{args.config} has no {key}")
@@ -455,13 +455,15 @@ def main():
     report = Report()
 
     core = core_box(floorplan)
-    target = 100 * settings["core_utilization"]
-    used = utilization(floorplan, lefs, core)
-    report.check(abs(used - target) <= 0.5, f"utilization: {used:.2f}% at the floorplan, target {target:.0f}%")
+    area = (core[2] - core[0]) * (core[3] - core[1])
+    target = settings["core_area"]
+    report.check(abs(area - target) <= 0.005 * target, f"outline: core area {area:.0f} um2, target {target:.0f} um2")
+    print(f"      utilization: {utilization(floorplan, lefs, core):.2f}% at the floorplan")
     report.check(core_box(placed) == core, "outline: the placed core is the floorplan's")
     print(f"      utilization: {utilization(placed, lefs, core):.2f}% after placement")
     aspect = (core[2] - core[0]) / (core[3] - core[1])
-    report.check(abs(aspect - settings["core_aspect"]) <= 0.02, f"outline: core {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um, aspect {aspect:.3f}")
+    # Rows come in eights, which moves the aspect by up to about 0.025.
+    report.check(abs(aspect - settings["core_aspect"]) <= 0.03, f"outline: core {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um, aspect {aspect:.3f}")
 
     macro_boxes = check_macros(placed, lefs, settings, core, report)
     check_keepouts(placed, lefs, settings, macro_boxes, core, report)
