@@ -28,7 +28,7 @@ The LEF gives each pin's position. The stream input should come from the
 channel sequencer on the west side, and the stream output goes to the host
 buffer on the east side. Neither stream has backpressure, so the source must
 send a frame's 592 beats on consecutive cycles and the sink must take every
-output beat. The 513 output beats of a frame start 1,700 clk cycles after its
+output beat. The 513 output beats of a frame start 1,770 clk cycles after its
 first input beat (Puttyroot-ECC interface, section Output stream).
 
 The block routes signals on M1 to M7 and puts its supply straps on M7, so

@@ -2,7 +2,7 @@ Puttyroot-ECC interface
 =======================
 
 Puttyroot-ECC takes one frame of 592 beats of 64 bits on ``s_axis``, corrects
-it, and sends 512 data beats and a status beat on ``m_axis``, a fixed 1,700
+it, and sends 512 data beats and a status beat on ``m_axis``, a fixed 1,770
 ``clk`` cycles after the frame's first beat. You control it and read its
 counters over a 32-bit AXI4-Lite slave on ``axil_clk``. The frame format and
 the decoding rules are in the specification.
@@ -78,7 +78,7 @@ Output stream
 -------------
 
 If the first beat of an accepted frame is sampled at the port on clock edge
-n, ``m_axis_tvalid`` and ``m_axis_tuser`` are high after edge n + 1,700, for
+n, ``m_axis_tvalid`` and ``m_axis_tuser`` are high after edge n + 1,770, for
 the first data beat. Beats follow on every cycle: data word w of row r is
 beat 8r + w, with sent bit 64w + b of the row on ``m_axis_tdata[b]``. Beat
 512 is the status beat, with ``m_axis_tlast`` high. The sink cannot stall

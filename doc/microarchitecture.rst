@@ -241,8 +241,9 @@ arrives, the sequencer writes the row's words again:
 
 After level 1 (every row arrived and every pass done), if max_level >= 2,
 the sequencer streams the 64 rows' O9 and O11 and failed flags to the RS
-decoder (level 2), writes back each fix, and queues each fixed row: an undo
-pass first if its flips level is nonzero, then a decode at level 2. Level 3
+decoder (level 2), writes back each fix once the decode is done, and queues
+each fixed row: an undo pass first if its flips level is nonzero, then a
+decode at level 2. Level 3
 does the same with O13 and O15 and RS(64,60). The frame is uncorrectable when
 an RS decode fails, or when rows are still failed after the last enabled
 level. No pass of a frame starts DECODE_DEADLINE cycles or later after its
@@ -275,9 +276,22 @@ done                out    Pulse after the last fix
 fail                out    With done: the frame is uncorrectable at this level
 ==================  =====  ===============================================
 
-A row is listed when it is erased or either column has an error in it. Fixes
-are given only when both columns decode; otherwise ``done`` comes with
-``fail`` and no fix. The success rule is in the specification.
+A row is listed when it is erased or either column has an error in it. The
+fixes leave while the search runs, before the decoder knows that both
+columns decode, so the sequencer holds them in its fix queue until ``done``.
+It writes them back when ``done`` comes without ``fail``, and empties the
+queue when ``done`` comes with ``fail``, which also ends the frame. A decode
+that lists more than 2t rows fails at once, so the queue never holds more
+than 8 fixes. The success rule is in the specification.
+
+The decoder builds the column syndromes and the erasure locator as the rows
+stream in, one a cycle. Its Berlekamp-Massey solver runs 2t steps, erasure
+steps first, one step in two cycles at level 2 and in one cycle at level 3,
+and carries Λ(x) T(x) mod x^2t, which is the errata evaluator after the last
+step. The search tests 8 rows a cycle at level 2 and 16 at level 3, and a
+two-stage pipeline divides each listed row's evaluator by its locator's
+derivative. The decode takes at most 100 cycles from ``start`` to ``done`` at
+level 2 and 80 at level 3.
 
 ecc_regs and axil_slave
 -----------------------

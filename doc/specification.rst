@@ -11,16 +11,15 @@ outer code has recovered its missing syndromes.
 The block is one flat ASAP7 macro, ``puttyroot``, closed at 1,100 MHz at the
 slow corner (SS, 0.63 V, 100 C). It takes a frame as 592 beats of 64 bits,
 corrects it in a buffer that holds two frames, and sends 512 data beats and a
-status beat a fixed 1,700 cycles after the frame's first beat. A frame may
+status beat a fixed 1,770 cycles after the frame's first beat. A frame may
 start every 1,184 cycles, which gives 4,096 bytes x 1,100 MHz / 1,184 =
 3,805 MB/s of data.
 
 The ports, registers, status beat and resets are specified in Puttyroot-ECC
 interface, and the units and the signals between them in Puttyroot-ECC
 microarchitecture. Figures marked as estimates are still estimates. A figure
-that has been measured names its run, which is a bench run or one of the
-runs place-01 to place-09 in the table of Runs, which took the design
-through placement.
+that has been measured names its run, which is a bench run or a run in the
+table of Runs.
 
 Data flow
 ---------
@@ -44,41 +43,51 @@ the frame out of its slot and appends the status beat.
 =====================  ======================  ============================================  ======  ======
 Unit                   Module                  Function                                      Cells   Plan
 =====================  ======================  ============================================  ======  ======
-Receiver               stream_receiver         Framing, spacing, slots, boundary registers   582     600
-Row syndrome unit      row_syndrome            S1 to S15 of each row from 64-bit beats       4,390   6,000
-Data writer            data_writer             Eight data words a row into the banks         523     900
-BM solver              bm_solver               Inversionless Berlekamp-Massey, t = 4, 6, 8   7,367   6,000
-Chien search           chien_search            Roots, root count and outer error terms       16,273  24,000
-Outer RS decoder       rs_decoder              Errors-and-erasures decode of two columns     5,808   5,000
-Corrector              corrector               Mask queue, read-modify-write, output         5,637   2,000
-Frame sequencer        frame_sequencer         Slots, levels, row queue, undo passes         3,633   1,500
-Registers              ecc_regs, axil_slave    Register file, counters, AXI4-Lite slave      1,416   1,500
-Top level              puttyroot               Clock gates, reset boundary registers         335
+Receiver               stream_receiver         Framing, spacing, slots, boundary registers   570     600
+Row syndrome unit      row_syndrome            S1 to S15 of each row from 64-bit beats       4,358   6,000
+Data writer            data_writer             Eight data words a row into the banks         527     900
+BM solver              bm_solver               Inversionless Berlekamp-Massey, t = 4, 6, 8   7,333   6,000
+Chien search           chien_search            Roots, root count and outer error terms       16,307  24,000
+Outer RS decoder       rs_decoder              Errors-and-erasures decode of two columns     21,994  5,000
+Corrector              corrector               Mask queue, read-modify-write, output         5,592   2,000
+Frame sequencer        frame_sequencer         Slots, levels, row queue, undo passes         3,577   1,500
+Registers              ecc_regs, axil_slave    Register file, counters, AXI4-Lite slave      1,394   1,500
+Top level              puttyroot               Clock gates, reset boundary registers         333
 =====================  ======================  ============================================  ======  ======
 
-The cell counts were measured at CHIEN_WIDTH = 64 on commit 2457bd1, by a
+The cell counts were measured at CHIEN_WIDTH = 64 on commit 6db19ca, by a
 synthesis that keeps every unit apart so that cells can be counted by unit
-(run record place-width). They add up to about 46,000. The flat netlist is
-optimized across the units and is smaller (40,433 cells after synthesis and
-43,047 placed in place-01), so the table gives the shares of the units rather
-than the size of the block. The Plan column keeps the estimates that the
-floorplan was first sized from.
+(``make synth-units``, run record place-15). They add up to about 62,000. The
+flat netlist is optimized across the units and is smaller (56,600 cells
+after synthesis and 59,933 placed in place-15), so the table gives the
+shares of the units rather than the size of the block. The Plan column keeps
+the estimates that the floorplan was first sized from.
+
+The RS decoder is four times its plan. Its cycle budgets of 100 and 80
+cycles need one solver step a cycle at level 3, with 36 GF(2^10)
+multipliers, and a search of 8 and 16 rows a cycle for both columns. The
+block is therefore about 12,000 cells over the planned 48,000, and the core
+is sized by area to keep the outline inside its limits of 23,100 to
+24,800 um2 of die and an aspect of 1.52 to 1.68. The die is 197.3 x 123.1 um
+(24,294 um2, aspect 1.60), and cells, taps and macros fill 53% of the core
+after placement.
 
 The Chien search grows with CHIEN_WIDTH (W), which is accepted from 56 to 96
-with the frame period unchanged. CHIEN_WIDTH is set to 80 in the RTL, because
-that width places nearest the planned 48,000 cells:
+with the frame period unchanged. CHIEN_WIDTH is set to 64 in the RTL. It is
+the width that places nearest the planned 48,000 cells, and the only
+accepted width at which the decode schedule meets the deadline (section
+Sharing between frames):
 
-=======  ========  ============
-W        Run       Placed cells
-=======  ========  ============
-56       place-05  43,503
-64       place-01  43,047
-80       place-06  48,810
-96       place-04  50,830
-=======  ========  ============
-
-The block is therefore about 48,800 placed cells at W = 80, before the clock
-tree and hold repair add their cells.
+=======  ==========  ============  ============
+W        RTL         Run           Placed cells
+=======  ==========  ============  ============
+56       2457bd1     place-05      43,503
+64       2457bd1     place-01      43,047
+80       2457bd1     place-06      48,810
+96       2457bd1     place-04      50,830
+64       6db19ca     place-15      59,933
+80       6b63bcd     place-16      65,732
+=======  ==========  ============  ============
 
 Pass p of a row covers sent bits pW to pW + W - 1. At widths 56 to 74, 80
 and 96 a pass touches at most two data words, and at 75 to 79 and 81 to 95 a
@@ -265,18 +274,61 @@ sequence               Accepted frames, counted from 0 after ``rst_n``
 Decode deadline
 ~~~~~~~~~~~~~~~
 
-No row pass of a frame starts 1,600 cycles or later after its first beat. A
+No row pass of a frame starts 1,670 cycles or later after its first beat. A
 frame that is still being decoded then is uncorrectable and late, and its
 failed_level is the level that was cut off. The untimed model never predicts
-late, and the schedule below explains why valid traffic is not expected to
-reach the deadline.
+late, and the schedule below shows that no correctable frame reaches the
+deadline.
 
 Schedule
 --------
 
-All cycles in this section count from the frame's first beat at the port,
-and all are estimates until the workload run measures them. W stands for
-CHIEN_WIDTH.
+All cycles in this section count from the frame's first beat at the port.
+W stands for CHIEN_WIDTH, and the figures are given at the accepted widths
+56, 64, 80 and 96, of which 64 is built.
+
+Passes a frame needs
+~~~~~~~~~~~~~~~~~~~~
+
+Level 1 decodes every row that has a nonzero S1, S3, S5 or S7, so it needs
+at most 64 passes. At levels 2 and 3 every listed row costs one pass, or two
+when it holds flips and needs an undo first. An erased row holds no flips,
+because its decode failed or was undone. Each column decodes only when
+2e + f ≤ 2t, where e is its own errors, so a level lists at most f + e_a + e_b
+rows, e_a and e_b being the errors of its two columns, and needs at most
+
+  f + 2 (e_a + e_b) ≤ f + 2 (2t - f) = 4t - f
+
+passes. The two columns decode apart, and a row whose miscorrection leaves
+one outer symbol right is an error in one column only (Puttyroot-ECC design
+review, row S3), so the columns' errors can lie in different rows. The most
+is 4t with no erasure, 16 passes at level 2 and 8 at level 3, whatever the
+frame holds. The bound below takes both for the older frame.
+
+A correctable frame needs fewer at level 3. The miscorrected error word of a
+row (its true errors plus the wrong flips) has S1 to S2t zero at the level
+that miscorrected it, because the even syndromes are squares of the odd
+ones. After a level-2 miscorrection S13 cannot be zero as well, since S1 to
+S14 zero needs at least 15 bits and the word has at most 8 + 6. Column O13
+therefore lists every row that level 2 miscorrected, and every erasure, so
+2m + f ≤ 4 for the m miscorrected rows and the f erasures, and level 3 needs
+at most f + 2m ≤ 4 passes. A level-1 miscorrection that leaves both O9 and
+O11 right needs S1 to S12 zero, at least 13 bits, which only a row with 9 or
+more errors can give, and such a row is not correctable. The same argument
+gives the split of level 2: a row with 5 or 6 errors can leave only O11
+right, and leaving O9 right needs 7 or 8 errors.
+
+============================  ==========  ==========  =============================================
+Frame                         Level 2     Level 3     Example
+============================  ==========  ==========  =============================================
+Any frame                     16          8           None needed: the bound holds for every frame
+Correctable frame             16          4           4 rows listed by O9 only and 4 by O11 only at
+                                                      level 2, 4 erasures at level 3
+                                                      (``test=miscorrect``)
+Worst level-1 frame           8           4           Every row with 4 errors in one bank, 8 rows
+                                                      failing level 1 and 4 of them level 2
+                                                      (``test=workload``)
+============================  ==========  ==========  =============================================
 
 Worst correctable frame
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -284,11 +336,10 @@ Worst correctable frame
 Every row has 4 errors in data words 0, 2, 4 and 6, so every flip of level 1
 falls in the slot's even bank. Eight rows fail at level 1 and are the
 erasures of level 2 (f = 8). Four of them fail again at level 2 and are the
-erasures of level 3 (f = 4), and they decode there. This frame needs 64
-passes at level 1, 8 at level 2 and 4 at level 3. An RS decode with e errors
-and f erasures succeeds only when 2e + f ≤ 2t, and every listed row costs one
-pass, or two when it needs an undo, so no correctable frame whose columns list
-the same rows needs more passes than this one.
+erasures of level 3 (f = 4), and they decode there. This frame sets the
+length of level 1. The chain below then adds the most passes that a
+correctable frame can need at levels 2 and 3, 16 and 4, although no single
+frame needs both this level 1 and those passes.
 
 The schedule rests on these figures:
 
@@ -304,15 +355,23 @@ Masks of a row in one bank               4 at level 1. At levels 2 and 3, 4 at W
                                          96, where a pass can touch two words
 First level-1 job                        Cycle 20 (estimate)
 Fill of a level                          20 cycles for the first solve and the last result
-RS decode, both columns                  231 cycles at level 2 and 167 at level 3, from start to
+RS decode, both columns                  100 cycles at level 2 and 80 at level 3, from start to
                                          done, as built (budgets 100 and 80)
 =======================================  ==========================================================
 
-The RS decoder reads both columns in 64 cycles, one row a cycle, and then
-takes 167 cycles at level 2 and 103 at level 3 for the key equation, the
-search of the 64 positions and the list of fixes. The plan had budgeted 36
-and 16 cycles for this work. Each cycle of the decoder moves every later step
-of the frame by one cycle.
+The RS decoder builds the column syndromes and the erasure locator while the
+column streams in, one row a cycle, in cycles 2 to 65 after its start. Its
+Berlekamp-Massey solver then runs 2t steps, erasure steps first, and carries
+Λ(x) T(x) mod x^2t along, which is Ω(x) after the last step. A step takes two
+cycles at level 2 and one at level 3. The search tests 8 rows a cycle at
+level 2 and 16 at level 3, and picks the listed rows in increasing order,
+one a cycle, into a two-stage division, so that the fixes leave while the
+search runs. The frame sequencer holds them until done and drops them when
+the decode fails. In the worst case, with all listed rows in one search
+block, done comes 100 cycles after start at level 2 and 80 at level 3, with
+no cycle to spare. These counts run from the cycle in which start is high to
+the cycle in which done is high, and they count the decoder of the previous
+RTL freeze as 232 and 168.
 
 Level 1 and the banks
 ~~~~~~~~~~~~~~~~~~~~~
@@ -332,7 +391,13 @@ pipeline and writes.
 
 At levels 2 and 3 a pass takes the longest of P, the solver's time and the
 row's writes (2 cycles a mask), and a level's n passes take n times that plus
-the fill of 20 cycles.
+the fill of 20 cycles. An undo pass reruns a lower level's decode, with
+fewer roots and a shorter solve, so it takes no longer than a decode pass
+of the level that lists the row.
+
+The chain of a correctable frame alone, with the level-1 length of the worst
+correctable frame and the most passes of a correctable frame at levels 2
+and 3:
 
 =======================================  ===========  ===========  ===========  ===========
 Step (end cycle)                         W = 56       W = 64       W = 80       W = 96
@@ -340,13 +405,13 @@ Step (end cycle)                         W = 56       W = 64       W = 80       
 Passes a row, P                          11           10           8            7
 Input                                    592          592          592          592
 Level 1                                  849          827          783          783
-Level-2 RS (+231)                        1,080        1,058        1,014        1,014
+Level-2 RS (+100)                        949          927          883          883
 Level-2 pass interval                    12           10           12           12
-Level-2 passes (+8 intervals + 20)       1,196        1,158        1,130        1,130
-Level-3 RS (+167)                        1,363        1,325        1,297        1,297
+Level-2 passes (+16 intervals + 20)      1,161        1,107        1,095        1,095
+Level-3 RS (+80)                         1,241        1,187        1,175        1,175
 Level-3 pass interval                    16           12           16           16
-Level-3 passes (+4 intervals + 20)       1,447        1,393        1,381        1,381
-Last read-modify-write (+2 a mask)       1,463        1,401        1,397        1,397
+Level-3 passes (+4 intervals + 20)       1,325        1,255        1,259        1,259
+Last read-modify-write (+2 a mask)       1,341        1,263        1,275        1,275
 =======================================  ===========  ===========  ===========  ===========
 
 The last row of level 3 has 8 masks, or 4 at W = 64, so its writes end 16 or
@@ -358,87 +423,73 @@ Sharing between frames
 The BM solver and the Chien search serve both frames in flight. The older
 frame has priority, and the younger frame's level-1 rows use them whenever
 the older frame has no pass ready, so neither unit idles while a pass waits.
-A pass that has started is not preempted, so the older frame can wait for one
-younger pass, about 20 cycles.
+A pass that has started is not preempted, so a frame can wait for one pass
+of the other frame, about 20 cycles, each time it has a pass ready while the
+other frame's pass runs.
 
-Frame N+1 starts at cycle 1,184 of frame N, when frame N has long finished
-level 1. The only work of frame N that can delay frame N+1 is therefore its
-level-2 and level-3 passes, and the bound below adds all of it to frame N+1's
-own chain. With that delay, frame N+1's level 1 still ends before cycle 1,184
-of its own (849 + 200 + 20 at W = 56), before frame N+2 starts, so the bound
-does not grow from frame to frame. Over a frame period the two units are
-busy for at most the level-1 span (from the first job at cycle 20) and the
-level-2 and level-3 passes.
+Frame N+1 starts at cycle 1,184 of frame N. The only work of frame N that
+can delay frame N+1 is its level-2 and level-3 passes, of which frame N may
+have up to 16 and 8 whatever it holds, and the bound below adds all of them
+to frame N+1's chain. Frame N+1 can in turn delay frame N by one younger
+pass at the start of each of frame N's levels 2 and 3, when the older frame's
+RS decode has left the solver and the search to the younger frame, so the
+bound adds two passes of 20 cycles. With all of that, frame N+1's level 1
+still ends before cycle 1,184 of its own at W = 64 (827 + 296 + 20 = 1,143),
+before frame N+2 starts, so the bound does not grow from frame to frame.
+Over a frame period the two units are busy for at most the level-1 span
+(from the first job at cycle 20) and the older frame's level-2 and level-3
+passes.
 
 =======================================  ===========  ===========  ===========  ===========
 Figure                                   W = 56       W = 64       W = 80       W = 96
 =======================================  ===========  ===========  ===========  ===========
-Level-2 and level-3 pass time            200          168          200          200
-Chain end after a worst older frame      1,683        1,589        1,617        1,617
-Margin to the 1,600-cycle deadline       -83          11           -17          -17
-Busy cycles a frame                      1,029        975          963          963
-Spare of the 1,184-cycle period          155          209          221          221
+Older frame's level-2 and 3 passes       360          296          360          360
+Chain end after a worst older frame      1,741        1,599        1,675        1,675
+Margin to the 1,670-cycle deadline       -71          71           -5           -5
+Younger level 1 after the older passes   1,229        1,143        1,163        1,163
+Busy cycles a frame                      1,189        1,103        1,123        1,123
+Spare of the 1,184-cycle period          -5           81           61           61
 =======================================  ===========  ===========  ===========  ===========
 
-The chain end after a worst older frame is the last read-modify-write plus
-the older frame's pass time plus one younger pass of 20 cycles (at W = 80,
-1,397 + 200 + 20 = 1,617). The pass time is 8 level-2 intervals and 4
-level-3 intervals, each level with its fill of 20 cycles (8 x 12 + 20 +
-4 x 16 + 20 = 200 at W = 80). The busy cycles are the level-1 span from
-cycle 20 plus the pass time (783 - 20 + 200 = 963 at W = 80).
+The chain end after a worst older frame is the frame's own chain, plus the
+older frame's passes at levels 2 and 3 (16 and 8 intervals, each level with
+its fill of 20 cycles), plus two younger passes of 20 cycles. At W = 64 it is
+1,599, 1,263 + 296 + 40, which leaves 71 cycles to the deadline of 1,670.
+
+Only W = 64 meets the deadline, because there a pass is one data word, so a
+row's writes at levels 2 and 3 take 8 bank cycles in each bank instead of
+12 and 16. At W = 56 the frame period is not even long enough for both
+frames' work. CHIEN_WIDTH is therefore 64.
 
 This bound is pessimistic. It adds every level-2 and level-3 pass of the
-older frame to the younger frame's chain, but those passes end by cycle
-1,683 of the older frame at the latest, which is cycle 499 of the younger,
-so they fall within the younger frame's input. During input the younger
-frame's level 1 is paced by its bank, at 14.1 cycles a row, and not by the
-search, at P cycles a row, so part of the older frame's passes runs in
-solver and search cycles that the younger frame leaves idle. The bound is
-kept as it is, and it shows a negative margin at W = 56, 80 and 96.
+older frame to the younger frame's chain, although those passes fall within
+the younger frame's input, when its level 1 is paced by its bank at 14.1
+cycles a row and leaves solver and search cycles idle. It also gives a
+correctable frame the level 1 of one frame and the passes of another.
 
 Latency and deadline
 ~~~~~~~~~~~~~~~~~~~~
 
-Valid traffic is not expected to reach the decode deadline. The receiver
-accepts frames at least 1,184 cycles apart, so at most two frames share the
-solver and the search. The bound above ends before cycle 1,600 only at
-W = 64, and at the chosen W = 80 it passes the deadline by 17 cycles, but it
-is pessimistic, as explained above. The measurements leave more room. In a
-simulation of the frame sequencer with the worst correctable frames back to
-back and 10-cycle rows (W = 64), the last pass started at cycle 1,479, which
-is 121 cycles before the deadline. The bench run ``test=workload``, which
-sends the same frames, gave no late frame at W = 64 and 80 even with the
-earlier deadline of 1,500 cycles. A frame that fails an RS decode stops
-there, and one that fails after its last level has run no more passes than
-the worst correctable frame. The deadline exists so that no frame can move
-the output, whatever it holds.
+The deadline sits at 1,670 cycles, above the bound, so valid traffic does
+not reach it. The receiver accepts frames at least 1,184 cycles apart, so at
+most two frames share the solver and the search. A frame that fails an RS
+decode stops there, and one that fails after its last level has run no more
+passes than the bound allows for any frame. The deadline exists so that no
+frame can move the output, whatever it holds.
 
-The deadline was moved from the plan's 1,500 cycles to 1,600, and the output
-latency from 1,600 to 1,700, because the RS decoder takes 231 and 167 cycles
-against its budgets of 100 and 80 (Puttyroot-ECC design review, row S4).
-
-The output latency of 1,700 cycles follows from the deadline. A pass that
-starts just before cycle 1,600 gives its result within 64 cycles (at most 12
+The output latency of 1,770 cycles follows from the deadline. A pass that
+starts just before cycle 1,670 gives its result within 64 cycles (at most 12
 cycles of solver, 11 search passes and the search pipeline), so every mask of
-the frame is committed or dropped by cycle 1,664. The corrector's queue then
+the frame is committed or dropped by cycle 1,734. The corrector's queue then
 holds at most 16 masks, which take 32 bank cycles, so the buffer is final by
-cycle 1,696. The first output beat leaves at cycle 1,700, 80 cycles inside
-the limit of 1,780, and the status beat at cycle 2,212. The slot is next
+cycle 1,766. The first output beat leaves at cycle 1,770, 10 cycles inside
+the limit of 1,780, and the status beat at cycle 2,282. The slot is next
 written by frame N+2, no earlier than cycle 2,368.
 
-Known limit
-~~~~~~~~~~~
-
-The pass count above assumes that the two columns of a level list the same
-rows. A level-1 miscorrection can leave one of O9 and O11 right, so the two
-columns can list different rows, and level 2 can then need up to 16 passes
-(f plus two for each row that either column lists as an error). A single
-frame of that kind still ends its decode by about cycle 1,490 at W = 80 (8
-more level-2 intervals, 1,397 + 8 x 12) and 1,560 at W = 56, but a run of
-them can delay each other past cycle 1,600, and the later frames are then
-reported late. This case needs rows with at least 5 errors whose
-miscorrection leaves one outer symbol right, which has a chance of about one
-in 1,000 for each miscorrected row (estimate). The bench does not build it.
+The plan had a deadline of 1,500 cycles and an output latency of 1,600.
+Both moved, first to 1,600 and 1,700 for the RS decoder as first built
+(Puttyroot-ECC design review, row S4), and then to 1,670 and 1,770 for the
+passes of frames whose columns list different rows (row S3).
 
 Clocks, resets and test
 -----------------------
@@ -530,9 +581,9 @@ Physical design
 Floorplan
 ~~~~~~~~~
 
-The die is a rectangle of 1.6:1, long from west to east, sized for 48%
-utilization, where utilization counts standard cells, taps and macros over
-the core area. The size follows from the cell count:
+The die is a rectangle of 1.6:1, long from west to east. It was planned for
+48% utilization of about 48,000 cells, where utilization counts standard
+cells, taps and macros over the core area:
 
 ================================================  ======================
 Item                                              Area (um^2)
@@ -544,13 +595,13 @@ Total                                             10,731
 Core at 48%, 10,731 / 0.48                        22,357
 ================================================  ======================
 
-The average of 0.15 um^2 a cell is assumed because XOR trees and pipeline
-registers dominate the design. In the ASAP7 kit an XOR2xp5 takes 0.131 um^2,
-a scan flip-flop (SDFHx1) 0.365 um^2 and a NAND2xp5 0.058 um^2. The core is
-then sqrt(22,357 x 1.6) = 189 um wide and 118 um high. The floorplan script
-sizes the core from the synthesized netlist, so the real core follows the
-real count (184.4 x 114.5 um at W = 64 in place-01), and the die adds a
-margin of about 2 um around the core.
+The specification's limits hold the die between 23,100 and 24,800 um^2 with
+an aspect of 1.52 to 1.68. The RS decoder's cycle budgets took the block to
+about 60,000 cells, so the floorplan script sizes the core by area instead of
+by utilization: a core of 22,930 um^2 in 440 rows (193.0 x 118.8 um) and a
+margin of 2.16 um give a die of 197.3 x 123.1 um (24,294 um^2, aspect 1.60).
+Cells, taps and macros then fill 53% of the core after placement (place-15)
+and about 57% after the clock tree and hold repair.
 
 All six macros stand along the north edge, in R0 or MY only, and all but the
 lower syndrome RAM are flush with the core edge. A macro's pins are all on
@@ -685,8 +736,9 @@ arithmetic, the encoder, an error injector and the decoder described above.
 The self-checking testbench is written from this specification and the
 interface description by a different author than the RTL, and uses the model
 as its scoreboard. For each accepted frame it compares every output beat
-with the model, bit for bit, and checks that the first beat leaves 1,700
-cycles after the first input beat. It keeps its own count of events to check
+with the model, bit for bit, and checks that the first beat leaves 1,770
+cycles after the first input beat and that no status beat has the late bit
+set. It keeps its own count of events to check
 the counters, the interrupt causes and ``LAST_STATUS``. The bench runs are:
 
 ===================  =======================================================================
@@ -697,8 +749,10 @@ test=level1          Rows with up to 4 errors, flips from 1 to 0, and rows that 
                      with roots in their data words, at max_level 1
 test=level2          Up to 8 erasures with 5 or 6 errors, corrected at level 2
 test=level3          Rows corrected at level 3, one of them with an error in every data word
-test=miscorrect      A row miscorrected at level 1 and corrected at level 2, and one
-                     miscorrected at level 2 and corrected at level 3
+test=miscorrect      A row miscorrected at level 1 and corrected at level 2, one
+                     miscorrected at level 2 and corrected at level 3, and frames whose
+                     columns list different rows at level 2 (16 passes) and at level 3,
+                     alone and back to back
 test=uncorrectable   Too many erasures for each RS code, and rows still failed at the last level
 test=framing         Gaps, a second tuser, tlast on a wrong beat, starts too close, enable 0
 test=registers       Every register, write strobes, clear-on-write counters, unmapped
@@ -707,16 +761,17 @@ test=reset_core      ``rst_n`` alone in mid-traffic at 4 clk cycles, after an od
                      number of accesses, with an access in the first cycle after it
 test=reset_axil      ``axil_rst_n`` alone in the same way, in each cycle of a request and reply
 test=reset_both      Both resets together at 4 clk cycles from a random start state
-test=workload        The worst correctable frame back to back, one every 1,184 cycles
+test=workload        The worst correctable frame back to back, one every 1,184 cycles,
+                     then a frame with 16 level-2 passes followed by a worst frame
 ===================  =======================================================================
 
 The workload run prints ``FIGURE throughput_mbyte_s`` and
 ``FIGURE latency_cycles`` against the targets of 3,800 MB/s and 1,780
 cycles, and its activity gives the power figure. All runs together should
-take under 15 seconds in Verilator. At W = 64 and 80, with the earlier
-latency of 1,600 cycles, the workload run passed bit-exact on every frame
-with ``latency_cycles`` of 1,600 and no late frame. Its run at the latency
-of 1,700 cycles is not recorded yet.
+take under 15 seconds in Verilator. At W = 64, with the RTL of commit
+6db19ca, every run passed bit-exact with no late frame, and the workload run
+gave ``latency_cycles`` of 1,770 and ``throughput_mbyte_s`` of 3,805.8
+(run record signoff-05).
 
 Sign-off runs every bench run on the synthesized and on the final netlist,
 from random start states, and measures line and branch coverage and the
@@ -735,11 +790,8 @@ cover the rest:
   (utilization, keep-outs, pin sides, macro orientation, chains and routing
   layers).
 
-The floorplan check passed on every placement from place-01 on. The scan
-shift passed on the final netlist of eco-01, and the four-state simulation on
-the RTL and the synthesized netlist, not yet on the routed one (run record
-signoff-02). The Vt mix after the ECO and the leakage have not been measured,
-because the leakage-recovery ECO is not written.
+The results of these checks on the final netlists of the block and of its
+leakage-recovery ECO are given with each sign-off run in the table of Runs.
 
 RTL freeze
 ----------
