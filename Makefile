@@ -67,7 +67,7 @@ SYNTH_DIR := $(BUILD_DIR)/synth
 export SYNTH_DIR
 export SYNTH_BY_UNIT := 0
 
-.PHONY: synth synth-units floorplan place cts route eco final early equivalence check-floorplan ci ci-bench ci-flow vt-mix vt-mix-final clock-report picture signoff
+.PHONY: synth synth-units floorplan place cts route eco final early equivalence check-floorplan ci ci-bench ci-flow vt-mix vt-mix-final clock-report slack-report picture signoff
 
 # Synthesis
 synth: $(SYNTH_DIR)/synth.v
@@ -152,6 +152,19 @@ clock-report: $(CLOCK_REPORT_DB)
 	for corner in slow fast; do \
 	  LAYOUT_DIR=$(CLOCK_REPORT_DIR) REPORT_CORNER=$$corner REPORT_DB=$< $(PNR) flow/clock_report.tcl 2>&1 \
 	    | tee $(CLOCK_REPORT_DIR)/clock_report_$$corner.log || exit 1; \
+	done
+
+# Worst endpoints and slack by unit, setup at SS and hold at FF, one corner a session
+SLACK_REPORT_DB ?= $(LAYOUT_DIR)/final.odb
+SLACK_REPORT_DIR ?= $(LAYOUT_DIR)
+
+slack-report: $(SLACK_REPORT_DB)
+	for mode in func shift; do \
+	  for corner in slow fast; do \
+	    REPORT_MODE=$$mode REPORT_CORNER=$$corner REPORT_DB=$< \
+	      REPORT_OUT=$(SLACK_REPORT_DIR)/slack_$${mode}_$$corner.log $(PNR) flow/slack_report.tcl 2>&1 \
+	      | tee $(SLACK_REPORT_DIR)/slack_$${mode}_$$corner.log || exit 1; \
+	  done; \
 	done
 
 # Layout picture

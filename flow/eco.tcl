@@ -53,46 +53,48 @@ foreach line $trim {
   }
 }
 
-# Keep the routed wires when no net needs routing
-if {![llength $names] && ![llength $removals]} {
-  write_db $::env(LAYOUT_DIR)/eco.odb
-  puts "eco: no net to reroute, eco.odb keeps the wires of route.odb"
-  exit
-}
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment {*}$route_adjustment_lower
-set_global_routing_layer_adjustment {*}$route_adjustment_upper
-global_route -start_incremental
-
-# Take out the trimmed delay buffers
-# A buffer's loads move to its input net, which is routed again.
-foreach inst $removals {
-  set name [$inst getName]
-  lappend names [[remove_buffer $inst] getName]
-  puts "eco: $name taken out"
-}
-set names [lsort -unique $names]
-
-# Remove the wires of the marked and trimmed nets
-foreach name $names {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    error "eco: marked net $name is not in the database"
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  puts "eco: wires of $name removed"
-}
-
-# Route those nets again
-global_route -end_incremental
+# Reroute only when a net needs it
+# With no marker and no trimmed buffer, eco.odb keeps the wires of route.odb,
+# and the stage still extracts and reports, so that no report of an earlier
+# run is left standing.
 file delete $::env(LAYOUT_DIR)/eco_drc.rpt
-detailed_route -bottom_routing_layer [lindex [split $signal_layers -] 0] \
-  -top_routing_layer [lindex [split $signal_layers -] 1] \
-  -output_drc $::env(LAYOUT_DIR)/eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
+source $::env(PLATFORM_DIR)/setRC.tcl
+if {[llength $names] || [llength $removals]} {
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  set_global_routing_layer_adjustment {*}$route_adjustment_lower
+  set_global_routing_layer_adjustment {*}$route_adjustment_upper
+  global_route -start_incremental
+
+  # Take out the trimmed delay buffers
+  # A buffer's loads move to its input net, which is routed again.
+  foreach inst $removals {
+    set name [$inst getName]
+    lappend names [[remove_buffer $inst] getName]
+    puts "eco: $name taken out"
+  }
+  set names [lsort -unique $names]
+
+  # Remove the wires of the marked and trimmed nets
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "eco: marked net $name is not in the database"
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    puts "eco: wires of $name removed"
+  }
+
+  # Route those nets again
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+    -top_routing_layer [lindex [split $signal_layers -] 1] \
+    -output_drc $::env(LAYOUT_DIR)/eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
+} else {
+  puts "eco: no net to reroute, eco.odb keeps the wires of route.odb"
+}
 write_db $::env(LAYOUT_DIR)/eco.odb
 
 # Report what is left
