@@ -12,7 +12,7 @@ package puttyroot_pkg;
 
   // fixed schedule, in clk cycles from the first input beat at the port
   localparam int OUTPUT_LATENCY = 1770;
-  localparam int DECODE_DEADLINE = 1670;
+  localparam int DECODE_DEADLINE = 1620;
 
   localparam logic [31:0] BLOCK_ID = 32'h5052_0100;
 
