@@ -5,11 +5,14 @@ The plan was reviewed before design work by reviewers who had no part in it
 and who were given only the requirements and the plan. They worked concrete
 cases through it and reported faults that they could show. The table keeps
 each fault with its failing case, its severity, the fix taken into the plan
-of record, and the bench run or flow check that must show the fix. The bench
-runs are named as in the specification, section Verification. Of these,
-``test=workload`` has passed at W = 64 and 80 with the output latency of
-1,600 cycles that the RTL had before the fix of S4. The other bench runs are
-not recorded yet.
+of record, and the bench run or flow check that must show the fix. Rows S1 to
+S5 came from the design work itself. The change of the RS decoder and of the
+decode schedule after the first RTL freeze was reviewed in the same way, by
+a reviewer given only the requirements and the changed specification, and
+its findings are rows T1 onward. The bench runs are named as in the
+specification, section Verification, and every one of them passes on the
+RTL of commit 6db19ca and, in sign-off, on its synthesized and final
+netlists (run record signoff-05).
 
 .. list-table::
    :header-rows: 1
@@ -60,8 +63,8 @@ not recorded yet.
      - Medium
      - The worst correctable frame keeps 2e + f within 8 at level 2 and 4 at
        level 3, and the uncorrectable frame is tested on its own. Frames
-       whose two columns list different rows are described in
-       Puttyroot-ECC specification, section Known limit.
+       whose two columns list different rows are counted in Puttyroot-ECC
+       specification, section Passes a frame needs (see S3).
      - ``test=workload`` (latency checked on every frame),
        ``test=uncorrectable``
    * - R5
@@ -72,9 +75,10 @@ not recorded yet.
      - Medium
      - The schedule budgets the bank stalls, the older frame has priority on
        the BM solver and Chien search, and the schedule bounds the worst chain
-       after a worst older frame. With the RS decoder as built, that bound
-       passes the decode deadline by 17 cycles at W = 80, but it is
-       pessimistic (see S4).
+       after a worst older frame. With the RS decoder of S4 and the pass
+       counts of S3 and the pool waits of T1, that bound leaves 58 cycles to
+       the deadline of 1,620
+       at W = 64.
      - ``test=workload`` with every flip in one bank
    * - R6
      - At CHIEN_WIDTH 96, pass 0 covers sent bits 0 to 95. Errors at bits 5
@@ -122,31 +126,113 @@ not recorded yet.
        leaves one of O9 and O11 right is listed by one column only. With
        2e + f of 8 in each column, level 2 can then list up to 8 rows with
        flips and need up to 16 passes, not 8.
-     - Low
-     - None in the hardware. One such frame still ends inside the schedule,
-       and a run of them can only lead to frames reported as late and
-       uncorrectable, never to wrong data without the late bit.
-     - Open: no bench run drives columns that list different rows yet
-   * - S4
-     - The RS decoder as built takes 231 cycles from start to done at level 2
-       and 167 at level 3, against budgets of 100 and 80. In a simulation of
-       the frame sequencer with the worst correctable frames back to back and
-       10-cycle rows (W = 64), the last pass started at cycle 1,479, about 20
-       cycles before the decode deadline of 1,500.
      - Medium
-     - The output latency moved from 1,600 to 1,700 cycles and the decode
-       deadline from 1,500 to 1,600, inside the specification's limit of
-       1,780 cycles. The buffer is final by cycle 1,696.
-     - ``test=workload`` (latency and bit-exact output on every frame)
+     - The specification derives the worst pass counts again: 16 at level 2
+       and 8 at level 3 for any frame, 16 and 4 for a correctable one. The
+       schedule bound takes them, and the decode deadline and output latency
+       moved to 1,620 and 1,770 cycles, with CHIEN_WIDTH at 64, where the
+       bound leaves 58 cycles. The RS decoder was brought within its budgets
+       (S4).
+     - ``test=miscorrect`` (16 level-2 passes and split level-3 lists, alone
+       and back to back), ``test=workload`` (a 16-pass frame followed by a
+       worst frame), no late frame in any run
+   * - S4
+     - The RS decoder as first built took 231 cycles from start to done at
+       level 2 and 167 at level 3, against budgets of 100 and 80. In a
+       simulation of the frame sequencer with the worst correctable frames
+       back to back and 10-cycle rows (W = 64), the last pass started at
+       cycle 1,479, about 20 cycles before the decode deadline of 1,500.
+     - Medium
+     - The output latency first moved to 1,700 cycles and the deadline to
+       1,600. The decoder was then rebuilt to take 100 and 80 cycles: the
+       syndromes and erasure locator are built as the column streams in, the
+       solver takes one step a cycle at level 3 and carries the evaluator
+       along, and the search tests 8 and 16 rows a cycle. It costs about
+       22,000 cells against 5,800.
+     - ``test=level2``, ``test=level3``, ``test=miscorrect``,
+       ``test=uncorrectable``, all bit-exact
    * - S5
      - The frame sequencer synthesizes to about 3,600 cells and the corrector
        to about 5,600, against plan estimates of 1,500 and 2,000. The
        sequencer holds two prefetched jobs of 80 bits and an 8-entry fix
        queue, and the corrector holds the queue of 16 word masks of 64 bits.
      - Low
-     - None. The block still places near 48,000 cells at W = 80 (48,810 in
-       place-06).
-     - Run record place-width (cells by unit and by width)
+     - None. With the RS decoder of S4 the block places about 60,000 cells
+       at W = 64 (59,933 in place-15), and the core is sized by area to keep
+       the outline inside its limits.
+     - Run records place-width and place-15
+   * - T1
+     - The corrector's mask pool of 16 entries is shared by both slots. A
+       younger frame's level-1 masks, paced by the bank that its writer
+       shares, can hold 12 entries when the older frame's level starts, so
+       the older frame's passes wait for room and for read-modify-writes,
+       which neither the bound nor the latency counted.
+     - High
+     - The specification states the pool and counts its waits: 42 cycles at
+       the start of a level for the other frame's 12 masks, 28 cycles of
+       room and 44 of drain for a pass at the deadline. The deadline moved
+       to 1,620 cycles, and the output latency stays 1,770.
+     - ``test=workload`` (a 16-pass frame followed by a worst frame), no
+       late frame; the bound itself is not measured (T7)
+   * - T2
+     - The frame's own chain took the correctable frame's 4 level-3 passes,
+       but a frame whose 9-error rows level 2 miscorrects and whose level-3
+       columns list different rows needs 8, and the deadline must hold for
+       every frame.
+     - Medium
+     - The chain takes 16 and 8 passes for every frame.
+     - ``test=miscorrect`` (split level-3 lists, 8 level-3 passes)
+   * - T3
+     - The RS decoder's column stream shares the syndrome RAMs with the
+       younger frame's syndrome and symbol writes, and each lost cycle adds
+       one to the decode. Fix write-back was not counted either.
+     - Medium
+     - The bound adds 15 cycles of gaps to the level-3 decode, when the
+       younger frame is in input, and one cycle for each fix written back.
+       The level-2 decode ends before the younger frame starts.
+     - None beyond the bench runs above
+   * - T4
+     - The specification claimed that only W = 64 meets the deadline, from
+       mask counts of 8 a row at W = 80 and 96 that are 7 and 6, and from a
+       comparison of a write's end with a deadline on pass starts.
+     - Medium
+     - The schedule is derived at W = 64 only, chosen as the width nearest
+       the planned cell count, and compares the last pass start with the
+       deadline.
+     - Run records place-15 and place-16 (cell counts)
+   * - T5
+     - The two younger passes of the bound assume that the older frame has
+       its next pass ready within a level.
+     - Low
+     - The sequencer prefetches the next two jobs, so a frame's passes of
+       one level follow each other. The specification says so.
+     - ``test=workload``
+   * - T6
+     - The level-1 length rounded 22.55 rows down, and the solver times at
+       t = 6 and 8 and the first job at cycle 20 are estimates.
+     - Low
+     - The rows are rounded up (25 remain for a frame alone). The solver
+       times and the first job remain estimates, and the bound keeps 58
+       cycles for them.
+     - Open: not measured by a named run
+   * - T7
+     - What a frame does when cut off in an RS decode or between an undo and
+       its decode was not defined, and no bench run drives a frame past the
+       deadline.
+     - Low
+     - The specification defines the cut-off cases. No valid frame reaches
+       the deadline, so the late path can only be driven with a shorter
+       deadline.
+     - Open: the late path is not driven by any run
+   * - T8
+     - The worst level-1 frame was said to have 4 errors in every row while 8
+       rows fail level 1, and the RS decoder was said both to build the
+       erasure locator during the stream and to run erasure steps.
+     - Low
+     - Both texts corrected: the failing rows carry more errors, and the
+       decoder keeps the erased locators during the stream and runs the
+       erasure steps in the solver.
+     - None
 
 Not taken
 ---------

@@ -74,9 +74,8 @@ after placement.
 
 The Chien search grows with CHIEN_WIDTH (W), which is accepted from 56 to 96
 with the frame period unchanged. CHIEN_WIDTH is set to 64 in the RTL. It is
-the width that places nearest the planned 48,000 cells, and the only
-accepted width at which the decode schedule meets the deadline (section
-Sharing between frames):
+the width that places nearest the planned 48,000 cells, and the decode
+schedule (section Schedule) is derived for it, where a pass is one data word:
 
 =======  ==========  ============  ============
 W        RTL         Run           Placed cells
@@ -274,18 +273,21 @@ sequence               Accepted frames, counted from 0 after ``rst_n``
 Decode deadline
 ~~~~~~~~~~~~~~~
 
-No row pass of a frame starts 1,670 cycles or later after its first beat. A
-frame that is still being decoded then is uncorrectable and late, and its
-failed_level is the level that was cut off. The untimed model never predicts
-late, and the schedule below shows that no correctable frame reaches the
-deadline.
+No row pass of a frame starts 1,620 cycles or later after its first beat. A
+frame that is still working then (in level 1, waiting for its RS decode or
+in it, or with listed rows left) is cut off: passes that have not started
+are dropped, a pass that has started finishes, the fixes of an RS decode
+still running are dropped, and the status reports uncorrectable and late,
+with failed_level the level that was cut off. A row whose undo pass ran
+but whose decode pass was dropped holds its received data. The untimed
+model never predicts late, and the schedule below shows that no frame
+reaches the deadline.
 
 Schedule
 --------
 
-All cycles in this section count from the frame's first beat at the port.
-W stands for CHIEN_WIDTH, and the figures are given at the accepted widths
-56, 64, 80 and 96, of which 64 is built.
+All cycles in this section count from the frame's first beat at the port,
+at the built width W = 64, where a pass is one data word.
 
 Passes a frame needs
 ~~~~~~~~~~~~~~~~~~~~
@@ -303,7 +305,7 @@ passes. The two columns decode apart, and a row whose miscorrection leaves
 one outer symbol right is an error in one column only (Puttyroot-ECC design
 review, row S3), so the columns' errors can lie in different rows. The most
 is 4t with no erasure, 16 passes at level 2 and 8 at level 3, whatever the
-frame holds. The bound below takes both for the older frame.
+frame holds. The schedule takes both for every frame.
 
 A correctable frame needs fewer at level 3. The miscorrected error word of a
 row (its true errors plus the wrong flips) has S1 to S2t zero at the level
@@ -321,46 +323,53 @@ right, and leaving O9 right needs 7 or 8 errors.
 ============================  ==========  ==========  =============================================
 Frame                         Level 2     Level 3     Example
 ============================  ==========  ==========  =============================================
-Any frame                     16          8           None needed: the bound holds for every frame
+Any frame                     16          8           Rows of 9 errors that level 2 miscorrects,
+                                                      listed by different level-3 columns
+                                                      (``test=miscorrect``, 8 and 8 passes)
 Correctable frame             16          4           4 rows listed by O9 only and 4 by O11 only at
                                                       level 2, 4 erasures at level 3
                                                       (``test=miscorrect``)
-Worst level-1 frame           8           4           Every row with 4 errors in one bank, 8 rows
+Worst level-1 frame           8           4           Every row with errors in one bank, 8 rows
                                                       failing level 1 and 4 of them level 2
                                                       (``test=workload``)
 ============================  ==========  ==========  =============================================
 
-Worst correctable frame
-~~~~~~~~~~~~~~~~~~~~~~~
+Figures
+~~~~~~~
 
-Every row has 4 errors in data words 0, 2, 4 and 6, so every flip of level 1
-falls in the slot's even bank. Eight rows fail at level 1 and are the
-erasures of level 2 (f = 8). Four of them fail again at level 2 and are the
-erasures of level 3 (f = 4), and they decode there. This frame sets the
-length of level 1. The chain below then adds the most passes that a
-correctable frame can need at levels 2 and 3, 16 and 4, although no single
-frame needs both this level 1 and those passes.
-
-The schedule rests on these figures:
+The worst level-1 frame has errors in every row, with every level-1 flip in
+data words 0, 2, 4 and 6, so that all of them fall in the slot's even bank.
+Its level 1 is the longest, and the schedule gives every frame that level 1
+together with the 16 and 8 passes of any frame, although no frame needs all
+of them. The schedule rests on these figures:
 
 =======================================  ==========================================================
 Item                                     Value
 =======================================  ==========================================================
-Passes a row, P = ⌈592 / W⌉              11 at W = 56, 10 at 64, 8 at 80, 7 at 96, one a cycle
-BM solver, cycles a job                  6 at t = 4 as built (8 required), 10 at t = 6 and 12 at
-                                         t = 8 (estimates)
+Search passes a row, P = ⌈592 / 64⌉      10, one a cycle
+BM solver, cycles a job                  6 at t = 4 as built, 10 at t = 6 and 12 at t = 8
+                                         (estimates)
 Read-modify-write                        2 bank cycles a word mask
-Masks of a row in one bank               4 at level 1. At levels 2 and 3, 4 at W = 64, where a
-                                         pass is one word, and up to 6 and 8 at W = 56, 80 and
-                                         96, where a pass can touch two words
+Word masks of a row                      At most 4 at level 1 (4 roots), and at most 4 in each
+                                         bank at levels 2 and 3 (one word a pass)
+Corrector's mask pool                    16 entries shared by both slots, 3 read-modify-writes
+                                         in flight on any banks. The search starts a row only
+                                         with 8 entries free, so a frame's level-1 rows hold at
+                                         most 12.
+Writer's share of a bank during input    4 of every 9.25 cycles, so a mask on that bank takes
+                                         up to 2 x 9.25 / 5.25 = 3.5 cycles
 First level-1 job                        Cycle 20 (estimate)
 Fill of a level                          20 cycles for the first solve and the last result
 RS decode, both columns                  100 cycles at level 2 and 80 at level 3, from start to
-                                         done, as built (budgets 100 and 80)
+                                         done, when the column streams without a gap
+Fix write-back                           One syndrome RAM write a listed row, at most 8 and 4
+Job prefetch                             The sequencer holds the next two jobs, so a frame's
+                                         passes of one level follow each other without a gap
 =======================================  ==========================================================
 
-The RS decoder builds the column syndromes and the erasure locator while the
-column streams in, one row a cycle, in cycles 2 to 65 after its start. Its
+The RS decoder forms the column syndromes and keeps the erased rows' locators
+while the column streams in, one row a cycle, in cycles 2 to 65 after its
+start. Its
 Berlekamp-Massey solver then runs 2t steps, erasure steps first, and carries
 Λ(x) T(x) mod x^2t along, which is Ω(x) after the last step. A step takes two
 cycles at level 2 and one at level 3. The search tests 8 rows a cycle at
@@ -379,117 +388,89 @@ Level 1 and the banks
 A row arrives every 592 / 64 = 9.25 cycles, and the data writer stores its 8
 words, 4 in each bank, taking 4 cycles of the even bank. The corrector can
 use the other 5.25 cycles, and a row's 4 masks need 8 of them, so during
-input level 1 can finish a row only every 8 x 9.25 / 5.25 = 14.1 cycles. This
-is slower than P at every accepted width, so the bank sets the pace while the
-frame arrives. From the first masks near cycle 36 to cycle 592, about
-(592 - 36) / 14.1 = 39 rows are written, and the search runs about two rows
-ahead in the corrector's queue, so about 22 rows remain when input ends.
-After input, a row takes max(P, 8) cycles, which is the longest of the
-search, the solver and the row's 8 bank cycles. Level 1 ends at
-592 + 22 x max(P, 8) + 15, where the last 15 cycles are the last row's search
-pipeline and writes.
+input level 1 can write a row only every 8 x 9.25 / 5.25 = 14.1 cycles, and
+from the first masks near cycle 36 to cycle 592 it writes at most
+⌊556 / 14.1⌋ = 39 rows. After input a row takes max(P, 8) = 10 cycles, the
+longer of the search and the row's 8 bank cycles. A frame alone therefore
+ends level 1 by 592 + 25 x 10 + 15 = 857, where the last 15 cycles are the
+last row's search pipeline and writes.
 
 At levels 2 and 3 a pass takes the longest of P, the solver's time and the
-row's writes (2 cycles a mask), and a level's n passes take n times that plus
-the fill of 20 cycles. An undo pass reruns a lower level's decode, with
-fewer roots and a shorter solve, so it takes no longer than a decode pass
-of the level that lists the row.
-
-The chain of a correctable frame alone, with the level-1 length of the worst
-correctable frame and the most passes of a correctable frame at levels 2
-and 3:
-
-=======================================  ===========  ===========  ===========  ===========
-Step (end cycle)                         W = 56       W = 64       W = 80       W = 96
-=======================================  ===========  ===========  ===========  ===========
-Passes a row, P                          11           10           8            7
-Input                                    592          592          592          592
-Level 1                                  849          827          783          783
-Level-2 RS (+100)                        949          927          883          883
-Level-2 pass interval                    12           10           12           12
-Level-2 passes (+16 intervals + 20)      1,161        1,107        1,095        1,095
-Level-3 RS (+80)                         1,241        1,187        1,175        1,175
-Level-3 pass interval                    16           12           16           16
-Level-3 passes (+4 intervals + 20)       1,325        1,255        1,259        1,259
-Last read-modify-write (+2 a mask)       1,341        1,263        1,275        1,275
-=======================================  ===========  ===========  ===========  ===========
-
-The last row of level 3 has 8 masks, or 4 at W = 64, so its writes end 16 or
-8 cycles after its pass.
+row's writes in one bank (8 cycles), 10 cycles at level 2 and 12 at level 3.
+A level's n passes take n intervals and the fill, and its last pass starts
+12 + (n - 1) intervals after the level starts. An undo pass reruns a lower
+level's decode, with fewer roots and a shorter solve, so it takes no longer
+than a decode pass of the level that lists the row.
 
 Sharing between frames
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The BM solver and the Chien search serve both frames in flight. The older
-frame has priority, and the younger frame's level-1 rows use them whenever
-the older frame has no pass ready, so neither unit idles while a pass waits.
-A pass that has started is not preempted, so a frame can wait for one pass
-of the other frame, about 20 cycles, each time it has a pass ready while the
-other frame's pass runs.
+frame has priority, and the younger frame's rows use them whenever the older
+frame has no pass ready. A pass that has started is not preempted. Frame N+1
+starts at cycle 1,184 of frame N, so the bound below follows frame N+1 with
+frame N as the older frame and frame N+2 as the younger.
 
-Frame N+1 starts at cycle 1,184 of frame N. The only work of frame N that
-can delay frame N+1 is its level-2 and level-3 passes, of which frame N may
-have up to 16 and 8 whatever it holds, and the bound below adds all of them
-to frame N+1's chain. Frame N+1 can in turn delay frame N by one younger
-pass at the start of each of frame N's levels 2 and 3, when the older frame's
-RS decode has left the solver and the search to the younger frame, so the
-bound adds two passes of 20 cycles. With all of that, frame N+1's level 1
-still ends before cycle 1,184 of its own at W = 64 (827 + 296 + 20 = 1,143),
-before frame N+2 starts, so the bound does not grow from frame to frame.
-Over a frame period the two units are busy for at most the level-1 span
-(from the first job at cycle 20) and the older frame's level-2 and level-3
-passes.
+The older frame's level 1 ended before frame N+1 started, so the work it can
+still put on the search is its level-2 and level-3 passes (16 x 10 + 20 and
+8 x 12 + 20, 296 cycles) and the waits of its level-3 passes for room in the
+mask pool, which holds at most 12 of frame N+1's level-1 masks on a bank
+that the writer shares, 12 x 3.5 = 42 cycles. Its level-2 passes started
+before cycle 1,184 and run without a gap, so frame N+1 adds no mask while
+they run. That is 338 cycles of search time from frame N+1's first job at
+cycle 20.
 
-=======================================  ===========  ===========  ===========  ===========
-Figure                                   W = 56       W = 64       W = 80       W = 96
-=======================================  ===========  ===========  ===========  ===========
-Older frame's level-2 and 3 passes       360          296          360          360
-Chain end after a worst older frame      1,741        1,599        1,675        1,675
-Margin to the 1,670-cycle deadline       -71          71           -5           -5
-Younger level 1 after the older passes   1,229        1,143        1,163        1,163
-Busy cycles a frame                      1,189        1,103        1,123        1,123
-Spare of the 1,184-cycle period          -5           81           61           61
-=======================================  ===========  ===========  ===========  ===========
+During its input frame N+1 writes at most 39 rows, paced by the bank, and
+the search has 572 - 338 = 234 cycles left for it, 23 rows at 10 cycles. The
+corrector keeps up with 23 rows (92 masks at 3.5 cycles), so at most 41 rows
+remain after input, and level 1 ends by 592 + 41 x 10 + 15 = 1,017. This is
+before cycle 1,184, when frame N+2 starts, so frame N+1's own passes meet
+only frame N+2 and the bound does not grow from frame to frame.
 
-The chain end after a worst older frame is the frame's own chain, plus the
-older frame's passes at levels 2 and 3 (16 and 8 intervals, each level with
-its fill of 20 cycles), plus two younger passes of 20 cycles. At W = 64 it is
-1,599, 1,263 + 296 + 40, which leaves 71 cycles to the deadline of 1,670.
+==================================================  =========  =====================================
+Step                                                Cycle      Reason
+==================================================  =========  =====================================
+Level 1 ends, after the older frame's work          1,017      41 rows after input
+Level-2 RS decode done                              1,117      100 cycles, frame N+2 not yet started
+Level-2 fixes written back                          1,125      8 writes
+Level-2 passes done                                 1,305      16 x 10 + 20, without a gap
+Level-3 RS decode done                              1,400      80 cycles and 15 gaps for frame
+                                                               N+2's syndrome and symbol writes
+Level-3 fixes written back                          1,404      4 writes
+Last level-3 pass starts                            1,500      12 + 7 x 12
+Mask pool waits at level 3                          1,542      Frame N+2's 12 masks at 3.5 cycles
+One frame N+2 pass at level 3's start               1,562      A pass of about 20 cycles
+Deadline                                            1,620      58 cycles of margin
+==================================================  =========  =====================================
 
-Only W = 64 meets the deadline, because there a pass is one data word, so a
-row's writes at levels 2 and 3 take 8 bank cycles in each bank instead of
-12 and 16. At W = 56 the frame period is not even long enough for both
-frames' work. CHIEN_WIDTH is therefore 64.
-
-This bound is pessimistic. It adds every level-2 and level-3 pass of the
-older frame to the younger frame's chain, although those passes fall within
-the younger frame's input, when its level 1 is paced by its bank at 14.1
-cycles a row and leaves solver and search cycles idle. It also gives a
-correctable frame the level 1 of one frame and the passes of another.
+Frame N+2 cannot delay frame N+1's level 2, because frame N+1's level-2
+passes run without a gap from before cycle 1,184, and frame N+2's first
+rows wait for them. The bound is pessimistic. It gives one frame the worst
+level 1 and the most passes of any frame, adds every level-3 pass of the
+older frame to the younger frame's level 1, and counts every pool wait and
+syndrome RAM conflict at its largest.
 
 Latency and deadline
 ~~~~~~~~~~~~~~~~~~~~
 
-The deadline sits at 1,670 cycles, above the bound, so valid traffic does
-not reach it. The receiver accepts frames at least 1,184 cycles apart, so at
-most two frames share the solver and the search. A frame that fails an RS
-decode stops there, and one that fails after its last level has run no more
-passes than the bound allows for any frame. The deadline exists so that no
-frame can move the output, whatever it holds.
-
-The output latency of 1,770 cycles follows from the deadline. A pass that
-starts just before cycle 1,670 gives its result within 64 cycles (at most 12
-cycles of solver, 11 search passes and the search pipeline), so every mask of
-the frame is committed or dropped by cycle 1,734. The corrector's queue then
-holds at most 16 masks, which take 32 bank cycles, so the buffer is final by
-cycle 1,766. The first output beat leaves at cycle 1,770, 10 cycles inside
-the limit of 1,780, and the status beat at cycle 2,282. The slot is next
-written by frame N+2, no earlier than cycle 2,368.
+The deadline sits at 1,620 cycles, 58 above the bound, so no frame reaches
+it. It exists so that no frame can move the output, whatever it holds, and
+the output latency of 1,770 cycles follows from it. A pass that starts just
+before cycle 1,620 may wait for room in the mask pool (8 masks at 3.5
+cycles, 28) and gives its result within 64 cycles (at most 12 cycles of
+solver, 10 search passes and the search pipeline). The pool then holds at
+most 16 masks, 8 of the frame and 8 of the younger frame, which take at
+most 8 x 3.5 + 8 x 2 = 44 cycles, so the buffer is final by cycle 1,756.
+Reading takes 4 cycles from the bank to the port, and the first output beat
+leaves at cycle 1,770, 10 cycles inside the limit of 1,780. The status beat
+leaves at cycle 2,282, and the slot is next written by frame N+2, no earlier
+than cycle 2,368.
 
 The plan had a deadline of 1,500 cycles and an output latency of 1,600.
 Both moved, first to 1,600 and 1,700 for the RS decoder as first built
-(Puttyroot-ECC design review, row S4), and then to 1,670 and 1,770 for the
-passes of frames whose columns list different rows (row S3).
+(Puttyroot-ECC design review, row S4), and then to 1,620 and 1,770 for the
+passes of frames whose columns list different rows and for the waits in the
+mask pool (rows S3 and T1).
 
 Clocks, resets and test
 -----------------------
