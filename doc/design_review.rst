@@ -158,7 +158,7 @@ netlists (run record signoff-05).
        queue, and the corrector holds the queue of 16 word masks of 64 bits.
      - Low
      - None. With the RS decoder of S4 the block places about 60,000 cells
-       at W = 64 (59,933 in place-15), and the core is sized by area to keep
+       at W = 64 (59,682 in place-15), and the core is sized by area to keep
        the outline inside its limits.
      - Run records place-width and place-15
    * - T1
@@ -233,6 +233,32 @@ netlists (run record signoff-05).
        decoder keeps the erased locators during the stream and runs the
        erasure steps in the solver.
      - None
+   * - U1
+     - The AXI4-Lite slave's ``SLAVE_WAIT`` state is never entered: the
+       register file always replies, or holds ``core_reset``, on the clk
+       edge between the two axil_clk edges of ``SLAVE_REQUEST``. A mutant
+       that drops the state survives every run.
+     - Low
+     - None. The state stays as a guard for a slower register file.
+     - Listed in the testbench notes, section Mutants
+   * - U2
+     - The corrector's ``out_count`` has a reset value that no output
+       depends on, because it is read only while ``out_pending`` is set, and
+       the frame start that sets ``out_pending`` loads it.
+     - Low
+     - None
+     - Listed in the testbench notes, section Mutants
+   * - U3
+     - The RS decoder holds ``phase`` outside its solve state, where it is
+       never read, and writes two terms in each level-3 step
+       (``correction[4]`` and ``shadow[3]``) that the same decode never
+       reads. Its stop for a decode that lists more than 2t rows and its
+       root count's cap at 15 are not reached by any run, and a failing
+       decode gives the same output without them.
+     - Low
+     - None. The stop bounds the fix queue whatever the columns hold.
+     - Listed in the testbench notes, section Mutants; coverage misses the
+       stop and the cap
 
 Not taken
 ---------

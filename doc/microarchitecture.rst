@@ -45,26 +45,26 @@ stream_receiver
 Registers the stream input at the boundary, checks framing and spacing, and
 numbers the accepted frames.
 
-==================  =====  ===============================================
-Signal              Dir    Meaning
-==================  =====  ===============================================
-ctrl_enable         in     CTRL.enable
-ctrl_max_level[1:0] in     CTRL.max_level
-beat_valid          out    A beat of an accepted frame, beat 0 included
-beat_data[63:0]     out    Its data
-beat_index[9:0]     out    0 to 591
-beat_slot           out    Slot of the frame
-beat_tag[1:0]       out    Tag of the frame
-frame_start         out    Pulse with beat 0 of an accepted frame
-frame_seq[15:0]     out    Sequence number of that frame, valid with frame_start
-frame_max_level     out    [1:0], CTRL.max_level sampled for that frame, 1 to 3
-frame_received      out    Pulse with beat 591 of an accepted frame
-frame_abort         out    Pulse when an accepted frame is aborted
-abort_slot, abort_tag out  The aborted frame
-event_accepted      out    Pulse for each accepted first beat
-event_rejected      out    Pulse for each rejected first beat
-event_aborted       out    Pulse for each aborted frame (equal to frame_abort)
-==================  =====  ===============================================
+=====================  =====  =====================================================
+Signal                 Dir    Meaning
+=====================  =====  =====================================================
+ctrl_enable            in     CTRL.enable
+ctrl_max_level[1:0]    in     CTRL.max_level
+beat_valid             out    A beat of an accepted frame, beat 0 included
+beat_data[63:0]        out    Its data
+beat_index[9:0]        out    0 to 591
+beat_slot              out    Slot of the frame
+beat_tag[1:0]          out    Tag of the frame
+frame_start            out    Pulse with beat 0 of an accepted frame
+frame_seq[15:0]        out    Sequence number of that frame, valid with frame_start
+frame_max_level        out    [1:0], CTRL.max_level sampled for that frame, 1 to 3
+frame_received         out    Pulse with beat 591 of an accepted frame
+frame_abort            out    Pulse when an accepted frame is aborted
+abort_slot, abort_tag  out    The aborted frame
+event_accepted         out    Pulse for each accepted first beat
+event_rejected         out    Pulse for each rejected first beat
+event_aborted          out    Pulse for each aborted frame (equal to frame_abort)
+=====================  =====  =====================================================
 
 The beat that aborts a frame is not passed on (beat_valid stays low). The
 cycle in which ``frame_start`` is high is ``RX_DELAY`` cycles (1) after the
@@ -80,16 +80,16 @@ Takes the beat stream and gives, for each row, the odd syndromes S1 to S15 of
 its 592 received bits. A beat that holds the end of row r and the start of
 row r+1 is taken in one cycle.
 
-==================  =====  ===============================================
-Signal              Dir    Meaning
-==================  =====  ===============================================
-beat_*              in     From the receiver
-syn_valid           out    Pulse, one per completed row, rows in order
-syn_row[5:0]        out
-syn_slot            out
-syn_tag[1:0]        out
-syn_value[79:0]     out    Received syndromes S1 to S15
-==================  =====  ===============================================
+===============  =====  ===========================================
+Signal           Dir    Meaning
+===============  =====  ===========================================
+beat_*           in     From the receiver
+syn_valid        out    Pulse, one per completed row, rows in order
+syn_row[5:0]     out
+syn_slot         out
+syn_tag[1:0]     out
+syn_value[79:0]  out    Received syndromes S1 to S15
+===============  =====  ===========================================
 
 At most one row completes per cycle. A row whose frame is aborted before its
 last beat is never given.
@@ -101,15 +101,15 @@ Realigns the 512 data bits of each row into 8 words and writes them into the
 slot's banks. Word a = 8 * row + w of a slot is in bank {slot, a[0]} at
 address a[8:1].
 
-==================  =====  ===============================================
-Signal              Dir    Meaning
-==================  =====  ===============================================
-beat_*              in     From the receiver
-write_valid         out    A word is written this cycle
-write_bank[1:0]     out    {slot, word[0]}
-write_addr[7:0]     out    {row, word[2:1]}
-write_data[63:0]    out
-==================  =====  ===============================================
+================  =====  ============================
+Signal            Dir    Meaning
+================  =====  ============================
+beat_*            in     From the receiver
+write_valid       out    A word is written this cycle
+write_bank[1:0]   out    {slot, word[0]}
+write_addr[7:0]   out    {row, word[2:1]}
+write_data[63:0]  out
+================  =====  ============================
 
 The writer has priority on a bank: the top gives the bank to the writer
 whenever ``write_valid`` names it. The corrector sees ``write_valid`` and
@@ -121,19 +121,19 @@ bm_solver
 
 Inversionless Berlekamp-Massey for binary BCH with t = 4, 6 or 8.
 
-==================  =====  ===============================================
-Signal              Dir    Meaning
-==================  =====  ===============================================
-job_valid           in
-job_ready           out    A job is taken when both are high
-job_syndromes[79:0] in     Error syndromes; t = 4 reads S1..S7, t = 6 S1..S11
-job_ctx             in     pass_ctx_t; ctx.level gives t = 2 * level + 2
-locator_valid       out
-locator_ready       in     From the Chien search
-locator[89:0]       out    lambda_0..lambda_8, any nonzero scale
-locator_degree[3:0] out    L, the length of the shift register (0 to 9)
-locator_ctx         out    pass_ctx_t of the job
-==================  =====  ===============================================
+===================  =====  ==================================================
+Signal               Dir    Meaning
+===================  =====  ==================================================
+job_valid            in
+job_ready            out    A job is taken when both are high
+job_syndromes[79:0]  in     Error syndromes; t = 4 reads S1..S7, t = 6 S1..S11
+job_ctx              in     pass_ctx_t; ctx.level gives t = 2 * level + 2
+locator_valid        out
+locator_ready        in     From the Chien search
+locator[89:0]        out    lambda_0..lambda_8, any nonzero scale
+locator_degree[3:0]  out    L, the length of the shift register (0 to 9)
+locator_ctx          out    pass_ctx_t of the job
+===================  =====  ==================================================
 
 The solver runs t iterations of one multiply and one add each. For L > t it
 may give any locator, since the Chien search then fails the row. One job must
@@ -148,21 +148,21 @@ CHIEN_WIDTH sent positions of the row a cycle, in sent order, in
 P = ceil(592 / CHIEN_WIDTH) passes. Position s is a root when
 lambda(alpha^-(591 - s)) = 0.
 
-==================  =====  ===============================================
-Signal              Dir    Meaning
-==================  =====  ===============================================
-locator_*           in     From the solver
-corrector_free[4:0] in     Free word-mask entries of the corrector
-mask_valid          out    A pass that holds at least one root in sent bits 0 to 511
-mask_first[9:0]     out    First sent bit of the pass
-mask_roots[W-1:0]   out    Bit b is a root at sent bit mask_first + b (bits at or above 512 are 0)
-mask_ctx            out    pass_ctx_t
-result_valid        out    Pulse at the end of a row, after all its masks
-result_ok           out    L <= t and the root count over 0..591 equals L
-result_count[9:0]   out    Roots found in sent bits 0 to 591
-result_terms[39:0]  out    E_j = sum over roots of alpha^(j * (591 - s)), j = 9, 11, 13, 15
-result_ctx          out    pass_ctx_t
-==================  =====  ===============================================
+===================  =====  =======================================================================
+Signal               Dir    Meaning
+===================  =====  =======================================================================
+locator_*            in     From the solver
+corrector_free[4:0]  in     Free word-mask entries of the corrector
+mask_valid           out    A pass that holds at least one root in sent bits 0 to 511
+mask_first[9:0]      out    First sent bit of the pass
+mask_roots[W-1:0]    out    Bit b is a root at sent bit mask_first + b (bits at or above 512 are 0)
+mask_ctx             out    pass_ctx_t
+result_valid         out    Pulse at the end of a row, after all its masks
+result_ok            out    L <= t and the root count over 0..591 equals L
+result_count[9:0]    out    Roots found in sent bits 0 to 591
+result_terms[39:0]   out    E_j = sum over roots of alpha^(j * (591 - s)), j = 9, 11, 13, 15
+result_ctx           out    pass_ctx_t
+===================  =====  =======================================================================
 
 The search starts a row only when ``corrector_free`` minus the masks that it
 still holds in its own pipeline is at least 8, and never stalls inside a row.
@@ -177,23 +177,23 @@ masks by read-modify-write on the data banks in cycles that the writer and
 the output leave free, and sends every frame's 512 data beats and its status
 beat at the fixed latency.
 
-==================  =====  ===============================================
-Signal              Dir    Meaning
-==================  =====  ===============================================
-mask_*, result_*    in     From the Chien search (result_ok commits)
-free_entries[4:0]   out    Entries neither pending nor committed
-write_valid, write_bank in From the data writer
-bank_ce[3:0], bank_we[3:0], bank_addr[4][7:0], bank_wdata[4][63:0] out  Corrector's bank port
-bank_rdata[4][63:0] in     Read data, one cycle after a read
-frame_start, frame_seq, beat_slot, beat_tag in  From the receiver
-frame_abort, abort_slot, abort_tag in  From the receiver
-status_valid        in     Pulse: the sequencer's status word for a frame is final
-status_slot, status_tag in
-status_word[63:0]   in     The status beat
-m_axis_*            out    The stream output, registered at the boundary
-status_sent         out    Pulse when the status beat leaves, with status_word of that frame
-sent_word[63:0]     out
-==================  =====  ===============================================
+==================================================================  =====  =================================================================
+Signal                                                              Dir    Meaning
+==================================================================  =====  =================================================================
+mask_*, result_*                                                    in     From the Chien search (result_ok commits)
+free_entries[4:0]                                                   out    Entries neither pending nor committed
+write_valid, write_bank                                             in     From the data writer
+bank_ce[3:0], bank_we[3:0], bank_addr[4][7:0], bank_wdata[4][63:0]  out    Corrector's bank port
+bank_rdata[4][63:0]                                                 in     Read data, one cycle after a read
+frame_start, frame_seq, beat_slot, beat_tag                         in     From the receiver
+frame_abort, abort_slot, abort_tag                                  in     From the receiver
+status_valid                                                        in     Pulse: the sequencer's status word for a frame is final
+status_slot, status_tag                                             in
+status_word[63:0]                                                   in     The status beat
+m_axis_*                                                            out    The stream output, registered at the boundary
+status_sent                                                         out    Pulse when the status beat leaves, with status_word of that frame
+sent_word[63:0]                                                     out
+==================================================================  =====  =================================================================
 
 The corrector splits a pass's roots into word masks (one at width 64, two at
 56 and 96, three at widths where a pass can span three data words), and
@@ -212,12 +212,12 @@ the level order and the undo passes, and builds the status word.
 
 Syndrome RAM words (address {slot, row}):
 
-=========  =================================================================
-RAM        Word
-=========  =================================================================
-u_syn_ram0 [59:0] received S1, S3, S5, S7, S9, S11 (S1 at [9:0]); [63:60] flags
-u_syn_ram1 [19:0] received S13, S15; [59:20] O9, O11, O13, O15 (O9 at [29:20]); [63:60] zero
-=========  =================================================================
+==========  ==========================================================================================
+RAM         Word
+==========  ==========================================================================================
+u_syn_ram0  [59:0] received S1, S3, S5, S7, S9, S11 (S1 at [9:0]); [63:60] flags
+u_syn_ram1  [19:0] received S13, S15; [59:20] O9, O11, O13, O15 (O9 at [29:20]); [63:60] zero
+==========  ==========================================================================================
 
 Row flags: [61:60] flips level (0 none, 1 to 3 the level whose flips are in
 the buffer), [62] failed, [63] zero.
@@ -259,22 +259,22 @@ rs_decoder
 Errors-and-erasures decode of two 64-symbol columns at once, RS(64,56) at
 level 2 and RS(64,60) at level 3. Row r is at polynomial position 63 - r.
 
-==================  =====  ===============================================
-Signal              Dir    Meaning
-==================  =====  ===============================================
-start               in     Pulse; level[1:0] is 2 or 3
-level[1:0]          in
-column_valid        in     One row a cycle, rows 0 to 63 in order, gaps allowed
-column_a[9:0]       in     O9 (level 2) or O13 (level 3)
-column_b[9:0]       in     O11 or O15
-column_erased       in     The row's failed flag
-busy                out
-fix_valid           out    One per listed row, rows in increasing order
-fix_row[5:0]        out
-fix_a[9:0], fix_b[9:0] out Error values to add to the stored symbols (zero where a column has none)
-done                out    Pulse after the last fix
-fail                out    With done: the frame is uncorrectable at this level
-==================  =====  ===============================================
+======================  =====  ========================================================================
+Signal                  Dir    Meaning
+======================  =====  ========================================================================
+start                   in     Pulse; level[1:0] is 2 or 3
+level[1:0]              in
+column_valid            in     One row a cycle, rows 0 to 63 in order, gaps allowed
+column_a[9:0]           in     O9 (level 2) or O13 (level 3)
+column_b[9:0]           in     O11 or O15
+column_erased           in     The row's failed flag
+busy                    out
+fix_valid               out    One per listed row, rows in increasing order
+fix_row[5:0]            out
+fix_a[9:0], fix_b[9:0]  out    Error values to add to the stored symbols (zero where a column has none)
+done                    out    Pulse after the last fix
+fail                    out    With done: the frame is uncorrectable at this level
+======================  =====  ========================================================================
 
 A row is listed when it is erased or either column has an error in it. The
 fixes leave while the search runs, before the decoder knows that both
@@ -301,9 +301,9 @@ a request held for exactly one axil_clk cycle (two clk cycles). ``ecc_regs``
 acts on the first clk cycle of the request, and answers with a reply held
 for two clk cycles.
 
-==================  =====  ===============================================
-Signal              Dir    Meaning
-==================  =====  ===============================================
+===========================================================================  =====  ===============================
+Signal                                                                       Dir    Meaning
+===========================================================================  =====  ===============================
 request             s->r   High for one axil_clk cycle
 request_write       s->r
 request_addr[7:0]   s->r
@@ -313,8 +313,8 @@ reply               r->s   High for two clk cycles
 reply_rdata[31:0]   r->s
 reply_error         r->s   SLVERR
 core_reset          r->s   Registered copy of the clk domain's reset, which
-                           stops the slave taking accesses
-==================  =====  ===============================================
+                                                                                    stops the slave taking accesses
+===========================================================================  =====  ===============================
 
 Clock gating
 ------------

@@ -58,8 +58,8 @@ Top level              puttyroot               Clock gates, reset boundary regis
 The cell counts were measured at CHIEN_WIDTH = 64 on commit 6db19ca, by a
 synthesis that keeps every unit apart so that cells can be counted by unit
 (``make synth-units``, run record place-15). They add up to about 62,000. The
-flat netlist is optimized across the units and is smaller (56,600 cells
-after synthesis and 59,933 placed in place-15), so the table gives the
+flat netlist is optimized across the units and is smaller (56,504 cells
+after synthesis and 59,682 placed in place-15), so the table gives the
 shares of the units rather than the size of the block. The Plan column keeps
 the estimates that the floorplan was first sized from.
 
@@ -70,7 +70,7 @@ block is therefore about 12,000 cells over the planned 48,000, and the core
 is sized by area to keep the outline inside its limits of 23,100 to
 24,800 um2 of die and an aspect of 1.52 to 1.68. The die is 197.3 x 123.1 um
 (24,294 um2, aspect 1.60), and cells, taps and macros fill 53% of the core
-after placement.
+at the floorplan and 55% after placement (place-15).
 
 The Chien search grows with CHIEN_WIDTH (W), which is accepted from 56 to 96
 with the frame period unchanged. CHIEN_WIDTH is set to 64 in the RTL. It is
@@ -84,7 +84,7 @@ W        RTL         Run           Placed cells
 64       2457bd1     place-01      43,047
 80       2457bd1     place-06      48,810
 96       2457bd1     place-04      50,830
-64       6db19ca     place-15      59,933
+64       fbbd761     place-15      59,682
 80       6b63bcd     place-16      65,732
 =======  ==========  ============  ============
 
@@ -581,8 +581,8 @@ an aspect of 1.52 to 1.68. The RS decoder's cycle budgets took the block to
 about 60,000 cells, so the floorplan script sizes the core by area instead of
 by utilization: a core of 22,930 um^2 in 440 rows (193.0 x 118.8 um) and a
 margin of 2.16 um give a die of 197.3 x 123.1 um (24,294 um^2, aspect 1.60).
-Cells, taps and macros then fill 53% of the core after placement (place-15)
-and about 57% after the clock tree and hold repair.
+Cells, taps and macros then fill 53% of the core at the floorplan, 55% after
+placement (place-15) and about 57% after the clock tree and hold repair.
 
 All six macros stand along the north edge, in R0 or MY only, and all but the
 lower syndrome RAM are flush with the core edge. A macro's pins are all on

@@ -9,7 +9,12 @@ the RTL of commit 2555c61 (checkout 2d6e166), with the flow of commit
 9bca0c8 and the variants that ``signoff-02.rst`` describes. place-13 and
 cts-05 were made twice, with the same results. Runs place-14 to eco-02 were
 made from that synthesis again, with the floorplan and power grid of commit
-2a518cb.
+2a518cb. Run place-16 was made from commit 6b63bcd (the faster RS decoder at
+CHIEN_WIDTH = 80) in a scratch build with the floorplan sized at 48%
+utilization. Runs place-15 to eco-03 were made with ``make final`` from
+commit fbbd761 (CHIEN_WIDTH = 64, deadline 1,620 cycles, the core sized by
+area) on 8 cores. A first pass from commit 2232997, with a deadline
+of 1,670 cycles, placed 59,933 cells and routed at +55.7 ps and was not kept.
 
 Slack is setup at SS and hold at FF, in the functional constraints with
 ``scan_en`` left open as the flow reads them. It is measured on estimated
@@ -50,6 +55,11 @@ place-14  W = 80, SRAM gap and grid    placement         18.0     140.5         
 cts-06    place-14, no balance         clock tree        7.9      110.8         0       5.2       none      none  8,016.9    53,169
 route-08  cts-06, balanced, trimmed    detailed routing  34.4     126.3         0       4.8       0         0     8,111.0    54,246
 eco-02    route-08                     routing ECO       34.4     110.5         0       6.1       0         0     8,110.9    54,245
+place-16  W = 80, new RS decoder       placement         -6.0     211.8         -8.3    -40.7     none      none  9,689.5    65,732
+place-15  W = 64, core by area         placement         30.6     176.6         0       -40.8     none      none  8,988.2    59,682
+cts-07    place-15                     clock tree        10.2     110.4         0       5.6       none      none  9,505.4    64,146
+route-09  cts-07                       detailed routing  46.8     109.7         0       7.6       0         0     9,628.6    65,160
+eco-03    route-09                     routing ECO       46.8     95.6          0       7.6       0         0     9,628.5    65,159
 ========  ===========================  ================  =======  ============  ======  ========  ========  ====  =========  ============
 
 Slacks and TNS are in ps, cell area in um2. W is CHIEN_WIDTH. TNS is the
