@@ -1,15 +1,16 @@
 name,figure,value
-puttyroot,bench_latency_cycles,1700
+puttyroot,bench_latency_cycles,1770
 puttyroot,bench_throughput_mbyte_s,3805.8
-puttyroot,cell_area_um2,8110.93
-puttyroot,core_area_um2,22446.8
-puttyroot,die_area_um2,23794.9
+puttyroot,cell_area_um2,9628.52
+puttyroot,core_area_um2,22927.9
+puttyroot,die_area_um2,24293.5
+puttyroot,die_aspect,1.60263
 puttyroot,excepted_endpoints,0
 puttyroot,exceptions,2
-puttyroot,hold_slack_ns,0.005477
+puttyroot,hold_slack_ns,0.007567
 puttyroot,period_ns,0.909
-puttyroot,power_mw,45.5616
-puttyroot,setup_slack_ns,0.044528
-puttyroot,synth_cells,45728
-puttyroot,timed_endpoints,28982
-puttyroot,wire_length_um,509676
+puttyroot,power_mw,44.9411
+puttyroot,setup_slack_ns,0.058434
+puttyroot,synth_cells,56498
+puttyroot,timed_endpoints,30190
+puttyroot,wire_length_um,446193
