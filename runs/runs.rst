@@ -91,4 +91,7 @@ Record                                 Decision
                                        pitch (place-14 to eco-02), and the third whole sign-off
 ``signoff-04.rst``                     ``make signoff`` from a clean checkout: the same layout, and
                                        SIGNOFF PASS
+``signoff-06.rst``                     The faster RS decoder at W = 64, the core sized by area, and
+                                       SIGNOFF PASS (place-15 to eco-03)
+``leakage-01.rst``                     Leakage-recovery ECO on the closed database of signoff-04
 =====================================  ==========================================================
