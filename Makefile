@@ -182,13 +182,16 @@ picture: $(LAYOUT_DIR)/final.def flow/picture.tcl
 # dry run from starting the sign-off command.
 SIGNOFF_FAILURES := $(BUILD_DIR)/signoff_failures.txt
 
+# SIGNOFF_FLAGS passes --release or --record to both sign-off runs.
+SIGNOFF_FLAGS ?=
+
 signoff:
 	@mkdir -p $(BUILD_DIR) && rm -f $(SIGNOFF_FAILURES)
 	$(MAKE) final || echo "build of $(TOP)" >> $(SIGNOFF_FAILURES)
-	signoff run signoff/$(TOP).toml || echo "sign-off of $(TOP)" >> $(SIGNOFF_FAILURES)
+	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) || echo "sign-off of $(TOP)" >> $(SIGNOFF_FAILURES)
 	$(MAKE) leakage-eco || echo "leakage-recovery ECO" >> $(SIGNOFF_FAILURES)
 	$(MAKE) views || echo "hand-off views" >> $(SIGNOFF_FAILURES)
-	signoff run signoff/$(TOP)_eco.toml || echo "sign-off of $(TOP)_eco" >> $(SIGNOFF_FAILURES)
+	signoff run signoff/$(TOP)_eco.toml $(SIGNOFF_FLAGS) || echo "sign-off of $(TOP)_eco" >> $(SIGNOFF_FAILURES)
 	$(MAKE) xcheck || echo "four-state check of the RTL and synthesis netlist" >> $(SIGNOFF_FAILURES)
 	$(MAKE) xcheck-final scan-shift-final || echo "own checks of $(LAYOUT_DIR)/final.v" >> $(SIGNOFF_FAILURES)
 	$(MAKE) xcheck-final scan-shift-final FINAL_LAYOUT_DIR=$(ECO_LAYOUT_DIR) \
@@ -196,6 +199,7 @@ signoff:
 	$(MAKE) vt-mix-final || echo "Vt mix of $(TOP)" >> $(SIGNOFF_FAILURES)
 	$(MAKE) vt-mix-eco || echo "Vt mix of the ECO" >> $(SIGNOFF_FAILURES)
 	$(MAKE) clock-report || echo "clock report of $(TOP)" >> $(SIGNOFF_FAILURES)
+	$(MAKE) slack-report || echo "slack report of $(TOP)" >> $(SIGNOFF_FAILURES)
 	$(MAKE) clock-report CLOCK_REPORT_DB=$(ECO_LAYOUT_DIR)/final.odb CLOCK_REPORT_DIR=$(ECO_LAYOUT_DIR) \
 	  || echo "clock report of the ECO" >> $(SIGNOFF_FAILURES)
 	@if [ -s $(SIGNOFF_FAILURES) ]; then \
