@@ -1812,6 +1812,12 @@ module puttyroot_tb;
     send_recipe("every row fails level 1", DATA_RANDOM, RECIPE_UNC_ALL_ROWS, 3, 64, 0, 0, 1, 2);
     send_recipe("4 level-1 miscorrections and an erasure", DATA_RANDOM, RECIPE_UNC_RS2_ERRORS, 3, 1, 0, 0, 1, 2);
     send_recipe("2 level-2 miscorrections and an erasure", DATA_RANDOM, RECIPE_UNC_RS3_ERRORS, 3, 3, NONE, 0, 1, 3);
+
+    // follow the failed RS decodes in both slots with frames that end at level 1
+    // A slot keeps the outcome of its last RS decode until its next one, so a
+    // frame that never reaches level 2 must still report failed_level 0.
+    send_recipe("clean after an RS failure, max_level 1", DATA_RANDOM, RECIPE_CLEAN, 1, 0, 0, 0, 0, 0);
+    send_recipe("clean after an RS failure, max_level 1", DATA_ZEROS, RECIPE_CLEAN, 1, 0, 0, 0, 0, 0);
     drain();
     check_registers("after uncorrectable frames");
   endtask
