@@ -94,4 +94,6 @@ Record                                 Decision
 ``signoff-06.rst``                     The faster RS decoder at W = 64, the core sized by area, and
                                        SIGNOFF PASS (place-15 to eco-03)
 ``leakage-01.rst``                     Leakage-recovery ECO on the closed database of signoff-04
+``leakage-02.rst``                     The same ECO on the closure of signoff-06, 87.7% RVT, and
+                                       SIGNOFF PASS of the ECO level (signoff-eco-01)
 =====================================  ==========================================================
