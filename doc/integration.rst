@@ -1,9 +1,11 @@
 Puttyroot-ECC integration notes
 ===============================
 
-``puttyroot`` is a flat ASAP7 hard macro of about 193 x 122 um (plan
-figure, the LEF gives the real size). It decodes the frames of one flash
-channel at 1,100 MHz and has six SRAM macros inside, along its north edge.
+``puttyroot`` is a flat ASAP7 hard macro of 197.316 x 123.120 um, as its LEF
+abstract gives it (``views/puttyroot.lef``), with 256 pins. It decodes the
+frames of one flash channel at 1,100 MHz and has six SRAM macros inside,
+along its north edge. The figures below come from the leakage-recovered
+database, the block's hand-off level, of run record leakage-02.
 These notes give what the chip needs to place, clock, power and test it. Its
 ports, registers and resets are specified in Puttyroot-ECC interface, and
 its design in Puttyroot-ECC specification.
@@ -11,20 +13,24 @@ its design in Puttyroot-ECC specification.
 Pins
 ----
 
-=========  =================================================================  =====  ============
-Edge       Pins                                                               Count  Layer
-=========  =================================================================  =====  ============
-West       ``s_axis_tdata[63:0]``, ``s_axis_tvalid``, ``s_axis_tuser``,       67     M4
+=========  =================================================================  =====  =====  ==================
+Edge       Pins                                                               Count  Layer  Position (um)
+=========  =================================================================  =====  =====  ==================
+West       ``s_axis_tdata[63:0]``, ``s_axis_tvalid``, ``s_axis_tuser``,       67     M4     y = 33.0 to 57.9
            ``s_axis_tlast``
-East       ``m_axis_tdata[63:0]``, ``m_axis_tvalid``, ``m_axis_tuser``,       67     M4
+East       ``m_axis_tdata[63:0]``, ``m_axis_tvalid``, ``m_axis_tuser``,       67     M4     y = 60.1 to 78.9
            ``m_axis_tlast``
-South      ``s_axil_*`` (AXI4-Lite, 8-bit address, 32-bit data)               98     M5
-South      ``irq``, ``clk``, ``axil_clk``, ``rst_n``, ``axil_rst_n``          5      M5
-South      ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``                   17     M5
+South      ``s_axil_*`` (AXI4-Lite, 8-bit address, 32-bit data), ``irq``,     103    M5     x = 104.9 to 130.6
+           ``clk``, ``axil_clk``, ``rst_n``, ``axil_rst_n``                                 for the used pins
+South      ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``                   17     M5     x = 32.8 to 177.4
 North      none
-=========  =================================================================  =====  ============
+Straps     ``VDD``, ``VSS``                                                   2      M7     north to south,
+                                                                                            every 10.8 um
+=========  =================================================================  =====  =====  ==================
 
-The LEF gives each pin's position. The stream input should come from the
+The AXI4-Lite address bits 1:0 and write data bits 31:3 are not read, and
+their pins stand in the free places of the south edge, from x = 0.7 to 196.6.
+The LEF gives each pin's exact position. The stream input should come from the
 channel sequencer on the west side, and the stream output goes to the host
 buffer on the east side. Neither stream has backpressure, so the source must
 send a frame's 592 beats on consecutive cycles and the sink must take every
@@ -52,9 +58,23 @@ boundary, in both directions and at every corner. The block's constraints
 include that 40 ps in the uncertainty of every path between the clocks. In
 scan shift both clocks run at 200 MHz, and the same bound applies.
 
-The block was timed with a BUFx8_ASAP7_75t_R driving each clock port. Its
-clock insertion delay will be given in the Liberty views, and your clock
-tree should balance the block's clock pins with that delay.
+The block was timed with a BUFx8_ASAP7_75t_R driving each clock port. The
+Liberty views give the clock insertion delay from each clock pin to the
+block's registers, written without that driver (``views/puttyroot_ss.lib``,
+``_tt.lib`` and ``_ff.lib``). Balance your clock tree to the mean of each
+range. The figures are at the smallest input slew:
+
+======  ====================  =======================
+Corner  clk (ps)              axil_clk (ps)
+======  ====================  =======================
+SS      228.3 to 308.8        244.6 to 264.6
+TT      166.4 to 226.3        180.2 to 194.0
+FF      130.4 to 179.2        143.5 to 153.1
+======  ====================  =======================
+
+The block's timing covers the difference between its two trees. The 40 ps
+bound above applies at the clock ports, so your tree must deliver the two
+port edges within 40 ps of each other.
 
 Resets
 ------
@@ -93,49 +113,82 @@ Power
 -----
 
 The supply pins are ``VDD`` and ``VSS``, on M7 straps that run north to south
-across the whole block. Connect your grid to every strap. Inside the block
-the static drop is held within 2% of the supply on each rail (14 mV at the
-typical corner's 0.7 V), counted from the M7 pins, with each SRAM taken as
-2 mW. The drop in your grid down to those pins adds to this, so your budget
-for the block's supply must leave the block its 2%.
+across the whole block. Connect your grid to every strap.
+
+==================================================  ==================  ======================
+Figure                                              Value               Run
+==================================================  ==================  ======================
+Power at the workload, TT, 0.7 V                    44.3 mW             signoff-eco-01
+Of it, the six SRAMs (Liberty and 2 mW each)        30.7 mW             signoff-eco-01
+Leakage at TT, before and after leakage recovery    0.862 and 0.798 mW  signoff-06, eco-01
+Of it, the SRAMs' Liberty leakage                   0.773 mW            signoff-eco-01
+Static IR drop inside the block, worst rail         4.0 mV, 0.57%       signoff-eco-01
+==================================================  ==================  ======================
+
+The workload is the bench run ``test=workload``: the worst correctable
+frames back to back, one every 1,184 cycles. The drop is counted from the M7
+pins with ideal supplies there, so the block uses 0.57% of the 2% (14 mV)
+that the specification allows a rail, and your grid down to those pins has
+the remaining 1.43% (10 mV). The SRAMs have a typical Liberty view only, so
+their power and the IR drop that it causes are estimates.
 
 Scan
 ----
 
-The block has eight scan chains, from ``scan_in[i]`` to ``scan_out[i]``, that
-hold every flip-flop of both clock domains. A lockup latch is placed where a
-chain passes from one clock to the other. The SRAMs are not in the chains.
-Shift with ``scan_en`` high and both clocks at 200 MHz. You must hold
-``scan_en`` low in functional mode, because the block's functional timing
-assumes it is 0 and every clock gate passes the clock while it is high.
+Every flip-flop of both clock domains is on one of eight scan chains, from
+``scan_in[i]`` to ``scan_out[i]``, of 856 to 862 flip-flops each. Where the
+chain that starts with the axil_clk flip-flops passes to the clk flip-flops,
+a lockup latch clocked by axil_clk holds the last bit for half a cycle. The
+SRAMs are not on the chains. Shift with ``scan_en`` high and both clocks at
+200 MHz (5.0 ns), with the same 40 ps bound between the clock ports. A chain
+loads in 862 cycles, 4.3 us. ASAP7's scan flip-flops have only an inverted
+output, so a chain inverts. You must hold ``scan_en`` low in functional mode,
+because the block's functional timing assumes it is 0 and every clock gate
+passes the clock while it is high.
+
+What the chip must do
+---------------------
+
+- Place the block with its stream input facing the channel sequencer on the
+  west and its output facing the host buffer on the east, and route over it
+  on M8 and M9 only.
+- Deliver ``clk`` and ``axil_clk`` from one clock generator, ``axil_clk``
+  divided by two with rising edges aligned, within 40 ps of each other at
+  the ports, and balance your tree to the insertion delays above.
+- Drive each reset from a register on its own clock, for at least 4 clk
+  cycles (``rst_n``, or both) or 2 axil_clk cycles (``axil_rst_n`` alone).
+- Meet the port budgets above, send each frame's 592 beats back to back, at
+  least 1,184 cycles apart, and take every output beat.
+- Hold ``scan_en`` low in functional mode.
+- Feed ``VDD`` and ``VSS`` on every M7 strap, within 1.43% of drop to them.
 
 Hand-off views
 --------------
 
-``make handoff`` builds the views from the final, leakage-recovered database
-and writes them to ``build/puttyroot/handoff/``:
+``make views`` builds the views from the leakage-recovered database and
+writes them to ``build/puttyroot_eco/views/``. The LEF and the three Liberty
+files are also committed under ``views/``, and the sign-off of the ECO level
+checks that they equal the ones just built.
 
-=================  ===================================================
-View               Contents
-=================  ===================================================
-GDS                The layout, with the SRAM macros merged
-LEF                The abstract, with pins, supply straps and obstructions
-Liberty            One timing view for each corner, SS, TT and FF
-Netlist            The final Verilog netlist, with scan
-SPEF               The extracted parasitics
-SDC                The constraints of the functional and shift modes
-=================  ===================================================
+========================  ===========================================================
+View                      Contents
+========================  ===========================================================
+``puttyroot.gds``         The layout, with the standard cells merged; the SRAMs have
+                          no layout in the kit and stay black boxes
+``puttyroot.lef``         The abstract: 197.316 x 123.120 um, 254 signal pins on M4
+                          and M5, the M7 supply straps, and M1 to M7 blocked
+``puttyroot_ss.lib``,     Timing models at SS, TT and FF, each written in a session
+``_tt.lib``,              of its own from constraints without a driving cell on the
+``_ff.lib``               clock ports. They include the block's 5% derates (10% on
+                          the SRAMs), so do not derate them again
+``puttyroot.v``           The final netlist, with scan
+``puttyroot_*.spef``      Extracted parasitics at each corner, from the kit's one set
+                          of extraction rules
+``puttyroot_func.sdc``,   The constraints of each mode with every value resolved,
+``_shift.sdc``            reading no other file
+========================  ===========================================================
 
 The SRAM macros have a typical timing view only, so the timing of paths
-through them in the SS and FF views is an estimate.
-
-Open items
-----------
-
-The block is not signed off as a deliverable. Its whole sign-off run
-(signoff-03 in Runs) passes, with a mean clk insertion delay at SS of 277.8 ps,
-45.6 mW at the workload and a static drop of 0.58% at most. The leakage-recovery ECO,
-which must bring RVT to 35% of the cells, is not written, and ``make
-handoff`` does not exist yet: the views in the table above are what it will
-write. The GDS and the final netlist of the last layout are in
-``build/puttyroot/layout/`` after ``make signoff``.
+through them in the SS and FF views, their power and their leakage are
+estimates. The abstract blocks M4, M5 and M7 over the pin shapes, and access
+to the pins from a top level has not been tried.
