@@ -638,8 +638,9 @@ taken as 2 mW, 12 mW for all six. The logic's power is taken from the
 workload run's activity on the final netlist. With M7 straps 21.6 um apart,
 the SRAMs' current ran along single M6 straps to the nearest M7 strap, and the
 drop reached 2.66% at the syndrome RAMs (run record signoff-02). With the
-grid above it is 0.56% on ``VDD`` and 0.58% on ``VSS`` (signoff-03), about a
-quarter of the limit, which leaves the chip's own share of the drop to the
+grid above it was 0.56% on ``VDD`` and 0.58% on ``VSS`` (signoff-03), and it
+is 0.57% at most at the larger block of signoff-06 and signoff-eco-01, about
+a quarter of the limit, which leaves the chip's own share of the drop to the
 levels above the block.
 
 Timing
@@ -686,6 +687,10 @@ LVT logic takes at most about 750 / 1.3 = 580 ps. The bulk datapaths, the Chien 
 trees, which hold well over a third of the cells, should therefore keep about
 a quarter of the period (230 ps) as slack in LVT. The critical loops stay in
 LVT.
+
+The ECO reached 87.7% RVT and 0.3% SLVT, with setup at SS at +20.0 ps and
+hold at FF at +8.9 ps, and leakage at TT fell from 0.862 to 0.798 mW, of
+which the SRAMs' views give 0.773 mW (run record leakage-02).
 
 Port budgets
 ~~~~~~~~~~~~
@@ -777,8 +782,11 @@ leakage-recovery ECO are given with each sign-off run in the table of Runs.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 2555c61. At that commit the bench, coverage and
-mutants pass, and the whole sign-off run of signoff-02 passed gate-level
-simulation, equivalence and the RTL comparison on the final netlist. A later
-change to ``rtl/`` needs a reason from a report, a review or a failing test,
-and the same checks again.
+The RTL is frozen at commit fbbd761. It was first frozen at commit 2555c61,
+and changed after that for the RS decoder's cycle budgets and the decode
+schedule (Puttyroot-ECC design review, rows S3, S4 and T1), with CHIEN_WIDTH,
+the deadline and the output latency set again. At commit fbbd761 the bench,
+coverage and mutants pass, and the whole sign-off runs signoff-06 and
+signoff-eco-01 passed gate-level simulation, equivalence and the RTL
+comparison on both final netlists. A later change to ``rtl/`` needs a reason
+from a report, a review or a failing test, and the same checks again.
