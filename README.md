@@ -1,47 +1,56 @@
 # Puttyroot-ECC
 
+**Release 1.0.** The figures below come from the whole sign-off runs
+signoff-06 (`puttyroot`) and signoff-eco-01 (`puttyroot_eco`) on the RTL
+and flow of commit 7130df8, the RTL frozen at commit fbbd761.
+
 Puttyroot-ECC is the hard decoder of one flash channel: a generalized
 concatenated code of binary BCH rows over GF(2^10) with Reed-Solomon codes
 down the frame's syndromes. It takes a 4 KB frame as 592 beats of 64 bits,
 corrects up to 4, 6 or 8 errors a row at three levels, and sends 512 data
-beats and a status beat 1,700 cycles after the first input beat. It is one
+beats and a status beat 1,770 cycles after the first input beat. It is one
 flat ASAP7 macro, `puttyroot`, for 1,100 MHz at the slow corner, with four
-256x64 data banks and two 128x64 syndrome RAMs.
+256x64 data banks and two 128x64 syndrome RAMs, delivered as its
+leakage-recovered level, `puttyroot_eco`.
 
 ![Routed layout of puttyroot](doc/layout.png)
 
-The picture is the routed layout of run eco-02 (flow of commit 2a518cb, RTL
-of commit 2555c61): the two syndrome RAMs and the four data banks along the
-north edge with their hatched pin channels, the stream input on the west edge
-and the output on the east. Power straps and signal wires are hidden.
+The picture is the routed layout of run eco-03 (commit fbbd761): the two
+syndrome RAMs and the four data banks along the north edge with their
+hatched pin channels, the stream input on the west edge and the output on
+the east. Power straps and signal wires are hidden. The leakage-recovered
+level has the same placement and wires.
 
-**Status: not signed off.** The whole sign-off run of the block, signoff-03,
-ends `SIGNOFF PASS puttyroot: 28 passed`. The block is not signed off as a
-deliverable, because the project's own Vt-mix script fails: RVT is 0% of the
-cells against the 35% floor, which the leakage-recovery ECO is to reach, and
-that ECO has not been written (`signoff/pending`).
+**Status: signed off.** Both levels end SIGNOFF PASS: `SIGNOFF PASS
+puttyroot: 29 passed` and `SIGNOFF PASS puttyroot_eco: 31 passed`, with
+`signoff/pending` empty and the project's own checks passing. The release
+run, `make signoff SIGNOFF_FLAGS=--release` from a clean checkout, is
+recorded in `runs/release-1.0.rst`.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS, 28 checks | signoff-03 |
-| clk at SS, both modes, extracted | 909 ps, no negative slack | worst setup slack +44.5 ps | signoff-03 |
-| Hold at FF, both modes | no negative slack | worst hold slack +5.5 ps | signoff-03 |
-| Throughput | at least 3,800 MB/s | 3,805.8 MB/s | signoff-03, `test=workload` |
-| Frame latency, equal for every frame | at most 1,780 cycles | 1,700 cycles | signoff-03, `test=workload` |
-| Placed cells | about 48,000 | 48,743 placed, 54,245 after clock tree and hold repair | place-14, eco-02 |
-| Utilization | 48% | 47.99% at floorplan, 52.26% routed | place-14, signoff-03 |
-| Routing | no overflow, no marker | none, none | route-08, signoff-03 |
-| Static IR drop | 2% a rail, SRAMs at 2 mW | 0.56% VDD, 0.58% VSS | signoff-03 |
-| Power at the workload, TT | | 45.6 mW | signoff-03 |
-| Clock skew at SS | port registers within 30 ps of the mean | within 16.4 ps, 49.0 ps over all registers | signoff-03 clock report |
-| SLVT share | at most 25% of cells | 1.8% | signoff-03 |
-| RVT share after leakage recovery | at least 35% of cells | 0.0%, ECO not written | open |
-| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | pass | signoff-03 |
+| Sign-off verdict, block | SIGNOFF PASS | PASS, 29 checks | signoff-06 |
+| Sign-off verdict, ECO level | SIGNOFF PASS | PASS, 31 checks | signoff-eco-01 |
+| clk at SS, both modes, extracted | 909 ps, no negative slack | +58.4 ps block, +20.0 ps after the ECO | signoff-06, signoff-eco-01 |
+| Hold at FF, both modes | no negative slack | +7.6 ps block, +8.9 ps after the ECO | signoff-06, signoff-eco-01 |
+| Throughput | at least 3,800 MB/s | 3,805.8 MB/s | signoff-06, `test=workload` |
+| Frame latency, equal for every frame | at most 1,780 cycles | 1,770 cycles | signoff-06, `test=workload` |
+| Decode deadline | no frame late | bound 1,562 against 1,620; no late frame in any run | specification, section Schedule; every bench run |
+| RS decode, start to done | 100 and 80 cycles | 100 and 80 | unit bench of the decoder, specification |
+| Die area | 23,100 to 24,800 um2 | 24,294 um2 | signoff-06 |
+| Die aspect | 1.52 to 1.68 | 1.60 | signoff-06 |
+| Placed cells | about 48,000 | 59,682 placed, 65,159 after clock tree and hold repair | place-15, eco-03 |
+| Utilization | | 53.3% at floorplan, 57.8% routed | place-15, signoff-06 |
+| Routing | no overflow, no marker | none, none | route-09, signoff-06 |
+| Static IR drop | 2% a rail, SRAMs at 2 mW | 0.57% block, 0.57% after the ECO | signoff-06, signoff-eco-01 |
+| Power at the workload, TT | | 44.9 mW block, 44.3 mW after the ECO | signoff-06, signoff-eco-01 |
+| Leakage at TT | lower after the ECO | 0.862 mW before, 0.798 mW after | signoff-06, signoff-eco-01 |
+| SLVT share | at most 25% of cells | 0.6% block, 0.3% after the ECO | `make vt-mix-final`, `make vt-mix-eco` |
+| RVT share after leakage recovery | at least 35% of cells | 87.7% (57,173 of 65,159) | `make vt-mix-eco` |
+| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 98.0% and 97.1%; 28 of 30, 19 of 20 | signoff-06 |
 
-Every figure comes from the whole sign-off run signoff-03 and the stage runs
-it took, with the RTL of commit 2555c61 and the flow of commit 2a518cb.
 `runs/runs.rst` has every run and `runs/signoff.csv` the recorded figures.
 Paths through the SRAMs rest on their typical-only Liberty, so those timing
 figures are estimates, and the SRAMs' power is the Liberty figure plus the
@@ -50,15 +59,24 @@ figures are estimates, and the SRAMs' power is the Liberty figure plus the
 ## What is closed and what is open
 
 Closed: the specification, reference model and testbench; all twelve bench
-runs bit-exact against the model, on the RTL and on the final netlist;
-coverage and mutants; synthesis, placement, clock trees, routing, GDS and the
-whole sign-off of the block at the chosen `CHIEN_WIDTH` of 80; the floorplan,
-scan shift and four-state checks. The RTL is frozen at commit 2555c61.
+runs bit-exact against the model, with no late frame, on the RTL and on the
+final netlists; the RS decoder within its cycle budgets; the schedule bound
+with frames whose columns list different rows; coverage and mutants; the
+whole flow to GDS and the whole sign-off of both levels; the leakage-recovery
+ECO; the hand-off views (`make views`); the floorplan, scan shift, four-state,
+Vt-mix, clock and slack checks. The RTL is frozen at commit fbbd761.
+`signoff/pending` is empty.
 
-Open: the leakage-recovery ECO, with its own sign-off configuration, the RVT
-floor of 35% and leakage at TT before and after; the hand-off views (LEF,
-Liberty, SPEF and SDC) as make targets; and weakness S3 of the design review
-(columns that list different rows at level 2), which no bench run drives.
+Open, as weaknesses rather than failed checks:
+- The block is about 60,000 placed cells against the planned 48,000,
+  because the RS decoder's cycle budgets cost about 16,000 cells (design
+  review S4, S5).
+- The schedule bound rests on estimated solver times and the first level-1
+  job, and no run measures it (design review T6). No bench run drives a
+  frame past the decode deadline, so the late path is untested (T7).
+- Logic that no input reaches is listed in the design review (U1 to U3) and
+  the testbench notes; a second mutant draw (`--seed 2`) has survivors that
+  the testbench notes list with their state.
 
 ## Using the repository
 
@@ -70,10 +88,15 @@ one runs.
 |---|---|
 | `make ci` | The test command: sign-off's lock, design, bench, coverage and mutants checks, then synthesis, placement, equivalence, `signoff --early` and the floorplan check |
 | `make place` | Synthesis, floorplan, power grid, placement and scan stitching |
-| `make signoff` | Every stage to GDS, the whole sign-off run and the project's own checks |
-| `make xcheck`, `make scan-shift` | Four-state reset check and the scan shift through every chain |
+| `make final` | Every stage of `puttyroot` to its final database and GDS |
+| `make leakage-eco` | The leakage-recovery ECO on the closed database, to its own GDS |
+| `make views` | Hand-off views: GDS, LEF, SS, TT and FF Liberty, netlist, SPEF and SDC |
+| `make signoff` | Both levels to GDS, both whole sign-off runs and the project's own checks; `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make xcheck`, `make scan-shift-final`, `make vt-mix-eco`, `make slack-report` | Four-state reset check, scan shift through every chain, Vt mix, worst endpoints by unit |
 
-CI runs `.ci/run`, which calls `make ci`.
+Each stage rebuilds only when the content of its inputs changes, so a fresh
+checkout over a kept build folder redoes only what changed. CI runs
+`.ci/run`, which calls `make ci`.
 
 | Folder | Contents |
 |---|---|
@@ -82,10 +105,11 @@ CI runs `.ci/run`, which calls `make ci`.
 | `macros/` | Overwrite models of the two SRAM macros |
 | `model/` | The reference model, the bench's scoreboard |
 | `tb/` | The testbench and the own check benches |
-| `tests/cases/` | Directed error patterns and their generators' output |
+| `tests/` | Directed error patterns with their generators' output, and the planted faults of the own checks |
 | `constraints/` | One SDC for each mode |
-| `flow/` | The layout scripts, by stage |
+| `flow/` | The layout scripts, by stage, the ECO and the views |
+| `views/` | The committed LEF abstract and SS, TT and FF Liberty, written by `make views` |
 | `tools/` | Everything that names the synthesis, layout, simulation and equivalence tools |
-| `scripts/` | The project's own checks |
-| `signoff/` | Sign-off configuration, the specification's limits and the pending list |
+| `scripts/` | The project's own checks and make includes |
+| `signoff/` | Sign-off configurations of both levels, the specification's limits and the pending list |
 | `runs/` | The table of runs and a record of each run that decided something |
