@@ -11,8 +11,8 @@ decode schedule after the first RTL freeze was reviewed in the same way, by
 a reviewer given only the requirements and the changed specification, and
 its findings are rows T1 onward. The bench runs are named as in the
 specification, section Verification, and every one of them passes on the
-RTL of commit 6db19ca and, in sign-off, on its synthesized and final
-netlists (run record signoff-05).
+RTL of commit fbbd761 and, in sign-off, on its synthesized and final
+netlists (run record signoff-06).
 
 .. list-table::
    :header-rows: 1

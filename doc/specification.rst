@@ -755,9 +755,9 @@ The workload run prints ``FIGURE throughput_mbyte_s`` and
 ``FIGURE latency_cycles`` against the targets of 3,800 MB/s and 1,780
 cycles, and its activity gives the power figure. All runs together should
 take under 15 seconds in Verilator. At W = 64, with the RTL of commit
-6db19ca, every run passed bit-exact with no late frame, and the workload run
+fbbd761, every run passed bit-exact with no late frame, and the workload run
 gave ``latency_cycles`` of 1,770 and ``throughput_mbyte_s`` of 3,805.8
-(run record signoff-05).
+(run record signoff-06).
 
 Sign-off runs every bench run on the synthesized and on the final netlist,
 from random start states, and measures line and branch coverage and the

@@ -96,4 +96,6 @@ Record                                 Decision
 ``leakage-01.rst``                     Leakage-recovery ECO on the closed database of signoff-04
 ``leakage-02.rst``                     The same ECO on the closure of signoff-06, 87.7% RVT, and
                                        SIGNOFF PASS of the ECO level (signoff-eco-01)
+``release-1.0.rst``                    ``make signoff`` with the release bars from a clean checkout:
+                                       SIGNOFF PASS for both levels
 =====================================  ==========================================================

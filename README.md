@@ -1,8 +1,11 @@
 # Puttyroot-ECC
 
-**Release 1.0.** The figures below come from the whole sign-off runs
-signoff-06 (`puttyroot`) and signoff-eco-01 (`puttyroot_eco`) on the RTL
-and flow of commit 7130df8, the RTL frozen at commit fbbd761.
+**Release 1.0.** The figures below come from commit 69bdab6: the whole
+sign-off runs signoff-06 (`puttyroot`) and signoff-eco-01 (`puttyroot_eco`),
+which recorded them, and `make signoff SIGNOFF_FLAGS=--release` from a clean
+checkout of that commit, which compared them (run record release-1.0). The
+RTL is frozen at commit fbbd761, and the commits after 69bdab6 change only
+documents and run records.
 
 Puttyroot-ECC is the hard decoder of one flash channel: a generalized
 concatenated code of binary BCH rows over GF(2^10) with Reed-Solomon codes
@@ -23,16 +26,17 @@ level has the same placement and wires.
 
 **Status: signed off.** Both levels end SIGNOFF PASS: `SIGNOFF PASS
 puttyroot: 29 passed` and `SIGNOFF PASS puttyroot_eco: 31 passed`, with
-`signoff/pending` empty and the project's own checks passing. The release
-run, `make signoff SIGNOFF_FLAGS=--release` from a clean checkout, is
-recorded in `runs/release-1.0.rst`.
+`signoff/pending` empty and the project's own checks passing. With the release
+bars, from a clean checkout, both runs pass again (`SIGNOFF PASS puttyroot:
+30 passed`, `SIGNOFF PASS puttyroot_eco: 32 passed`) and every own check
+passes.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off verdict, block | SIGNOFF PASS | PASS, 29 checks | signoff-06 |
-| Sign-off verdict, ECO level | SIGNOFF PASS | PASS, 31 checks | signoff-eco-01 |
+| Sign-off verdict, block | SIGNOFF PASS, release bars | PASS, 30 checks | signoff-06, release-1.0 |
+| Sign-off verdict, ECO level | SIGNOFF PASS, release bars | PASS, 32 checks | signoff-eco-01, release-1.0 |
 | clk at SS, both modes, extracted | 909 ps, no negative slack | +58.4 ps block, +20.0 ps after the ECO | signoff-06, signoff-eco-01 |
 | Hold at FF, both modes | no negative slack | +7.6 ps block, +8.9 ps after the ECO | signoff-06, signoff-eco-01 |
 | Throughput | at least 3,800 MB/s | 3,805.8 MB/s | signoff-06, `test=workload` |
@@ -45,6 +49,7 @@ recorded in `runs/release-1.0.rst`.
 | Utilization | | 53.3% at floorplan, 57.8% routed | place-15, signoff-06 |
 | Routing | no overflow, no marker | none, none | route-09, signoff-06 |
 | Static IR drop | 2% a rail, SRAMs at 2 mW | 0.57% block, 0.57% after the ECO | signoff-06, signoff-eco-01 |
+| Clock at SS | port registers within 30 ps of the mean | mean clk insertion 290.0 ps, port registers within 21.7 ps | release-1.0 clock report |
 | Power at the workload, TT | | 44.9 mW block, 44.3 mW after the ECO | signoff-06, signoff-eco-01 |
 | Leakage at TT | lower after the ECO | 0.862 mW before, 0.798 mW after | signoff-06, signoff-eco-01 |
 | SLVT share | at most 25% of cells | 0.6% block, 0.3% after the ECO | `make vt-mix-final`, `make vt-mix-eco` |
