@@ -2,8 +2,10 @@
 kind = "block"
 kit = "asap7"
 
-# Planned size is about 48,000 placed cells; this ceiling is twice that estimate
-cells = 96000
+# The planned size of about 48,000 placed cells was corrected to about
+# 60,000 at the closure of the RS decoder within its cycle budgets; this
+# ceiling is twice the corrected estimate
+cells = 120000
 
 [limits]
 ir_drop_pct = 2
@@ -99,11 +101,13 @@ min = 3800
 figure = "bench_latency_cycles"
 max = 1780
 
-# Outline at 48% utilization for the planned size, as a 1.6:1 rectangle
+# Outline at 48% utilization for the corrected size, as a 1.6:1 rectangle:
+# about 12,220 um2 of synthesized cells, taps and macros over a core of about
+# 25,460 um2, with the core margin a die of about 26,900 um2
 [[goal]]
 figure = "die_area_um2"
-min = 23100
-max = 24800
+min = 26300
+max = 27500
 
 [[goal]]
 figure = "die_aspect"
