@@ -1,10 +1,8 @@
 # Puttyroot layout settings
 
 # Floorplan
-# The outline is held inside the specification's limits on die area and
-# aspect. The RS decoder's cycle budgets took the logic past the planned
-# 48,000 cells, so the core is sized by area, and utilization follows.
-set core_area 22930
+# Cells, taps and macros fill 48% of the core at the floorplan.
+set core_utilization 48.0
 set core_aspect 1.6
 set core_margin 2.16
 set site_name asap7sc7p5t

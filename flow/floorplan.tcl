@@ -42,8 +42,9 @@ if {[llength $data_banks] != 4 || [llength $syndrome_rams] != 2} {
 }
 
 # Size the core
-# The three macro groups cut each row beside them twice, which adds two end
-# taps a cut.
+# Cells, taps and macros fill core_utilization of the core. The taps follow
+# the rows and the macro cuts, so the core is laid out, its taps are counted,
+# and it is laid out again until the share is within 0.05 points.
 foreach lib [[ord::get_db] getLibs] {
   set site [$lib findSite $site_name]
   if {$site ne "NULL"} {
@@ -52,61 +53,90 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
-set tap_master [[ord::get_db] findMaster $tap_cell]
-set tap_width [expr {double([$tap_master getWidth]) / $dbu}]
-set bank_height [expr {double([[[lindex $data_banks 0] getMaster] getHeight]) / $dbu}]
-set cut_tap_area [expr {3 * 2 * $bank_height * $tap_width}]
-set utilization [expr {100.0 * ($cell_area + $cut_tap_area + $macro_area) / $core_area}]
-puts [format "floorplan: cells, macros and cut taps fill %.1f%% of a %.0f um2 core" $utilization $core_area]
-
-# Snap the core to whole sites and rows
-# Rows come in eights, so that the core top sits on the M4 track grid and the
-# SRAM pins, flush with it, land on tracks. The width then takes up the
-# rounding, so the area stays on target and the aspect moves a little.
-set rows [expr {int(round(sqrt($core_area / $core_aspect) / $row_height / 8.0)) * 8}]
-set core_height [expr {$rows * $row_height}]
-set sites [expr {int(round($core_area / $core_height / $site_width))}]
-set core_width [expr {$sites * $site_width}]
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
-initialize_floorplan -site $site_name \
-  -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
-source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
-puts [format "floorplan: core %.3f x %.3f um, %d rows, cells %.1f um2, macros %.1f um2" \
-  $core_width $core_height $rows $cell_area $macro_area]
-
-# Place the macro row
-# From west to east stand the syndrome column with its pins west, then bank
-# pairs A and B back to back with pins outward, each pin edge on its own
-# channel.
-set core_left $core_margin
-set core_top [expr {$core_margin + $core_height}]
 set bank_width [expr {double([[[lindex $data_banks 0] getMaster] getWidth]) / $dbu}]
+set bank_height [expr {double([[[lindex $data_banks 0] getMaster] getHeight]) / $dbu}]
 set ram_width [expr {double([[[lindex $syndrome_rams 0] getMaster] getWidth]) / $dbu}]
 set ram_height [expr {double([[[lindex $syndrome_rams 0] getMaster] getHeight]) / $dbu}]
 
-set column_x [expr {$core_left + round($syndrome_column_at * $core_width / $site_width) * $site_width}]
-set x [expr {$column_x}]
-foreach ram $syndrome_rams offset [list $ram_height [expr {2 * $ram_height + $syndrome_gap}]] {
-  place_macro -macro_name [$ram getName] -location [list $x [expr {$core_top - $offset}]] -orientation R0 -exact
-}
-set x [expr {$x + $ram_width + $channel_width}]
-foreach bank $data_banks orientation {R0 MY R0 MY} {
-  place_macro -macro_name [$bank getName] -location [list $x [expr {$core_top - $bank_height}]] -orientation $orientation -exact
-  set x [expr {$x + $bank_width}]
-  if {$orientation eq "MY"} {
-    set x [expr {$x + 2 * $channel_width}]
+# Lay out rows, macros and taps for a core of the given area.
+# Rows come in eights, so that the core top sits on the M4 track grid and the
+# SRAM pins, flush with it, land on tracks. The width then takes up the
+# rounding, so the area stays on target and the aspect moves a little. From
+# west to east stand the syndrome column with its pins west, then bank pairs
+# A and B back to back with pins outward, each pin edge on its own channel.
+proc lay_out_core {core_area} {
+  global block dbu site_name site_width row_height core_aspect core_margin syndrome_column_at syndrome_gap
+  global channel_width macro_halo tap_cell tap_distance data_banks syndrome_rams
+  global bank_width bank_height ram_width ram_height core_width core_height rows column_x
+
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} {
+      odb::dbInst_destroy $inst
+    }
   }
-}
-foreach inst [concat $syndrome_rams $data_banks] {
-  $inst setPlacementStatus FIRM
+  foreach inst [concat $syndrome_rams $data_banks] {
+    $inst setPlacementStatus NONE
+  }
+  set rows [expr {int(round(sqrt($core_area / $core_aspect) / $row_height / 8.0)) * 8}]
+  set core_height [expr {$rows * $row_height}]
+  set sites [expr {int(round($core_area / $core_height / $site_width))}]
+  set core_width [expr {$sites * $site_width}]
+  set die_width [expr {$core_width + 2 * $core_margin}]
+  set die_height [expr {$core_height + 2 * $core_margin}]
+  initialize_floorplan -site $site_name \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+
+  set core_top [expr {$core_margin + $core_height}]
+  set column_x [expr {$core_margin + round($syndrome_column_at * $core_width / $site_width) * $site_width}]
+  set x $column_x
+  foreach ram $syndrome_rams offset [list $ram_height [expr {2 * $ram_height + $syndrome_gap}]] {
+    place_macro -macro_name [$ram getName] -location [list $x [expr {$core_top - $offset}]] -orientation R0 -exact
+  }
+  set x [expr {$x + $ram_width + $channel_width}]
+  foreach bank $data_banks orientation {R0 MY R0 MY} {
+    place_macro -macro_name [$bank getName] -location [list $x [expr {$core_top - $bank_height}]] -orientation $orientation -exact
+    set x [expr {$x + $bank_width}]
+    if {$orientation eq "MY"} {
+      set x [expr {$x + 2 * $channel_width}]
+    }
+  }
+  foreach inst [concat $syndrome_rams $data_banks] {
+    $inst setPlacementStatus FIRM
+  }
+
+  # Rows stop short of every macro by the halo.
+  tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+    -halo_width_x $macro_halo -halo_width_y $macro_halo
+  set tap_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE_WELLTAP"} {
+      set tap_area [expr {$tap_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    }
+  }
+  return $tap_area
 }
 
-# Insert taps
-# Rows stop short of every macro by the halo.
-tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
-  -halo_width_x $macro_halo -halo_width_y $macro_halo
+set tap_area 0.0
+for {set round 1} {$round <= 4} {incr round} {
+  set core_area [expr {100.0 * ($cell_area + $macro_area + $tap_area) / $core_utilization}]
+  set tap_area [lay_out_core $core_area]
+  set utilization [expr {100.0 * ($cell_area + $macro_area + $tap_area) / ($core_width * $core_height)}]
+  puts [format "floorplan: round %d, core %.0f um2 in %d rows, taps %.1f um2, utilization %.2f%%" \
+    $round [expr {$core_width * $core_height}] $rows $tap_area $utilization]
+  if {abs($utilization - $core_utilization) <= 0.05} {
+    break
+  }
+}
+if {abs($utilization - $core_utilization) > 0.05} {
+  error "floorplan: utilization $utilization% does not settle at $core_utilization%"
+}
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+puts [format "floorplan: core %.3f x %.3f um, %d rows, cells %.1f um2, macros %.1f um2" \
+  $core_width $core_height $rows $cell_area $macro_area]
+set core_left $core_margin
+set core_top [expr {$core_margin + $core_height}]
 
 # Keep logic out of the pin channels
 # Each channel is blocked in strips between its tap columns, since the
@@ -159,15 +189,7 @@ source flow/pins.tcl
 source flow/power_grid.tcl
 
 # Report utilization
-set tap_area 0.0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} {
-    set master [$inst getMaster]
-    set tap_area [expr {$tap_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-  }
-}
-puts [format "floorplan: utilization %.2f%% with %.1f um2 of taps" \
-  [expr {100.0 * ($cell_area + $tap_area + $macro_area) / ($core_width * $core_height)}] $tap_area]
+puts [format "floorplan: utilization %.2f%% with %.1f um2 of taps" $utilization $tap_area]
 
 write_db $::env(LAYOUT_DIR)/floorplan.odb
 write_def $::env(LAYOUT_DIR)/floorplan.def

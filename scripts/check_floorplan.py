@@ -8,6 +8,7 @@ from collections import defaultdict
 
 CHAINS = 8
 EDGE_TOLERANCE = 0.1
+UTILIZATION_TOLERANCE = 0.5
 
 
 def fail(message):
@@ -439,7 +440,7 @@ def main():
     args = parser.parse_args()
 
     settings = read_config(args.config)
-    for key in ("core_area", "core_aspect", "syndrome_column_at", "channel_width", "macro_halo",
+    for key in ("core_utilization", "core_aspect", "syndrome_column_at", "channel_width", "macro_halo",
                 "signal_layers", "clock_layers"):
         if key not in settings:
             fail(f"{args.config} has no {key}")
@@ -456,9 +457,11 @@ def main():
 
     core = core_box(floorplan)
     area = (core[2] - core[0]) * (core[3] - core[1])
-    target = settings["core_area"]
-    report.check(abs(area - target) <= 0.005 * target, f"outline: core area {area:.0f} um2, target {target:.0f} um2")
-    print(f"      utilization: {utilization(floorplan, lefs, core):.2f}% at the floorplan")
+    target = settings["core_utilization"]
+    share = utilization(floorplan, lefs, core)
+    report.check(abs(share - target) <= UTILIZATION_TOLERANCE,
+                 f"outline: utilization {share:.2f}% at the floorplan of a {area:.0f} um2 core, "
+                 f"target {target:.1f}% within {UTILIZATION_TOLERANCE} points")
     report.check(core_box(placed) == core, "outline: the placed core is the floorplan's")
     print(f"      utilization: {utilization(placed, lefs, core):.2f}% after placement")
     aspect = (core[2] - core[0]) / (core[3] - core[1])

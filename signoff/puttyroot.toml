@@ -101,3 +101,13 @@ needs = [
   "build/puttyroot/layout/floorplan.odb", "build/puttyroot/layout/floorplan.def",
   "build/puttyroot/layout/place.def"
 ]
+
+[[fault]]
+name = "core_by_old_area"
+build = "python3 tests/faults/core_by_old_area.py"
+command = "make check-floorplan"
+says = "FAIL  outline: utilization"
+needs = [
+  "build/puttyroot/layout/floorplan.odb", "build/puttyroot/layout/floorplan.def",
+  "build/puttyroot/layout/place.def"
+]
