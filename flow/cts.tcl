@@ -18,10 +18,11 @@ set_dont_use [concat $::env(DONT_USE_CELLS) {*_ASAP7_75t_R}]
 # tree routes on M4 to M7. M5's 19 ohm/um gives buffers a truer load.
 set_wire_rc -clock -layer M5
 
-# Build to the clock-pin slew limit at SS
-# Sign-off holds clock pins to 60 ps at TT. The tree is built to that
-# figure at the slow corner, where slews are longest.
-set_max_transition -clock_path $clock_max_slew [all_clocks]
+# Build below the clock-pin slew limit at SS
+# Every clock-tree pin must stay within 60 ps at every corner, and SS has
+# the longest slews. Routed wires added about 5 ps to a tree built to the
+# limit on estimates, so the tree is built to a lower figure.
+set_max_transition -clock_path $clock_build_slew [all_clocks]
 
 # Take the SRAM clock pins off the clock net
 # The tree builder would give the SRAMs a macro tree of their own, clocked
@@ -39,7 +40,8 @@ puts "cts: [llength $sram_clock_pins] SRAM clock pins taken off their nets"
 # Build the trees
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
-  -sink_clustering_max_diameter $clock_cluster_diameter -balance_levels -repair_clock_nets
+  -sink_clustering_max_diameter $clock_cluster_diameter -balance_levels -repair_clock_nets \
+  -max_slew $clock_build_slew
 
 # Return the nets of a tree that drive registers directly, with no clock gate above them.
 proc leaf_nets {port} {
@@ -69,10 +71,13 @@ proc leaf_nets {port} {
 }
 
 # Hang each SRAM on the register tree
-# A leaf net of the tree ends at registers up to 80 um from an SRAM, and at
-# the end of that wire the SRAM was clocked about 200 ps after the registers.
-# Each SRAM gets a buffer of its own beside its clock pin instead, a copy of
-# the nearest ungated leaf buffer fed from that buffer's input net.
+# A leaf net of the tree ends at registers 60 to 100 um from an SRAM, since
+# the channels hold no registers, and at the end of that wire the SRAM was
+# clocked about 200 ps after the registers. Each SRAM gets a buffer of its
+# own instead, fed from the input net of the nearest ungated leaf buffer and
+# placed halfway between that buffer and the clock pin, so that neither wire
+# breaks the slew limit. A BUFx4 drove the SRAM's 25 fF clock pin at 84 ps
+# of slew at SS, so the buffer is larger.
 foreach entry $sram_clock_pins {
   lassign $entry pin port
   lassign [$pin getAvgXY] found pin_x pin_y
@@ -86,20 +91,23 @@ foreach entry $sram_clock_pins {
         if {$best eq "" || $distance < $best_distance} {
           set best [$iterm getInst]
           set best_distance $distance
+          set best_x $x
+          set best_y $y
         }
       }
     }
   }
   set sram [$pin getInst]
   set name [string map {. _} [$sram getName]]
-  set buffer [odb::dbInst_create $block [$best getMaster] clock_sram_$name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_sram_buffer] clock_sram_$name]
   [$buffer getFirstInput] connect [[$best getFirstInput] getNet]
   set net [odb::dbNet_create $block clock_sram_${name}_net]
   $net setSigType CLOCK
   [$buffer getFirstOutput] connect $net
   $pin connect $net
-  $buffer setLocation [expr {$pin_x - [[$buffer getMaster] getWidth] - 2 * $dbu}] \
-    [expr {$pin_y - $pin_y % [[$buffer getMaster] getHeight]}]
+  set row [[$buffer getMaster] getHeight]
+  set y [expr {($pin_y + $best_y) / 2}]
+  $buffer setLocation [expr {($pin_x + $best_x) / 2}] [expr {$y - $y % $row}]
   $buffer setPlacementStatus PLACED
   puts [format "cts: %s clocked by %s, fed like %s at %.1f um" [$sram getName] [$buffer getName] \
     [$best getName] [expr {double($best_distance) / $dbu}]]
@@ -112,7 +120,7 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
-set_max_transition -clock_path $clock_max_slew [all_clocks]
+set_max_transition -clock_path $clock_build_slew [all_clocks]
 estimate_parasitics -placement
 
 # Repair setup
