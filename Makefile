@@ -24,6 +24,7 @@ cell_libs = $(foreach vt,$(2),\
 VT_FLAVOURS := LVT SLVT RVT
 export LIBS_SLOW := $(strip $(call cell_libs,SS,$(VT_FLAVOURS)))
 export LIBS_FAST := $(strip $(call cell_libs,FF,$(VT_FLAVOURS)))
+export LIBS_TYPICAL := $(strip $(call cell_libs,TT,$(VT_FLAVOURS)))
 export MACRO_LIBS := $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram7_128x64.lib
 export TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 export CELL_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
@@ -144,15 +145,25 @@ vt-mix: $(LAYOUT_DIR)/place.def
 vt-mix-final: $(LAYOUT_DIR)/final.def
 	python3 scripts/vt_mix.py $<
 
-# Clock trees and utilization of the routed database, one corner a session
-CLOCK_REPORT_DB ?= $(LAYOUT_DIR)/eco.odb
+# Clock trees and utilization of the final layout, one corner and mode a session
+# Every session runs, and the target fails after the last if any failed.
+CLOCK_REPORT_DB ?= $(LAYOUT_DIR)/final.def
 CLOCK_REPORT_DIR ?= $(LAYOUT_DIR)
 
 clock-report: $(CLOCK_REPORT_DB)
-	for corner in slow fast; do \
-	  LAYOUT_DIR=$(CLOCK_REPORT_DIR) REPORT_CORNER=$$corner REPORT_DB=$< $(PNR) flow/clock_report.tcl 2>&1 \
-	    | tee $(CLOCK_REPORT_DIR)/clock_report_$$corner.log || exit 1; \
-	done
+	@failed=0; \
+	for corner in slow typical fast; do \
+	  for mode in func shift; do \
+	    echo "clock report: $< at $$corner in $$mode mode"; \
+	    LAYOUT_DIR=$(CLOCK_REPORT_DIR) REPORT_CORNER=$$corner REPORT_MODE=$$mode REPORT_DB=$< \
+	      $(PNR) flow/clock_report.tcl 2>&1 | tee $(CLOCK_REPORT_DIR)/clock_report_$${corner}_$$mode.log \
+	      || failed=$$((failed + 1)); \
+	  done; \
+	done; \
+	echo "clock report: slew by corner and mode"; \
+	grep -h '^clock slew: \(PASS\|FAIL\)' $(CLOCK_REPORT_DIR)/clock_report_{slow,typical,fast}_{func,shift}.log; \
+	if [ $$failed -ne 0 ]; then echo "clock report: FAIL in $$failed of 6 sessions"; exit 1; fi; \
+	echo "clock report: every corner and mode passed"
 
 # Worst endpoints and slack by unit, setup at SS and hold at FF, one corner a session
 SLACK_REPORT_DB ?= $(LAYOUT_DIR)/final.odb
@@ -200,7 +211,7 @@ signoff:
 	$(MAKE) vt-mix-eco || echo "Vt mix of the ECO" >> $(SIGNOFF_FAILURES)
 	$(MAKE) clock-report || echo "clock report of $(TOP)" >> $(SIGNOFF_FAILURES)
 	$(MAKE) slack-report || echo "slack report of $(TOP)" >> $(SIGNOFF_FAILURES)
-	$(MAKE) clock-report CLOCK_REPORT_DB=$(ECO_LAYOUT_DIR)/final.odb CLOCK_REPORT_DIR=$(ECO_LAYOUT_DIR) \
+	$(MAKE) clock-report CLOCK_REPORT_DB=$(ECO_LAYOUT_DIR)/final.def CLOCK_REPORT_DIR=$(ECO_LAYOUT_DIR) \
 	  || echo "clock report of the ECO" >> $(SIGNOFF_FAILURES)
 	@if [ -s $(SIGNOFF_FAILURES) ]; then \
 	  echo "signoff: FAIL in $$(wc -l < $(SIGNOFF_FAILURES)) steps:"; sed 's/^/  /' $(SIGNOFF_FAILURES); exit 1; \

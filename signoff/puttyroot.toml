@@ -111,3 +111,14 @@ needs = [
   "build/puttyroot/layout/floorplan.odb", "build/puttyroot/layout/floorplan.def",
   "build/puttyroot/layout/place.def"
 ]
+
+[[fault]]
+name = "clock_buffer_weakened"
+build = "python3 tests/faults/clock_buffer_weakened.py"
+command = "make clock-report"
+says = "clock slew: FAIL at SS in func mode"
+needs = [
+  "build/puttyroot/layout/floorplan.odb", "build/puttyroot/layout/place.def",
+  "build/puttyroot/layout/cts.odb", "build/puttyroot/layout/route.odb",
+  "build/puttyroot/layout/eco.odb", "build/puttyroot/layout/final.def"
+]

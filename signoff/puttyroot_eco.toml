@@ -85,3 +85,18 @@ name = "rvt_shortfall"
 build = "python3 tests/faults/rvt_shortfall.py"
 command = "python3 scripts/vt_mix.py --min-rvt 35 --max-slvt 25 build/puttyroot_eco/layout/final.def"
 says = "vt_mix: FAIL, RVT is"
+
+# The clock slew check must fail on an ECO database with a weak clock buffer.
+# The ECO's files are made together, so make needs all three of them.
+[[fault]]
+name = "clock_buffer_weakened"
+build = "python3 tests/faults/clock_buffer_weakened.py build/puttyroot_eco/layout/final.def"
+command = "make clock-report CLOCK_REPORT_DB=build/puttyroot_eco/layout/final.def CLOCK_REPORT_DIR=build/puttyroot_eco/layout"
+says = "clock slew: FAIL at SS in func mode"
+needs = [
+  "build/puttyroot/layout/floorplan.odb", "build/puttyroot/layout/place.def",
+  "build/puttyroot/layout/cts.odb", "build/puttyroot/layout/route.odb",
+  "build/puttyroot/layout/eco.odb", "build/puttyroot/layout/final.def",
+  "build/puttyroot_eco/layout/final.def", "build/puttyroot_eco/layout/final.odb",
+  "build/puttyroot_eco/layout/final.v"
+]
