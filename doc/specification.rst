@@ -562,39 +562,48 @@ Physical design
 Floorplan
 ~~~~~~~~~
 
-The die is a rectangle of 1.6:1, long from west to east. It was planned for
-48% utilization of about 48,000 cells, where utilization counts standard
-cells, taps and macros over the core area:
+The die is a rectangle of 1.6:1, long from west to east, at 48% utilization,
+where utilization counts standard cells, taps and macros over the core area.
+The floorplan was first planned for about 48,000 cells. The RS decoder's
+cycle budgets need one solver step a cycle at level 3 and a search of 8 and
+16 rows a cycle, and took the decoder from its planned 5,000 cells to about
+22,000 (Puttyroot-ECC design review, rows S4 and S5). The planned size is
+therefore the synthesized count of the frozen RTL, 56,498 cells, which place
+as about 60,000. The core is sized from the netlist that the floorplan reads,
+after the flip-flops have become scan flip-flops:
 
 ================================================  ======================
 Item                                              Area (um^2)
 ================================================  ======================
-48,000 cells at 0.15 um^2 each (estimate)         7,200
+56,498 cells after synthesis, with scan flops     8,601
 4 x fakeram_256x64, 16.72 x 42.0 um               2,809
 2 x fakeram7_128x64, 16.72 x 21.6 um              722
-Total                                             10,731
-Core at 48%, 10,731 / 0.48                        22,357
+Taps in 464 rows                                  96
+Total                                             12,228
+Core at 48%, 12,228 / 0.48                        25,475
 ================================================  ======================
 
-The specification's limits hold the die between 23,100 and 24,800 um^2 with
-an aspect of 1.52 to 1.68. The RS decoder's cycle budgets took the block to
-about 60,000 cells, so the floorplan script sizes the core by area instead of
-by utilization: a core of 22,930 um^2 in 440 rows (193.0 x 118.8 um) and a
-margin of 2.16 um give a die of 197.3 x 123.1 um (24,294 um^2, aspect 1.60).
-Cells, taps and macros then fill 53% of the core at the floorplan, 55% after
-placement (place-15) and about 57% after the clock tree and hold repair.
+The floorplan script computes this table, lays out the rows, macros and taps,
+counts the taps again and repeats until the share is within 0.05 points. It
+settles on a core of 203.36 x 125.28 um in 464 rows (25,477 um^2, 48.00%),
+and a margin of 2.16 um gives a die of 207.68 x 129.60 um (26,916 um^2,
+aspect 1.60), inside the specification's limits of 26,300 to 27,500 um^2 and
+1.52 to 1.68. The floorplan check fails where utilization at the floorplan
+is more than half a point from 48%. The core of release 1.0, sized by area to
+22,930 um^2, was 53.3% full.
 
 All six macros stand along the north edge, in R0 or MY only, and all but the
 lower syndrome RAM are flush with the core edge. A macro's pins are all on
-one side edge (on M4), west in R0 and east in MY, and each pin edge faces its own channel of about 10 um that opens to
-the south. The two syndrome RAMs are stacked in R0 into one column of
-45.36 um, with a gap of 2.16 um (eight rows) between them. The gap keeps the
-upper RAM's lowest M4 pins 72 nm or more from the lower RAM's M4 obstruction,
-as the spacing rule needs, and keeps both RAMs' pins on the M4 tracks. The
-column's west edge is at about 20% of the width (38 um), and its pins face a
-channel on its west side. The four data banks follow as two
-back-to-back pairs, slot A and then slot B. In each pair the west bank is in
-R0 and the east bank in MY, so the pins face outward.
+one side edge (on M4), west in R0 and east in MY, and each pin edge faces its
+own channel of about 10 um that opens to the south. The two syndrome RAMs are
+stacked in R0 into one column of 45.36 um, with a gap of 2.16 um (eight rows)
+between them. The gap keeps the upper RAM's lowest M4 pins 72 nm or more from
+the lower RAM's M4 obstruction, as the spacing rule needs, and keeps both
+RAMs' pins on the M4 tracks. The column's west edge is at 20% of the core
+width (40.7 um from the core edge), and its pins face a channel on its west
+side. The four data banks follow as two back-to-back pairs, slot A and then
+slot B. In each pair the west bank is in R0 and the east bank in MY, so the
+pins face outward.
 
 =================================================  ==============
 Item on the north edge                             Width (um)
@@ -605,20 +614,75 @@ Slot B pair, 10 + 2 x 16.72 + 10                   53.4
 Total                                              133.6
 =================================================  ==============
 
-With the syndrome column's channel starting at 28 um, the row ends at about
-162 um and leaves about 27 um at the east end. A channel of 10 um holds about
-270 vertical tracks on M3, 200 on M5 and 150 on M7. The syndrome column has 276 signal pins and a data bank 139, so
-even the busiest channel uses under half of its vertical tracks and leaves
-room for the grid and for the hold buffers that the SRAM inputs need.
-Placement keeps the channels free of logic, and only those buffers go there.
+With the syndrome column's channel starting at 30.7 um, the row ends at about
+164 um and leaves about 39 um at the east end. A channel of 10 um holds about
+270 vertical tracks on M3, 200 on M5 and 150 on M7. The syndrome column has
+276 signal pins and a data bank 139, so even the busiest channel uses under
+half of its vertical tracks and leaves room for the grid and for the hold
+buffers that the SRAM inputs need. Placement keeps the channels free of
+logic, and only those buffers go there.
 
-The logic lies in the band below the macros in flow order. The receiver,
-syndrome unit and data writer are at the west edge, the sequencer, BM solver
-and RS decoder at the west centre, the Chien array across the centre, and the
-corrector and output registers at the east edge. Stream input pins are on
+The logic lies in the band below the macros. Placement puts the Chien search
+in the south-west, the BM solver along the west edge and in the north-west
+corner beside the syndrome column, the row syndrome unit and sequencer in the
+west centre, the corrector in the centre and the RS decoder in the east
+third, up to the north edge east of the macro row. Stream input pins are on
 the west edge and output pins on the east edge. AXI4-Lite, ``irq``, clocks,
 resets and scan are on the south edge. The north edge has no pins. Scripts
-find macros, pins and regions by query.
+find macros, pins and regions by query, so pins, channels and the SRAM grid
+follow the outline and the macros without edits.
+
+Where the larger core's area goes
+.................................
+
+The core grew by 2,547 um^2, 10.4 um in width and 6.5 um (24 rows) in
+height. In the closure of release 1.0 (signoff-06) the only crowded region
+was the Chien array: its locator broadcast, its XOR trees and its result
+buses back to the syndrome column filled M4 to M7 to 80 to 90% of their
+tracks over an oval of about 40 x 50 um in the south-west, while the rest of
+the die stayed under half. The worst setup endpoints were the syndrome RAMs'
+address and data inputs, driven from the sequencer in the west centre, and
+the bulk of every unit had more than 200 ps of slack. Three ways of using
+the area were laid out to detailed routing (run record place-17):
+
+- Moving the syndrome column east to 23.5% of the width, so that the whole
+  gain in width lies west of the macro row, over the Chien array and BM
+  solver. The sequencer's paths into the syndrome RAMs then lost 56 ps and
+  ended at +7 ps, and the Chien array stayed as crowded.
+- Moving the column west to 17%. The BM solver and the Chien array had less
+  room beside the column, and the tiles of 2.7 um over 70% of the upper
+  layers' tracks rose to 109, against 78 in the layout that was kept.
+- Keeping the column at 20% and lowering the placement density from 0.60 to
+  0.52, so that the Chien array spreads over more of the area. The tiles
+  over 70% fell to 47, but setup lost about 15 ps, and three SRAM
+  clock buffers came to share one feed net of the clock tree, whose slew then
+  broke the 60 ps limit.
+
+The column therefore stays at 20%, with the density at 0.60, and the added
+area spreads evenly under the macros and at the east end. The Chien array
+routes with no overflow and no router marker, with 83% of the upper layers'
+tracks in use at its peak and 78 tiles over 70%, as in release 1.0 (78 tiles,
+90% at the peak).
+
+Clock trees
+~~~~~~~~~~~
+
+Each clock gets its own tree, built from BUFx4, BUFx8 and BUFx12 (LVT) with
+clusters of at most 20 sinks and 50 um. The clock-tree script holds the
+clock paths to 60 ps of slew (``set_max_transition -clock_path``), and every
+pin of the trees must stay within that figure at SS, TT and FF in both modes.
+Routed wires add about 5 ps to a tree built on estimates, so the tree is
+built to 50 ps at SS. The SRAMs' clock pins are taken off the clock nets
+before the tree is built, because the tree builder would give them a tree of
+their own that is clocked well before the registers. Each SRAM then gets a
+BUFx12 of its own, fed from the input net of the nearest ungated leaf buffer
+and placed halfway between that buffer and the clock pin. The nearest leaf
+buffer stands 60 to 100 um from an SRAM, since the channels hold no
+registers, and a buffer at either end of that wire broke the slew limit (up
+to 106 ps at SS). The SRAMs are then clocked within about 10 ps of the mean
+register arrival. The two trees are balanced at their roots on global routes
+and trimmed on extracted wires, so that their mean register arrivals agree
+at SS.
 
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
