@@ -7,6 +7,33 @@ checkout of that commit, which compared them (run record release-1.0). The
 RTL is frozen at commit fbbd761, and the commits after 69bdab6 change only
 documents and run records.
 
+## Toward release 1.1
+
+Main is being re-laid for release 1.1 and is not released. The RTL is still
+frozen at commit fbbd761. The specification's outline now holds the
+corrected size, about 60,000 placed cells, at 48% utilization (die 26,300 to
+27,500 um2), and the floorplan sizes the core by utilization again: cells,
+taps and macros fill 48.00% of a 25,477 um2 core at the floorplan, in a die
+of 207.7 x 129.6 um (26,916 um2, aspect 1.60). The syndrome column stays at
+20% of the width, which the layouts of run record place-17 chose over three
+other uses of the added area. The clock report now reads the slew at every
+clock-tree pin at SS, TT and FF in both modes and fails over 60 ps. The
+layout of release 1.0 fails it (106.4 ps at an SRAM clock buffer at SS), so
+the clock-tree script now builds to 50 ps and drives each SRAM from a BUFx12
+halfway to its feed (run record cts-08). On the new layout the worst pin
+reads 53.7 ps at SS.
+
+Done on main so far: `make final` of the block (setup +37.3 ps at SS and
+hold +4.7 ps at FF on the layout tool's extraction, no overflow, no router
+marker), the floorplan check and its planted fault, and the leakage-recovery
+ECO (56,940 of 63,258 logic cells RVT, setup +15.0 ps, hold +8.3 ps). Not
+done: the whole sign-off run of the ECO level on the new closure, its
+leakage goal (still release 1.0's 0.862 mW), the committed views, the
+integration notes, the new layout picture and the release run. These stand
+in `signoff/pending`, and the tables below are release 1.0's.
+
+## Release 1.0
+
 Puttyroot-ECC is the hard decoder of one flash channel: a generalized
 concatenated code of binary BCH rows over GF(2^10) with Reed-Solomon codes
 down the frame's syndromes. It takes a 4 KB frame as 592 beats of 64 bits,
