@@ -28,9 +28,10 @@ hold +4.7 ps at FF on the layout tool's extraction, no overflow, no router
 marker), the floorplan check and its planted fault, and the leakage-recovery
 ECO (56,940 of 63,258 logic cells RVT, setup +15.0 ps, hold +8.3 ps). Not
 done: the whole sign-off run of the ECO level on the new closure, its
-leakage goal (still release 1.0's 0.862 mW), the committed views, the
-integration notes, the new layout picture and the release run. These stand
-in `signoff/pending`, and the tables below are release 1.0's.
+leakage goal (still release 1.0's 0.862 mW), the integration notes, the new
+layout picture and the release run. These stand in `signoff/pending`, and the
+tables below are release 1.0's. The LEF and Liberty views in `views/` are
+rebuilt from the new closure's ECO database.
 
 ## Release 1.0
 
