@@ -1,19 +1,19 @@
 name,figure,value
 puttyroot,bench_latency_cycles,1770
 puttyroot,bench_throughput_mbyte_s,3805.8
-puttyroot,cell_area_um2,9628.52
-puttyroot,core_area_um2,22927.9
-puttyroot,die_area_um2,24293.5
-puttyroot,die_aspect,1.60263
+puttyroot,cell_area_um2,9654.19
+puttyroot,core_area_um2,25477.4
+puttyroot,die_area_um2,26915.8
+puttyroot,die_aspect,1.6025
 puttyroot,excepted_endpoints,0
 puttyroot,exceptions,2
-puttyroot,hold_slack_ns,0.007567
+puttyroot,hold_slack_ns,0.005833
 puttyroot,period_ns,0.909
-puttyroot,power_mw,44.9411
-puttyroot,setup_slack_ns,0.058434
+puttyroot,power_mw,44.9294
+puttyroot,setup_slack_ns,0.049918
 puttyroot,synth_cells,56498
 puttyroot,timed_endpoints,30190
-puttyroot,wire_length_um,446193
+puttyroot,wire_length_um,447469
 puttyroot_eco,bench_latency_cycles,1770
 puttyroot_eco,bench_throughput_mbyte_s,3805.8
 puttyroot_eco,cell_area_um2,9628.52
