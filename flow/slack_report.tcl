@@ -17,18 +17,21 @@ foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
 read_db $database
 puts "slack report: $database, $mode mode at the $corner corner"
 
-# Read the mode's constraints on the built tree
-set ::clock_tree_built 1
-read_sdc [expr {$mode eq "func" ? "constraints/func.sdc" : "constraints/shift.sdc"}]
-set_propagated_clock [all_clocks]
-source $::env(PLATFORM_DIR)/setRC.tcl
-
 # Extract the wires
 # Timing reads the extracted wires only from a SPEF.
+source $::env(PLATFORM_DIR)/setRC.tcl
 set spef [file rootname $::env(REPORT_OUT)].spef
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $spef
 read_spef $spef
+
+# Read the mode's constraints on the built tree
+# The port budgets count from the mean register arrival at the time the
+# constraints are read, so they are read on the extracted tree. Read before
+# the SPEF, a port's hold at FF came out 4.6 ps worse than sign-off's.
+set ::clock_tree_built 1
+read_sdc [expr {$mode eq "func" ? "constraints/func.sdc" : "constraints/shift.sdc"}]
+set_propagated_clock [all_clocks]
 
 # Name the unit of an instance or pin
 proc unit_of {name} {
