@@ -15,6 +15,12 @@ utilization. Runs place-15 to eco-03 were made with ``make final`` from
 commit fbbd761 (CHIEN_WIDTH = 64, deadline 1,620 cycles, the core sized by
 area) on 8 cores. A first pass from commit 2232997, with a deadline
 of 1,670 cycles, placed 59,933 cells and routed at +55.7 ps and was not kept.
+Runs place-17 to place-20 and cts-08 to cts-10 were floorplan and clock-tree
+variants of the 48% outline, laid out to detailed routing in scratch builds
+on 7 threads; their records give the figures that decided them. Runs
+place-21 to eco-04 were made with ``make final`` from commit 5af1801 (the
+RTL of fbbd761, the core sized at 48% utilization, the clock script of
+cts-10) on 8 threads.
 
 Slack is setup at SS and hold at FF, in the functional constraints with
 ``scan_en`` left open as the flow reads them. It is measured on estimated
@@ -60,6 +66,10 @@ place-15  W = 64, core by area         placement         30.6     176.6         
 cts-07    place-15                     clock tree        10.2     110.4         0       5.6       none      none  9,505.4    64,146
 route-09  cts-07                       detailed routing  46.8     109.7         0       7.6       0         0     9,628.6    65,160
 eco-03    route-09                     routing ECO       46.8     95.6          0       7.6       0         0     9,628.5    65,159
+place-21  W = 64, core at 48%          placement         48.1     217.2         0       -40.7     none      none  8,992.9    59,725
+cts-11    place-21                     clock tree        7.9      121.8         0       5.8       none      none  9,558.6    64,275
+route-10  cts-11                       detailed routing  37.3     106.4         0       4.9       0         0     9,654.3    65,216
+eco-04    route-10                     routing ECO       37.3     94.2          0       4.7       0         0     9,654.2    65,215
 ========  ===========================  ================  =======  ============  ======  ========  ========  ====  =========  ============
 
 Slacks and TNS are in ps, cell area in um2. W is CHIEN_WIDTH. TNS is the
@@ -98,4 +108,12 @@ Record                                 Decision
                                        SIGNOFF PASS of the ECO level (signoff-eco-01)
 ``release-1.0.rst``                    ``make signoff`` with the release bars from a clean checkout:
                                        SIGNOFF PASS for both levels
+``place-17.rst``                       The outline at 48% and where its added area goes (place-17
+                                       to place-20)
+``cts-08.rst``                         Clock slew at every corner and the SRAM clock buffers (cts-08
+                                       to cts-10)
+``signoff-08.rst``                     Closure of the 48% outline (place-21 to eco-04) and SIGNOFF
+                                       PASS
+``leakage-03.rst``                     Leakage recovery on that closure, and SIGNOFF PASS of the ECO
+                                       level (signoff-eco-02)
 =====================================  ==========================================================
