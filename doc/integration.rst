@@ -1,11 +1,11 @@
 Puttyroot-ECC integration notes
 ===============================
 
-``puttyroot`` is a flat ASAP7 hard macro of 197.316 x 123.120 um, as its LEF
+``puttyroot`` is a flat ASAP7 hard macro of 207.684 x 129.600 um, as its LEF
 abstract gives it (``views/puttyroot.lef``), with 256 pins. It decodes the
 frames of one flash channel at 1,100 MHz and has six SRAM macros inside,
 along its north edge. The figures below come from the leakage-recovered
-database, the block's hand-off level, of run record leakage-02.
+database, the block's hand-off level, of run record leakage-03.
 These notes give what the chip needs to place, clock, power and test it. Its
 ports, registers and resets are specified in Puttyroot-ECC interface, and
 its design in Puttyroot-ECC specification.
@@ -16,20 +16,20 @@ Pins
 =========  =================================================================  =====  =====  ==================
 Edge       Pins                                                               Count  Layer  Position (um)
 =========  =================================================================  =====  =====  ==================
-West       ``s_axis_tdata[63:0]``, ``s_axis_tvalid``, ``s_axis_tuser``,       67     M4     y = 33.0 to 57.9
+West       ``s_axis_tdata[63:0]``, ``s_axis_tvalid``, ``s_axis_tuser``,       67     M4     y = 41.3 to 52.7
            ``s_axis_tlast``
-East       ``m_axis_tdata[63:0]``, ``m_axis_tvalid``, ``m_axis_tuser``,       67     M4     y = 60.1 to 78.9
+East       ``m_axis_tdata[63:0]``, ``m_axis_tvalid``, ``m_axis_tuser``,       67     M4     y = 67.1 to 86.0
            ``m_axis_tlast``
-South      ``s_axil_*`` (AXI4-Lite, 8-bit address, 32-bit data), ``irq``,     103    M5     x = 104.9 to 130.6
+South      ``s_axil_*`` (AXI4-Lite, 8-bit address, 32-bit data), ``irq``,     103    M5     x = 108.2 to 133.5
            ``clk``, ``axil_clk``, ``rst_n``, ``axil_rst_n``                                 for the used pins
-South      ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``                   17     M5     x = 32.8 to 177.4
+South      ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``                   17     M5     x = 18.0 to 182.5
 North      none
 Straps     ``VDD``, ``VSS``                                                   2      M7     north to south,
                                                                                             every 10.8 um
 =========  =================================================================  =====  =====  ==================
 
 The AXI4-Lite address bits 1:0 and write data bits 31:3 are not read, and
-their pins stand in the free places of the south edge, from x = 0.7 to 196.6.
+their pins stand in the free places of the south edge, from x = 0.7 to 206.9.
 The LEF gives each pin's exact position. The stream input should come from the
 channel sequencer on the west side, and the stream output goes to the host
 buffer on the east side. Neither stream has backpressure, so the source must
@@ -67,9 +67,9 @@ range. The figures are at the smallest input slew:
 ======  ====================  =======================
 Corner  clk (ps)              axil_clk (ps)
 ======  ====================  =======================
-SS      228.3 to 308.8        244.6 to 264.6
-TT      166.4 to 226.3        180.2 to 194.0
-FF      130.4 to 179.2        143.5 to 153.1
+SS      221.4 to 279.2        244.1 to 272.7
+TT      163.9 to 201.7        182.1 to 201.7
+FF      131.1 to 164.1        147.0 to 160.0
 ======  ====================  =======================
 
 The block's timing covers the difference between its two trees. The 40 ps
@@ -115,21 +115,21 @@ Power
 The supply pins are ``VDD`` and ``VSS``, on M7 straps that run north to south
 across the whole block. Connect your grid to every strap.
 
-==================================================  ==================  ======================
+==================================================  ==================  ==========================
 Figure                                              Value               Run
-==================================================  ==================  ======================
-Power at the workload, TT, 0.7 V                    44.3 mW             signoff-eco-01
-Of it, the six SRAMs (Liberty and 2 mW each)        30.7 mW             signoff-eco-01
-Leakage at TT, before and after leakage recovery    0.862 and 0.798 mW  signoff-06, eco-01
-Of it, the SRAMs' Liberty leakage                   0.773 mW            signoff-eco-01
-Static IR drop inside the block, worst rail         4.0 mV, 0.57%       signoff-eco-01
-==================================================  ==================  ======================
+==================================================  ==================  ==========================
+Power at the workload, TT, 0.7 V                    44.3 mW             signoff-eco-02
+Of it, the six SRAMs (Liberty and 2 mW each)        30.7 mW             signoff-eco-02
+Leakage at TT, before and after leakage recovery    0.862 and 0.798 mW  signoff-08, signoff-eco-02
+Of it, the SRAMs' Liberty leakage                   0.773 mW            signoff-eco-02
+Static IR drop inside the block, worst rail         5.0 mV, 0.71%       signoff-eco-02
+==================================================  ==================  ==========================
 
 The workload is the bench run ``test=workload``: the worst correctable
 frames back to back, one every 1,184 cycles. The drop is counted from the M7
-pins with ideal supplies there, so the block uses 0.57% of the 2% (14 mV)
+pins with ideal supplies there, so the block uses 0.71% of the 2% (14 mV)
 that the specification allows a rail, and your grid down to those pins has
-the remaining 1.43% (10 mV). The SRAMs have a typical Liberty view only, so
+the remaining 1.29% (9 mV). The SRAMs have a typical Liberty view only, so
 their power and the IR drop that it causes are estimates.
 
 Scan
@@ -160,7 +160,7 @@ What the chip must do
 - Meet the port budgets above, send each frame's 592 beats back to back, at
   least 1,184 cycles apart, and take every output beat.
 - Hold ``scan_en`` low in functional mode.
-- Feed ``VDD`` and ``VSS`` on every M7 strap, within 1.43% of drop to them.
+- Feed ``VDD`` and ``VSS`` on every M7 strap, within 1.29% of drop to them.
 
 Hand-off views
 --------------
@@ -175,7 +175,7 @@ View                      Contents
 ========================  ===========================================================
 ``puttyroot.gds``         The layout, with the standard cells merged; the SRAMs have
                           no layout in the kit and stay black boxes
-``puttyroot.lef``         The abstract: 197.316 x 123.120 um, 254 signal pins on M4
+``puttyroot.lef``         The abstract: 207.684 x 129.600 um, 254 signal pins on M4
                           and M5, the M7 supply straps, and M1 to M7 blocked
 ``puttyroot_ss.lib``,     Timing models at SS, TT and FF, each written in a session
 ``_tt.lib``,              of its own from constraints without a driving cell on the

@@ -590,7 +590,9 @@ and a margin of 2.16 um gives a die of 207.68 x 129.60 um (26,916 um^2,
 aspect 1.60), inside the specification's limits of 26,300 to 27,500 um^2 and
 1.52 to 1.68. The floorplan check fails where utilization at the floorplan
 is more than half a point from 48%. The core of release 1.0, sized by area to
-22,930 um^2, was 53.3% full.
+22,930 um^2, was 53.3% full. The clock trees and hold repair add about 4
+points: routed, cells, taps and macros fill 52.1% of the core (run record
+signoff-08), against 57.8% in release 1.0.
 
 All six macros stand along the north edge, in R0 or MY only, and all but the
 lower syndrome RAM are flush with the core edge. A macro's pins are all on
@@ -682,7 +684,9 @@ registers, and a buffer at either end of that wire broke the slew limit (up
 to 106 ps at SS). The SRAMs are then clocked within about 10 ps of the mean
 register arrival. The two trees are balanced at their roots on global routes
 and trimmed on extracted wires, so that their mean register arrivals agree
-at SS.
+at SS. On the final layout the worst clock-tree pin reads 53.7 ps at SS,
+46.7 ps at TT and 43.4 ps at FF, at the clock pin of the fourth data bank
+(run record signoff-08).
 
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -702,10 +706,13 @@ taken as 2 mW, 12 mW for all six. The logic's power is taken from the
 workload run's activity on the final netlist. With M7 straps 21.6 um apart,
 the SRAMs' current ran along single M6 straps to the nearest M7 strap, and the
 drop reached 2.66% at the syndrome RAMs (run record signoff-02). With the
-grid above it was 0.56% on ``VDD`` and 0.58% on ``VSS`` (signoff-03), and it
-is 0.57% at most at the larger block of signoff-06 and signoff-eco-01, about
-a quarter of the limit, which leaves the chip's own share of the drop to the
-levels above the block.
+grid above it was 0.56% on ``VDD`` and 0.58% on ``VSS`` (signoff-03), and
+0.57% at most in the core of release 1.0 (signoff-06 and signoff-eco-01). In
+the 48% outline it is 0.72% at the block and 0.71% after the leakage
+recovery, on ``VSS`` by the clock buffer of ``u_data_bank2``, with
+``VDD`` at 0.59% by ``u_syn_ram1`` (signoff-08 and signoff-eco-02).
+That is about a third of the limit, which leaves the chip's own share of the
+drop to the levels above the block.
 
 Timing
 ~~~~~~
@@ -752,9 +759,10 @@ trees, which hold well over a third of the cells, should therefore keep about
 a quarter of the period (230 ps) as slack in LVT. The critical loops stay in
 LVT.
 
-The ECO reached 87.7% RVT and 0.3% SLVT, with setup at SS at +20.0 ps and
-hold at FF at +8.9 ps, and leakage at TT fell from 0.862 to 0.798 mW, of
-which the SRAMs' views give 0.773 mW (run record leakage-02).
+On the closure of the 48% outline the ECO reached 87.3% RVT and 0.4% SLVT,
+with setup at SS at +19.1 ps and hold at FF at +7.9 ps, and leakage at TT
+fell from 0.862 to 0.798 mW, of which the SRAMs' views give 0.773 mW (run
+record leakage-03). In release 1.0 it had reached 87.7% RVT (leakage-02).
 
 Port budgets
 ~~~~~~~~~~~~
