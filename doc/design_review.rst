@@ -12,7 +12,7 @@ a reviewer given only the requirements and the changed specification, and
 its findings are rows T1 onward. The bench runs are named as in the
 specification, section Verification, and every one of them passes on the
 RTL of commit fbbd761 and, in sign-off, on its synthesized and final
-netlists (run record signoff-06).
+netlists (run records signoff-06 and signoff-08).
 
 .. list-table::
    :header-rows: 1
@@ -158,9 +158,10 @@ netlists (run record signoff-06).
        queue, and the corrector holds the queue of 16 word masks of 64 bits.
      - Low
      - None. With the RS decoder of S4 the block places about 60,000 cells
-       at W = 64 (59,682 in place-15), and the core is sized by area to keep
-       the outline inside its limits.
-     - Run records place-width and place-15
+       at W = 64 (59,682 in place-15, 59,725 in place-21). The planned size
+       was corrected to the synthesized count, and the core is sized at 48%
+       utilization (specification, section Floorplan).
+     - Run records place-width, place-15 and place-17
    * - T1
      - The corrector's mask pool of 16 entries is shared by both slots. A
        younger frame's level-1 masks, paced by the bank that its writer

@@ -66,11 +66,14 @@ the estimates that the floorplan was first sized from.
 The RS decoder is four times its plan. Its cycle budgets of 100 and 80
 cycles need one solver step a cycle at level 3, with 36 GF(2^10)
 multipliers, and a search of 8 and 16 rows a cycle for both columns. The
-block is therefore about 12,000 cells over the planned 48,000, and the core
-is sized by area to keep the outline inside its limits of 23,100 to
-24,800 um2 of die and an aspect of 1.52 to 1.68. The die is 197.3 x 123.1 um
-(24,294 um2, aspect 1.60), and cells, taps and macros fill 53% of the core
-at the floorplan and 55% after placement (place-15).
+block is therefore about 12,000 cells over the planned 48,000. Release 1.0
+sized its core by area to keep the outline inside the limits set for the
+planned size, and filled 53% of it at the floorplan (place-15). The planned
+size is now the synthesized count (section Floorplan), and the core is sized
+at 48% utilization: the die is 207.7 x 129.6 um (26,916 um2, aspect 1.60),
+inside the limits of 26,300 to 27,500 um2 and 1.52 to 1.68, and cells, taps
+and macros fill 48.00% of the core at the floorplan and 52.1% routed
+(place-21, signoff-08).
 
 The Chien search grows with CHIEN_WIDTH (W), which is accepted from 56 to 96
 with the frame period unchanged. CHIEN_WIDTH is set to 64 in the RTL. It is
@@ -829,7 +832,7 @@ cycles, and its activity gives the power figure. All runs together should
 take under 15 seconds in Verilator. At W = 64, with the RTL of commit
 fbbd761, every run passed bit-exact with no late frame, and the workload run
 gave ``latency_cycles`` of 1,770 and ``throughput_mbyte_s`` of 3,805.8
-(run record signoff-06).
+(run records signoff-06 and signoff-08).
 
 Sign-off runs every bench run on the synthesized and on the final netlist,
 from random start states, and measures line and branch coverage and the
@@ -859,6 +862,7 @@ and changed after that for the RS decoder's cycle budgets and the decode
 schedule (Puttyroot-ECC design review, rows S3, S4 and T1), with CHIEN_WIDTH,
 the deadline and the output latency set again. At commit fbbd761 the bench,
 coverage and mutants pass, and the whole sign-off runs signoff-06 and
-signoff-eco-01 passed gate-level simulation, equivalence and the RTL
-comparison on both final netlists. A later change to ``rtl/`` needs a reason
+signoff-eco-01, and on the 48% outline signoff-08 and signoff-eco-02, passed
+gate-level simulation, equivalence and the RTL comparison on both final
+netlists. A later change to ``rtl/`` needs a reason
 from a report, a review or a failing test, and the same checks again.
