@@ -712,10 +712,13 @@ drop reached 2.66% at the syndrome RAMs (run record signoff-02). With the
 grid above it was 0.56% on ``VDD`` and 0.58% on ``VSS`` (signoff-03), and
 0.57% at most in the core of release 1.0 (signoff-06 and signoff-eco-01). In
 the 48% outline it is 0.72% at the block and 0.71% after the leakage
-recovery, on ``VSS`` by the clock buffer of ``u_data_bank2``, with
-``VDD`` at 0.59% by ``u_syn_ram1`` (signoff-08 and signoff-eco-02).
-That is about a third of the limit, which leaves the chip's own share of the
-drop to the levels above the block.
+recovery, on ``VSS`` at the SRAM clock buffer of ``u_data_bank2``, with
+``VDD`` at 0.59% by the syndrome RAMs (signoff-08 and signoff-eco-02). The
+SRAM clock buffers (section Clock trees) of banks 1 and 2 stand in the top
+row under their banks, at the mouths of the pin channels, where the rows are
+cut short, and read the most drop on their rails. That is about a third of
+the limit, which leaves the chip's own share of the drop to the levels above
+the block.
 
 Timing
 ~~~~~~

@@ -116,8 +116,10 @@ Open, as weaknesses rather than failed checks:
 - The clock and slack reports read the layout tool's own extraction and
   timer, not sign-off's: on the block, sign-off read setup 12.7 ps and hold
   1.3 ps better (run record signoff-08).
-- The static IR drop rose from 0.57% to 0.72% with the larger core, and its
-  cause was not analysed; it stays about a third of the 2% limit.
+- The static IR drop rose from 0.57% to 0.72%. Its new worst points are the
+  SRAM clock buffers of two data banks, in the top row under the banks at
+  the mouths of their pin channels (run record signoff-08). It stays about
+  a third of the 2% limit, and the buffers were not moved.
 - The floorplan variants of run record place-17 were judged on the layout
   tool's timing and on a map of track use and a picture of cells by unit
   made by short scripts outside the repository.
