@@ -53,7 +53,7 @@ the scan input of ``u_row_syndrome.accumulator[2][4]``, the first flip-flop
 of a chain. The worst static drop moved from the syndrome RAMs to ``VSS``
 at the SRAM clock buffer of ``u_data_bank2`` (5.0 mV, 0.72%); ``VDD`` reads
 4.1 mV (0.59%) at the syndrome RAMs, release 1.0's worst point (0.57%). Read
-from the power check's node voltages of signoff-eco-02, the SRAM clock
+from the IR check's node voltages of signoff-eco-02, the SRAM clock
 buffers of cts-08 are the new hot spots: the BUFx12 of ``u_data_bank2``
 reads 4.98 mV on ``VSS`` and that of ``u_data_bank1`` 3.96 mV on ``VDD``.
 Both stand in the top row under their banks (y = 85.05 um, the banks' lower
