@@ -116,4 +116,6 @@ Record                                 Decision
                                        PASS
 ``leakage-03.rst``                     Leakage recovery on that closure, and SIGNOFF PASS of the ECO
                                        level (signoff-eco-02)
+``release-1.1.rst``                    ``make signoff`` with the release bars from a clean checkout of
+                                       release 1.1: SIGNOFF PASS for both levels
 =====================================  ==========================================================

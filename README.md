@@ -1,11 +1,13 @@
 # Puttyroot-ECC
 
-**Release 1.1.** The figures below come from the whole sign-off runs
-signoff-08 (`puttyroot`) and signoff-eco-02 (`puttyroot_eco`), which
-recorded them, on the layouts that `make final` and `make leakage-eco` build
-from this commit (the flow unchanged since commit 5af1801, the RTL frozen at
-commit fbbd761). The release run, `make signoff SIGNOFF_FLAGS=--release`
-from a clean checkout, is recorded in run record release-1.1.
+**Release 1.1 is commit 43dd9e4.** The figures below come from the whole
+sign-off runs signoff-08 (`puttyroot`) and signoff-eco-02 (`puttyroot_eco`),
+which recorded them, on the layouts that `make final` and `make
+leakage-eco` build from that commit (the flow unchanged since commit
+5af1801, the RTL frozen at commit fbbd761), and from `make signoff
+SIGNOFF_FLAGS=--release` from a clean checkout of it, which compared them
+(run record release-1.1). The commits after 43dd9e4 change only documents
+and run records.
 
 ## What changed since release 1.0, and why
 
@@ -64,9 +66,11 @@ level has the same placement and wires.
 
 **Status: signed off.** Both levels end SIGNOFF PASS: `SIGNOFF PASS
 puttyroot: 29 passed` and `SIGNOFF PASS puttyroot_eco: 31 passed`, with
-`signoff/pending` empty. The release run from a clean checkout, with the
-release bars and the project's own checks, is recorded in run record
-release-1.1.
+`signoff/pending` empty and the project's own checks passing. With the
+release bars, from a clean checkout of 43dd9e4, both runs pass again
+(`SIGNOFF PASS puttyroot: 29 passed`, `SIGNOFF PASS puttyroot_eco: 31
+passed`, each with its record compared) and every own check passes, the
+clock reports of both levels among them.
 
 ## Targets and results
 
