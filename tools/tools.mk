@@ -22,3 +22,6 @@ export SIM_TOOL
 export SIM_FLAGS := --timescale 1ns/1ps -nospecify --threads 4 --build-threads 4
 XCHECK = tools/xcheck.sh
 SCAN_SHIFT = tools/scan_shift.sh
+
+# RTL benches that read internal signals
+RTL_BENCH = tools/rtl_bench.sh
