@@ -203,6 +203,7 @@ signoff:
 	$(MAKE) leakage-eco || echo "leakage-recovery ECO" >> $(SIGNOFF_FAILURES)
 	$(MAKE) views || echo "hand-off views" >> $(SIGNOFF_FAILURES)
 	signoff run signoff/$(TOP)_eco.toml $(SIGNOFF_FLAGS) || echo "sign-off of $(TOP)_eco" >> $(SIGNOFF_FAILURES)
+	$(MAKE) rtl-bench || echo "RTL benches" >> $(SIGNOFF_FAILURES)
 	$(MAKE) xcheck || echo "four-state check of the RTL and synthesis netlist" >> $(SIGNOFF_FAILURES)
 	$(MAKE) xcheck-final scan-shift-final || echo "own checks of $(LAYOUT_DIR)/final.v" >> $(SIGNOFF_FAILURES)
 	$(MAKE) xcheck-final scan-shift-final FINAL_LAYOUT_DIR=$(ECO_LAYOUT_DIR) \
@@ -219,7 +220,7 @@ signoff:
 	@echo "signoff: every step passed"
 
 # Continuous integration
-ci: ci-bench ci-flow
+ci: ci-bench rtl-bench ci-flow
 
 # The bench passes, so mutants and coverage run with it on every landing.
 ci-bench:

@@ -57,3 +57,26 @@ scan-shift-final: $(FINAL_LAYOUT_DIR)/final.def $(CELL_MODELS)
 	  --plusargs $(FINAL_CHECKS_DIR)/scan_shift/chains.f
 	$(SCAN_SHIFT) $(FINAL_CHECKS_DIR)/scan_shift $(CELL_MODELS) $(FINAL_NETLIST) \
 	  $(FINAL_CHECKS_DIR)/scan_shift/chains.f $(MACRO_MODELS)
+
+# RTL benches
+# These benches read the design's internal signals, so they run on the RTL
+# only and stay out of the sign-off bench, which also runs on the netlists.
+# Each has a top NAME_tb in tb/NAME_tb.sv and its runs in tb/NAME_runs.txt.
+RTL_BENCHES := cutoff
+RTL_BENCH_DIR := $(CHECKS_DIR)/rtl_bench
+CLOCK_GATE_MODEL := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+RTL_BENCH_SOURCES := -v $(CLOCK_GATE_MODEL) $(RTL_FILES) $(MACRO_MODELS) \
+  model/puttyroot_model_pkg.sv tb/puttyroot_tb.sv
+
+.PHONY: rtl-bench $(addsuffix -bench,$(RTL_BENCHES))
+
+rtl-bench:
+	@failed=0; \
+	for bench in $(RTL_BENCHES); do \
+	  $(MAKE) --no-print-directory $$bench-bench || failed=$$((failed + 1)); \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "rtl-bench: FAIL in $$failed of $(words $(RTL_BENCHES)) benches"; exit 1; fi; \
+	echo "rtl-bench: every bench passed"
+
+$(addsuffix -bench,$(RTL_BENCHES)): %-bench:
+	$(RTL_BENCH) $(RTL_BENCH_DIR)/$* $*_tb tb/$*_runs.txt $(RTL_BENCH_SOURCES) tb/$*_tb.sv
