@@ -254,8 +254,9 @@ After the passes of level k, the frame is:
 - passed on to level k + 1 otherwise.
 
 A frame also ends as uncorrectable with failed_level k when its level-k RS
-decode fails. A failed row leaves the buffer holding its received data,
-because its flips were never committed or have been undone.
+decode fails. Unless the frame was cut off at the decode deadline, a failed
+row leaves the buffer holding its received data, because its flips were
+never committed or have been undone.
 
 The output of a frame is its 512 data words after all committed flips, data
 word w of row r at beat 8r + w, followed by the status beat. The status
@@ -277,14 +278,24 @@ Decode deadline
 ~~~~~~~~~~~~~~~
 
 No row pass of a frame starts 1,620 cycles or later after its first beat. A
-frame that is still working then (in level 1, waiting for its RS decode or
-in it, or with listed rows left) is cut off: passes that have not started
-are dropped, a pass that has started finishes, the fixes of an RS decode
+pass starts when the BM solver takes its job. A frame that is still working
+then (in level 1, waiting for its RS decode or in it, or with listed rows
+left) is cut off. Passes that have not started are dropped, a pass that has
+started finishes and its flips and counts are kept, the fixes of an RS decode
 still running are dropped, and the status reports uncorrectable and late,
-with failed_level the level that was cut off. A row whose undo pass ran
-but whose decode pass was dropped holds its received data. The untimed
-model never predicts late, and the schedule below shows that no frame
-reaches the deadline.
+with failed_level the level that was cut off. A frame is in level k until
+every pass of level k has finished, so a frame cut off while its last level-1
+pass runs has failed_level 1. A frame whose last pass of its last level has
+started loses no work, ends as if there were no deadline and does not report
+late.
+
+A row whose undo pass ran but whose decode pass was dropped holds its
+received data, and a listed row whose undo pass did not start keeps the flips
+of its earlier decode. The counts of the status beat cover only the decodes
+and undo passes that ran, so a row whose level-1 pass was dropped is not in
+level1_failed_rows. The untimed model never predicts late, and the schedule
+below shows that no frame reaches the deadline. Puttyroot-ECC testbench,
+section Decode deadline bench, drives each cut-off by moving a frame's age.
 
 Schedule
 --------
