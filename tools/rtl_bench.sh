@@ -53,7 +53,7 @@ for line in "${lines[@]}"; do
   if [ "$status" -eq 0 ] && [ "$verdict" = "BENCH PASS" ] && ! grep -qx 'BENCH FAIL' "$log"; then
     echo "rtl_bench: $name PASS"
   else
-    grep -E '^(ERROR|FIGURE|MILESTONE|CASE)' "$log" | head -n 20
+    grep -E '^ERROR|^CASE .*FAIL$' "$log" | head -n 20
     echo "rtl_bench: $name FAIL (simulator exit $status, verdict '${verdict:-none}')"
     failed=$((failed + 1))
   fi
