@@ -62,7 +62,7 @@ scan-shift-final: $(FINAL_LAYOUT_DIR)/final.def $(CELL_MODELS)
 # These benches read the design's internal signals, so they run on the RTL
 # only and stay out of the sign-off bench, which also runs on the netlists.
 # Each has a top NAME_tb in tb/NAME_tb.sv and its runs in tb/NAME_runs.txt.
-RTL_BENCHES := cutoff
+RTL_BENCHES := schedule cutoff hazard
 RTL_BENCH_DIR := $(CHECKS_DIR)/rtl_bench
 CLOCK_GATE_MODEL := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 RTL_BENCH_SOURCES := -v $(CLOCK_GATE_MODEL) $(RTL_FILES) $(MACRO_MODELS) \

@@ -38,6 +38,7 @@ module cutoff_tb;
   // Frame recipes
   localparam int RECIPE_LEVEL1 = 0;
   localparam int RECIPE_LEVELS = 1;
+  localparam int RECIPE_LEVEL1_GOOD = 2;
 
   // Ports
   logic clk = 1'b0;
@@ -241,9 +242,9 @@ module cutoff_tb;
       data[i] = {next_random(), next_random()};
     end
     beats = encode_frame(data);
-    if (recipe == RECIPE_LEVEL1) begin
+    if (recipe == RECIPE_LEVEL1 || recipe == RECIPE_LEVEL1_GOOD) begin
       for (int r = 0; r < 64; r++) begin
-        if (r % 8 == 5) begin
+        if (r % 8 == 5 && recipe == RECIPE_LEVEL1) begin
           add_errors(beats, r, 6, 1'b0);
         end else begin
           add_errors(beats, r, 4, 1'b1);
@@ -970,6 +971,18 @@ module cutoff_tb;
         add_frame("e-next", RECIPE_LEVELS, 3, CUT_NONE);
         add_frame("e2", RECIPE_LEVELS, 3, CUT_PASS, 2, 1, 1, 0, 0, STATE_RS_RUN);
         add_frame("e2-next", RECIPE_LEVELS, 3, CUT_NONE);
+      end
+      "stale": begin
+        // Slot 1 still holds the good outcome of frame 1's RS decode when
+        // frame 3, with no failed row, is cut off in level 1.
+        add_frame("a5-before", RECIPE_LEVEL1, 1, CUT_NONE);
+        add_frame("a5-rs", RECIPE_LEVELS, 3, CUT_NONE);
+        add_frame("a5-between", RECIPE_LEVEL1, 1, CUT_NONE);
+        add_frame("a5", RECIPE_LEVEL1_GOOD, 1, CUT_PASS, 1, 0, -2, 0, 0, STATE_LEVEL1);
+        add_frame("a5-next", RECIPE_LEVEL1_GOOD, 1, CUT_NONE);
+        // The age moves into the frame's input, so the deadline comes while
+        // its rows arrive and before any of its work is queued to drop.
+        add_frame("a6", RECIPE_LEVEL1_GOOD, 1, CUT_PASS, 1, 0, 0, 0, 0, STATE_LEVEL1);
       end
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase

@@ -2405,6 +2405,50 @@ module puttyroot_tb;
     check_registers("after the split pairs");
   endtask
 
+  // Heavy frames one every 1,184 cycles in the order given by +order, where S is
+  // the split level-2 frame, T the split level-3 frame and W the worst frame
+  task automatic test_stress();
+    string order;
+    int slots [JOB_SLOTS];
+    int recipe;
+    int start;
+
+    order = "SWSW";
+    void'($value$plusargs("order=%s", order));
+    if (order.len() == 0 || order.len() > JOB_SLOTS) begin
+      fail($sformatf("stress: order '%s' must hold 1 to %0d frames", order, JOB_SLOTS));
+      return;
+    end
+    configure(3'b111, 3'b111);
+
+    // build and check every frame first
+    for (int f = 0; f < order.len(); f++) begin
+      case (order[f])
+        "S": recipe = RECIPE_SPLIT_LEVEL2;
+        "T": recipe = RECIPE_SPLIT_LEVEL3;
+        "W": recipe = RECIPE_WORST;
+        default: begin
+          fail($sformatf("stress: unknown frame kind '%s' in order '%s'", order.substr(f, f), order));
+          return;
+        end
+      endcase
+      slots[f] = take_slot($sformatf("frame %0d (%s)", f, order.substr(f, f)));
+      prepare_heavy(slots[f], recipe);
+    end
+
+    // send them back to back
+    note($sformatf("%0d frames in the order %s, one every 1,184 cycles", order.len(), order));
+    start = next_start();
+    for (int f = 0; f < order.len(); f++) begin
+      queue_job(slots[f], start + f * FRAME_SPACING);
+    end
+
+    // wait for the last start, so that the drain limit counts from there
+    wait_until(start + (order.len() - 1) * FRAME_SPACING + 1);
+    drain();
+    check_registers("after the stress sequence");
+  endtask
+
   // Run
   function automatic void finish_run();
     $display("%s: %0d frames checked, %0d errors", test_name, frames_checked, error_count);
@@ -2444,6 +2488,7 @@ module puttyroot_tb;
       "reset_axil": test_reset_axil();
       "reset_both": test_reset_both();
       "workload": test_workload();
+      "stress": test_stress();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
     finish_run();
