@@ -357,29 +357,50 @@ Its level 1 is the longest, and the schedule gives every frame that level 1
 together with the 16 and 8 passes of any frame, although no frame needs all
 of them. The schedule rests on these figures:
 
-=======================================  ==========================================================
-Item                                     Value
-=======================================  ==========================================================
-Search passes a row, P = ⌈592 / 64⌉      10, one a cycle
-BM solver, cycles a job                  6 at t = 4 as built, 10 at t = 6 and 12 at t = 8
-                                         (estimates)
-Read-modify-write                        2 bank cycles a word mask
-Word masks of a row                      At most 4 at level 1 (4 roots), and at most 4 in each
-                                         bank at levels 2 and 3 (one word a pass)
-Corrector's mask pool                    16 entries shared by both slots, 3 read-modify-writes
-                                         in flight on any banks. The search starts a row only
-                                         with 8 entries free, so a frame's level-1 rows hold at
-                                         most 12.
-Writer's share of a bank during input    4 of every 9.25 cycles, so a mask on that bank takes
-                                         up to 2 x 9.25 / 5.25 = 3.5 cycles
-First level-1 job                        Cycle 20 (estimate)
-Fill of a level                          20 cycles for the first solve and the last result
-RS decode, both columns                  100 cycles at level 2 and 80 at level 3, from start to
-                                         done, when the column streams without a gap
-Fix write-back                           One syndrome RAM write a listed row, at most 8 and 4
-Job prefetch                             The sequencer holds the next two jobs, so a frame's
-                                         passes of one level follow each other without a gap
-=======================================  ==========================================================
+=====================================  =========================================  ======================
+Item                                   Value                                      Measured (schedule-01)
+=====================================  =========================================  ======================
+Search passes a row, P = ⌈592 / 64⌉    10, one a cycle
+BM solver, cycles a job                6 at t = 4, 10 at t = 6 and 12 at t = 8    6, 8 and 10
+Read-modify-write                      2 bank cycles a word mask
+Word masks of a row                    At most 4 at level 1 (4 roots), and at
+                                       most 4 in each bank at levels 2 and 3
+                                       (one word a pass)
+Corrector's mask pool                  16 entries shared by both slots, 3
+                                       read-modify-writes in flight on any
+                                       banks. The search starts a row only with
+                                       8 entries free, so a frame's level-1
+                                       rows hold at most 12.
+Writer's share of a bank during input  4 of every 9.25 cycles, so a mask on that
+                                       bank takes up to 2 x 9.25 / 5.25 = 3.5
+                                       cycles
+First level-1 job                      Cycle 20                                   Cycle 19
+Fill of a level                        20 cycles for the first solve and the      20
+                                       last result
+Pass interval at levels 2 and 3        10 and 12 cycles (section Level 1 and the  10 and 10
+                                       banks)
+RS decode grant                        2 cycles from the end of level 1, and 3    2 and 3
+                                       from the last level-2 result, to start
+RS decode, both columns                100 cycles at level 2 and 80 at level 3,   98 and 80
+                                       from start to done, when the column
+                                       streams without a gap
+Fix write-back                         One syndrome RAM write a listed row, at    8 and 4
+                                       most 8 and 4. A fix is written as its
+                                       row's pass is read, so the writes lie
+                                       among the level's passes.
+Job prefetch                           The sequencer holds the next two jobs, so
+                                       a frame's passes of one level follow each
+                                       other without a gap
+=====================================  =========================================  ======================
+
+The measured column is the worst of 176 frames in the 11 runs of the
+schedule bench (run schedule-01, Puttyroot-ECC testbench, section Decode
+schedule bench), on stress sequences of the heaviest frames that the
+directed rows allow, one every 1,184 cycles. No estimate was low. These
+sequences do not reach the bound's conditions: an older frame's last level-3
+pass started by cycle 1,194, only 10 cycles into the younger frame's input,
+so the column gaps, the level-3 pool waits and the younger frame's pass at
+level 3 were never seen above 0 and stay in the bound as derived.
 
 The RS decoder forms the column syndromes and keeps the erased rows' locators
 while the column streams in, one row a cycle, in cycles 2 to 65 after its
@@ -407,7 +428,11 @@ from the first masks near cycle 36 to cycle 592 it writes at most
 ⌊556 / 14.1⌋ = 39 rows. After input a row takes max(P, 8) = 10 cycles, the
 longer of the search and the row's 8 bank cycles. A frame alone therefore
 ends level 1 by 592 + 25 x 10 + 15 = 857, where the last 15 cycles are the
-last row's search pipeline and writes.
+last row's search pipeline and writes. The schedule bench found level 1
+ending by 592 + 10 R + 15, R being the level-1 results written after cycle
+591, with no cycle to spare (607, run schedule-01). After input a row's
+search started up to 15 cycles after the one before, where it waited for
+room in the mask pool.
 
 At levels 2 and 3 a pass takes the longest of P, the solver's time and the
 row's writes in one bank (8 cycles), 10 cycles at level 2 and 12 at level 3.
@@ -445,17 +470,25 @@ only frame N+2 and the bound does not grow from frame to frame.
 Step                                                Cycle      Reason
 ==================================================  =========  =====================================
 Level 1 ends, after the older frame's work          1,017      41 rows after input
-Level-2 RS decode done                              1,117      100 cycles, frame N+2 not yet started
-Level-2 fixes written back                          1,125      8 writes
-Level-2 passes done                                 1,305      16 x 10 + 20, without a gap
-Level-3 RS decode done                              1,400      80 cycles and 15 gaps for frame
-                                                               N+2's syndrome and symbol writes
-Level-3 fixes written back                          1,404      4 writes
-Last level-3 pass starts                            1,500      12 + 7 x 12
-Mask pool waits at level 3                          1,542      Frame N+2's 12 masks at 3.5 cycles
-One frame N+2 pass at level 3's start               1,562      A pass of about 20 cycles
-Deadline                                            1,620      58 cycles of margin
+Level-2 RS decode done                              1,119      2 cycles of grant and 100 cycles,
+                                                               frame N+2 not yet started
+Level-2 passes done                                 1,307      8 fix writes and 16 x 10 + 20,
+                                                               without a gap
+Level-3 RS decode done                              1,405      3 cycles of grant, 80 cycles and 15
+                                                               gaps for frame N+2's syndrome and
+                                                               symbol writes
+Last level-3 pass starts                            1,505      4 fix writes and 12 + 7 x 12
+Mask pool waits at level 3                          1,547      Frame N+2's 12 masks at 3.5 cycles
+One frame N+2 pass at level 3's start               1,567      A pass of about 20 cycles
+Deadline                                            1,620      53 cycles of margin
 ==================================================  =========  =====================================
+
+The schedule bench holds every frame to each row (run schedule-01). The
+latest frame of its runs ended level 1 at cycle 811, had its level-2 RS
+decode done at 910 and its level-2 passes at 1,089, its level-3 RS decode
+done at 1,170, and started its last level-3 pass at 1,194. With the measured
+solver times, first job and level-3 interval in place of the estimates, the
+same chain gives 1,533, 87 cycles inside the deadline.
 
 Frame N+2 cannot delay frame N+1's level 2, because frame N+1's level-2
 passes run without a gap from before cycle 1,184, and frame N+2's first
@@ -467,7 +500,7 @@ syndrome RAM conflict at its largest.
 Latency and deadline
 ~~~~~~~~~~~~~~~~~~~~
 
-The deadline sits at 1,620 cycles, 58 above the bound, so no frame reaches
+The deadline sits at 1,620 cycles, 53 above the bound, so no frame reaches
 it. It exists so that no frame can move the output, whatever it holds, and
 the output latency of 1,770 cycles follows from it. A pass that starts just
 before cycle 1,620 may wait for room in the mask pool (8 masks at 3.5
