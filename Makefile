@@ -214,6 +214,7 @@ signoff:
 	$(MAKE) slack-report || echo "slack report of $(TOP)" >> $(SIGNOFF_FAILURES)
 	$(MAKE) clock-report CLOCK_REPORT_DB=$(ECO_LAYOUT_DIR)/final.def CLOCK_REPORT_DIR=$(ECO_LAYOUT_DIR) \
 	  || echo "clock report of the ECO" >> $(SIGNOFF_FAILURES)
+	$(MAKE) congestion-map unit-map || echo "layout maps of $(TOP)" >> $(SIGNOFF_FAILURES)
 	@if [ -s $(SIGNOFF_FAILURES) ]; then \
 	  echo "signoff: FAIL in $$(wc -l < $(SIGNOFF_FAILURES)) steps:"; sed 's/^/  /' $(SIGNOFF_FAILURES); exit 1; \
 	fi
@@ -235,5 +236,6 @@ ci-flow: place
 include scripts/checks.mk
 include scripts/eco.mk
 include scripts/views.mk
+include scripts/maps.mk
 
 .DELETE_ON_ERROR:
