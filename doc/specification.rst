@@ -700,7 +700,8 @@ the area were laid out to detailed routing (run record place-17):
   ended at +7 ps, and the Chien array stayed as crowded.
 - Moving the column west to 17%. The BM solver and the Chien array had less
   room beside the column, and the tiles of 2.7 um over 70% of the upper
-  layers' tracks rose to 109, against 78 in the layout that was kept.
+  layers' tracks rose to 109 (112 by the map below), against 78 in the
+  layout that was kept.
 - Keeping the column at 20% and lowering the placement density from 0.60 to
   0.52, so that the Chien array spreads over more of the area. The tiles
   over 70% fell to 47, but setup lost about 15 ps, and three SRAM
@@ -712,6 +713,89 @@ area spreads evenly under the macros and at the east end. The Chien array
 routes with no overflow and no router marker, with 83% of the upper layers'
 tracks in use at its peak and 78 tiles over 70%, as in release 1.0 (78 tiles,
 90% at the peak).
+
+Maps of the routed layout
+.........................
+
+Two make targets map a routed layout from its DEF, read into OpenROAD's
+database, and ``make signoff`` runs both on the final layout. ``make congestion-map`` divides the die into tiles of 2.7 um from
+its lower left corner and gives each tile's track use on M2 to M7, which is
+the signal wire length on the layer in the tile over the length of the
+layer's tracks in it. A tile is hot when its busiest layer of M4 to M7 uses
+more than 70% of its tracks. ``make unit-map`` colours the cells by unit. A
+register keeps its unit's instance name (``u_chien_search`` and so on), and
+a cell that drives a clock net belongs to the clock tree. Every other cell
+takes the unit that most of its neighbours on nets of up to 40 cells have,
+in rounds, until no cell changes or after 12 rounds, and a tie goes to the
+nearest of the tied neighbours. Both targets write a text report, with the
+key to the colours, and a PNG into ``build/puttyroot/layout/maps``. To map
+another layout, such as the leakage-recovered one, you set ``MAP_DEF``
+(``make congestion-map MAP_DEF=build/puttyroot_eco/layout/final.def``), and
+the maps go into a ``maps`` folder beside it. A missing or unreadable DEF, a
+layout with an unrouted net of two or more terminals (congestion map) or an
+unplaced cell (unit map) stops the target with an error, and no map is left
+behind.
+
+.. figure:: congestion_map.png
+
+   Track use of the release layout (eco-04), by 2.7 um tile, for the busiest
+   layer of M2 and M3 (left) and of M4 to M7 (right), with the macros
+   outlined. Orange and red tiles are hot. Drawn by ``make congestion-map``.
+
+.. figure:: unit_map.png
+
+   Cells of the release layout (eco-04) by unit, each 1.08 um square in the
+   colour of the unit with the most cell area in it. Drawn by
+   ``make unit-map``.
+
+In the release layout the upper layers are crowded only over the Chien
+array. Its 78 hot tiles lie between x = 37.8 and 72.9 um and y = 10.8 and
+51.3 um, inside the span of the Chien search's cells, and the peak is 83.1%
+of the M6 tracks in the tile at (62.1, 16.2) um. The die as a whole uses far
+less:
+
+=======  ==========  ===============  =====
+Layer    Mean        95th percentile  Max
+=======  ==========  ===============  =====
+M2       9.8%        30.4%            52.1%
+M3       16.6%       49.7%            63.1%
+M4       16.0%       55.2%            74.1%
+M5       12.8%       48.4%            69.5%
+M6       12.8%       49.8%            83.1%
+M7       8.2%        41.2%            83.1%
+=======  ==========  ===============  =====
+
+The units lie where the paragraph on the logic above places them. Positions
+are cell centres, and a span runs from the 10th to the 90th percentile of the
+unit's cells:
+
+=================  ======  ==============  ===============  ===============
+Unit               Cells   Centroid (um)   Span x (um)      Span y (um)
+=================  ======  ==============  ===============  ===============
+u_rs_decoder       22,195  177.0, 54.9     153.9 to 199.0   15.3 to 98.7
+u_chien_search     11,952  63.0, 30.4      36.3 to 92.2     10.7 to 51.4
+u_corrector        7,608   119.6, 60.9     104.8 to 135.9   25.2 to 84.9
+u_bm_solver        7,576   14.4, 63.0      5.8 to 23.1      14.4 to 111.4
+u_frame_sequencer  5,334   73.3, 75.6      29.9 to 131.2    54.1 to 108.1
+u_row_syndrome     3,935   34.8, 67.0      17.6 to 54.2     54.1 to 79.8
+Clock tree         1,929   102.9, 53.0     24.0 to 179.6    17.1 to 84.9
+u_stream_receiver  1,752   48.3, 50.1      10.4 to 103.9    31.2 to 65.7
+u_ecc_regs         1,261   132.7, 27.1     127.0 to 138.6   19.3 to 36.3
+u_data_writer      1,123   85.7, 71.8      31.9 to 120.7    63.0 to 83.0
+u_axil_slave       536     127.3, 5.0      121.4 to 133.0   2.6 to 7.7
+=================  ======  ==============  ===============  ===============
+
+Of the 65,215 cells, 6,914 carry a unit's name and 56,362 took a unit by
+vote in 10 rounds. Ten cells got no vote, and four tie cells belong to the
+syndrome RAMs' wrappers. The vote follows connections, not the RTL
+hierarchy, so a cell that synthesis shares between units or a buffer on a
+unit's boundary can land in either unit. The counts therefore differ from
+those of the synthesis that keeps the units apart (section Data flow), most
+for the Chien search (11,952 against 16,307) and the corrector (7,608
+against 5,592).
+
+The leakage-recovered layout gives the same figures in both maps, because
+its swaps of threshold voltage move no cell and no wire.
 
 Clock trees
 ~~~~~~~~~~~

@@ -1,5 +1,5 @@
 place-17: the outline at 48% and where its added area goes
-=========================================================
+==========================================================
 
 The specification's outline now holds the corrected size, about 60,000
 placed cells, at 48% utilization. The floorplan script sizes the core from
@@ -68,5 +68,33 @@ Hot tiles, M4 to M7             78              78
 ==============================  ==============  ==============
 
 Not measured: the variants' power and IR drop, and sign-off of any variant
-but place-21. The maps and the unit picture were made with short scripts
-outside the repository and are not part of the flow.
+but place-21. The maps and the unit picture of the variants were made with
+short scripts outside the repository.
+
+The maps are now part of the flow as ``make congestion-map`` and
+``make unit-map`` (Puttyroot-ECC specification, section Floorplan). They read
+the layout through OpenROAD's database rather than the DEF's text. On the
+release layout they give the figures above, 78 hot tiles and 83.1% at the
+peak, which agree with the earlier scripts' map of the same DEF tile for
+tile as to which tiles are hot. 279 of the tile and layer figures differ by
+up to 2.4 points, because the earlier script found tile indices in floating
+point and put a wire that lies on a tile edge (for example y = 8.1 um) into
+the tile below. The earlier script also divided the narrow east column of
+tiles (2.48 um) by a full tile's tracks. The wire length per layer agrees to
+within 0.004%.
+
+The routed DEFs of place-18 and place-19 were mapped again from their
+scratch builds. place-18 gives 98 hot tiles, as in the table. place-19 gives
+112 against 109, because four tiles within 2.4 points of 70% crossed it and
+one fell below it through the edge rule above. The scratch builds of
+place-17 and place-20 have since been overwritten by later runs, so their
+DEFs no longer hold those variants, and the table keeps the earlier figures.
+
+The unit picture differs more from the earlier one. The earlier script read
+each net's pins only from the net's first line in the DEF, and 5,987 nets of
+the release layout continue their pins on further lines, so it saw fewer
+neighbours. It left 555 cells without a unit (now 10), took ties in file
+order and gave the Chien search 14,044 cells (now 11,952). The units lie in
+the same places, except along the west edge south of the row syndrome unit,
+which the earlier picture shared between the Chien search and the row
+syndrome unit and the new one gives to the BM solver.
