@@ -985,6 +985,22 @@ cover the rest:
 The results of these checks on the final netlists of the block and of its
 leakage-recovery ECO are given with each sign-off run in the table of Runs.
 
+Three benches read the RTL's internal signals, so they run on the RTL only,
+through ``make rtl-bench`` in CI and in ``make signoff``
+(Puttyroot-ECC testbench, sections Data bank hazard bench, Decode deadline
+bench and Decode schedule bench):
+
+==============  ===========================================================================
+Bench           What it checks
+==============  ===========================================================================
+schedule_tb     Every figure and step of section Schedule, per frame, on stress sequences
+                of the heaviest frames one every 1,184 cycles (run schedule-01)
+cutoff_tb       Each cut-off case of section Decode deadline, by moving a frame's age, with
+                the beats, status and counters built from the model's decodes
+hazard_tb       No data bank word is changed other than by the writer or by the masked
+                write-back of the operation that read it
+==============  ===========================================================================
+
 RTL freeze
 ----------
 

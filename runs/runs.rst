@@ -118,4 +118,6 @@ Record                                 Decision
                                        level (signoff-eco-02)
 ``release-1.1.rst``                    ``make signoff`` with the release bars from a clean checkout of
                                        release 1.1: SIGNOFF PASS for both levels
+``schedule-01.rst``                    The decode schedule measured on the RTL by ``make
+                                       schedule-bench``, against the estimates and the step table
 =====================================  ==========================================================
