@@ -174,7 +174,9 @@ netlists (run records signoff-06 and signoff-08).
        room and 44 of drain for a pass at the deadline. The deadline moved
        to 1,620 cycles, and the output latency stays 1,770.
      - ``test=workload`` (a 16-pass frame followed by a worst frame), no
-       late frame; the bound itself is not measured (T7)
+       late frame. The schedule bench measures every frame's pool waits
+       (run schedule-01), but no sequence of frames reaches the waits of
+       the bound
    * - T2
      - The frame's own chain took the correctable frame's 4 level-3 passes,
        but a frame whose 9-error rows level 2 miscorrects and whose level-3
@@ -191,7 +193,9 @@ netlists (run records signoff-06 and signoff-08).
      - The bound adds 15 cycles of gaps to the level-3 decode, when the
        younger frame is in input, and one cycle for each fix written back.
        The level-2 decode ends before the younger frame starts.
-     - None beyond the bench runs above
+     - Schedule bench (run schedule-01), which found no gap in any column
+       stream, because no level-3 decode met a younger frame's input, and
+       the fixes written as their rows' passes are read, inside the passes
    * - T4
      - The specification claimed that only W = 64 meets the deadline, from
        mask counts of 8 a row at W = 80 and 96 that are 7 and 6, and from a
@@ -212,19 +216,24 @@ netlists (run records signoff-06 and signoff-08).
      - The level-1 length rounded 22.55 rows down, and the solver times at
        t = 6 and 8 and the first job at cycle 20 are estimates.
      - Low
-     - The rows are rounded up (25 remain for a frame alone). The solver
-       times and the first job remain estimates, and the bound keeps 58
-       cycles for them.
-     - Open: not measured by a named run
+     - The rows are rounded up (25 remain for a frame alone). The schedule
+       bench measured every figure and step on the RTL: no estimate was low
+       (solver 6, 8 and 10 cycles, first job at cycle 19), and the step table
+       gained the 2 and 3 cycles of the RS decode grants, so the bound is
+       1,567 with 53 cycles of margin.
+     - Closed: run schedule-01 (``make schedule-bench``)
    * - T7
      - What a frame does when cut off in an RS decode or between an undo and
        its decode was not defined, and no bench run drives a frame past the
        deadline.
      - Low
-     - The specification defines the cut-off cases. No valid frame reaches
-       the deadline, so the late path can only be driven with a shorter
-       deadline.
-     - Open: the late path is not driven by any run
+     - The specification defines the cut-off cases, and where a count or a
+       row's data was open, the reading taken. No valid frame reaches the
+       deadline, so the deadline bench moves a chosen frame's age inside the
+       RTL, with the design unchanged, and checks the beats, status and
+       counters against the model's decodes under those rules.
+     - Closed: ``make cutoff-bench``, 14 cases in six runs, which also kill
+       the mutants at ``rtl/frame_sequencer.sv`` lines 840 and 898
    * - T8
      - The worst level-1 frame was said to have 4 errors in every row while 8
        rows fail level 1, and the RS decoder was said both to build the
@@ -260,6 +269,16 @@ netlists (run records signoff-06 and signoff-08).
      - None. The stop bounds the fix queue whatever the columns hold.
      - Listed in the testbench notes, section Mutants; coverage misses the
        stop and the cap
+   * - U4
+     - The RS decoder is never asked for by both slots at once. A younger
+       frame's first RS decode comes at least 1,776 cycles after the older
+       frame's first beat, past the older frame's deadline, so the
+       arbitration between the slots and a slot's wait on the busy decoder
+       run in no bench, and moving a frame's age cannot reach them.
+     - Low
+     - None. The arbitration stays as a guard, as the older frame's
+       priority on the search does.
+     - Listed in the testbench notes, section Decode deadline bench
 
 Not taken
 ---------
