@@ -1,50 +1,52 @@
 # Puttyroot-ECC
 
-**Release 1.1 is commit 43dd9e4.** The figures below come from the whole
-sign-off runs signoff-08 (`puttyroot`) and signoff-eco-02 (`puttyroot_eco`),
-which recorded them, on the layouts that `make final` and `make
-leakage-eco` build from that commit (the flow unchanged since commit
-5af1801, the RTL frozen at commit fbbd761), and from `make signoff
-SIGNOFF_FLAGS=--release` from a clean checkout of it, which compared them
-(run record release-1.1). The commits after 43dd9e4 change only documents
-and run records.
+**Release 1.2.** Its figures come from `make signoff
+SIGNOFF_FLAGS=--release` from a clean checkout of the release commit with an
+empty build folder, beside the specification's limits, so that sign-off's
+lock check applied (run record release-1.2), and from the whole sign-off runs
+signoff-08 (`puttyroot`) and signoff-eco-02 (`puttyroot_eco`) that recorded
+them. The RTL is frozen at commit fbbd761 and the layout flow is that of
+commit 5af1801, so the layouts are those of release 1.1.
 
-## What changed since release 1.0, and why
+## What changed since release 1.1, and why
 
-Release 1.0 (commit 69bdab6, run record release-1.0) signed off both levels,
-but its core was sized by area to the outline that the specification had set
-for the planned 48,000 placed cells, so cells, taps and macros filled 53.3%
-of it at the floorplan against the 48% that the specification asks for. The
-RS decoder's cycle budgets had taken the block to about 60,000 placed cells,
-and the specification's outline now holds that size. Release 1.1 lays the
-same RTL out again in that outline:
+Release 1.1 (commit 43dd9e4, run record release-1.1) signed off both levels
+at the specification's targets, but left open weaknesses that a block owner
+closes before hand-off. Release 1.2 closes the verification ones and makes
+the floorplan decision reproducible. No test failed on the frozen RTL, so
+the RTL and the layouts are unchanged.
 
-- **Outline.** The floorplan sizes the core by utilization again: it lays
-  out rows, macros and taps, counts the taps and repeats until they and the
-  cells fill 48.00% of a 25,477 um2 core, in a die of 207.7 x 129.6 um
-  (26,916 um2, aspect 1.60). The floorplan check holds 48% within half a
-  point, and a planted fault shows it failing on release 1.0's core.
-- **Where the added area goes.** Judged from release 1.0's routed layout and
-  four layouts to detailed routing, the syndrome column stays at 20% of the
-  width and the added area spreads under the macros and at the east end
-  (specification, section Floorplan; run record place-17).
-- **Clock slew at every corner.** The clock report reads the slew at every
-  clock-tree pin at SS, TT and FF in both modes and fails over 60 ps. Release
-  1.0's layout fails it (106.4 ps at an SRAM clock buffer at SS), so the
-  clock trees are now built to 50 ps and each SRAM is clocked from a BUFx12
-  halfway to its feed (run record cts-08). A planted fault shows the report
-  failing at both levels.
-- **Closure and ECO.** Both levels closed again (run records signoff-08 and
-  leakage-03), the ECO level's leakage goal follows the new closure's
-  leakage, and the LEF and Liberty views were rebuilt from it. The slack
-  report now reads the constraints after the extracted wires, as sign-off
-  does; before, it gave the worst port-to-register hold as 1.2 ps, which it
-  now gives as 4.5 ps and sign-off as 5.8 ps.
+- **The schedule measured (design review T6).** The schedule bench
+  (`make schedule-bench`) reads the design's internal signals and times
+  every figure and step of the specification's section Schedule for each
+  frame, on stress sequences of the heaviest frames one every 1,184 cycles
+  (new `test=stress`). No estimate was low: the BM solver takes 6, 8 and 10
+  cycles at t = 4, 6 and 8 against 6, 10 and 12, and the first level-1 job
+  comes at cycle 19 against 20. The RS decode grants take 2 and 3 cycles
+  that the step table had not counted, so the bound moved from 1,562 to
+  1,567, 53 cycles inside the deadline (run record schedule-01).
+- **The late path driven (T7).** The deadline bench (`make cutoff-bench`)
+  moves a chosen frame's age inside the RTL and drives every cut-off case of
+  the specification's section Decode deadline, in level 1, waiting for and
+  inside the RS decode, with listed rows left, and after an undo pass. It
+  checks every beat, the status and the counters against expectations built
+  from the model's decodes and the specification's rules, which now say how
+  a cut-off frame counts.
+- **The mutant survivors.** The deadline bench kills the survivors at
+  `rtl/frame_sequencer.sv` lines 840 and 898, and a data bank hazard bench
+  (`make hazard-bench`) kills the one at `rtl/corrector.sv:463`, each shown
+  on the mutation made in a copy of the RTL. The other survivors keep their
+  readings, checked again against the RTL, with what each rests on
+  (testbench notes, section Mutants).
+- **The floorplan's maps in the flow.** `make congestion-map` and `make
+  unit-map` read the routed layout into OpenROAD's database and give the
+  hot-tile count and the pictures by which run record place-17 chose the
+  floorplan. On the release layout they find the same 78 hot tiles.
 
-Release 1.0's figures stay in its run records (signoff-06, leakage-02,
-release-1.0).
+The three benches run through `make rtl-bench`, in CI and in `make signoff`.
+Release 1.1's record stays in run record release-1.1.
 
-## Release 1.1
+## The block
 
 Puttyroot-ECC is the hard decoder of one flash channel: a generalized
 concatenated code of binary BCH rows over GF(2^10) with Reed-Solomon codes
@@ -64,26 +66,31 @@ their hatched pin channels, the stream input on the west edge and the output
 on the east. Power straps and signal wires are hidden. The leakage-recovered
 level has the same placement and wires.
 
-**Status: signed off.** Both levels end SIGNOFF PASS: `SIGNOFF PASS
-puttyroot: 29 passed` and `SIGNOFF PASS puttyroot_eco: 31 passed`, with
-`signoff/pending` empty and the project's own checks passing. With the
-release bars, from a clean checkout of 43dd9e4, both runs pass again
-(`SIGNOFF PASS puttyroot: 29 passed`, `SIGNOFF PASS puttyroot_eco: 31
-passed`, each with its record compared) and every own check passes, the
-clock reports of both levels among them.
+**Status: signed off.** Both levels end SIGNOFF PASS with the release bars
+and the lock check applied, from a clean checkout with an empty build
+folder, each with its record compared, and every own check passes, the RTL
+benches and the clock reports of both levels among them (run record
+release-1.2). `signoff/pending` is empty.
+
+![Track use of the routed layout](doc/congestion_map.png)
+
+![Cells of the routed layout by unit](doc/unit_map.png)
+
+The maps are drawn by `make congestion-map` and `make unit-map` from the
+same layout (specification, section Floorplan).
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off verdict, block | SIGNOFF PASS, release bars | PASS, 29 checks | signoff-08, release-1.1 |
-| Sign-off verdict, ECO level | SIGNOFF PASS, release bars | PASS, 31 checks | signoff-eco-02, release-1.1 |
+| Sign-off verdict, block | SIGNOFF PASS, release bars | PASS, 29 checks (30 with the lock check) | signoff-08, release-1.2 |
+| Sign-off verdict, ECO level | SIGNOFF PASS, release bars | PASS, 31 checks (32 with the lock check) | signoff-eco-02, release-1.2 |
 | clk at SS, both modes, extracted | 909 ps, no negative slack | +49.9 ps block, +19.1 ps after the ECO | signoff-08, signoff-eco-02 |
 | Hold at FF, both modes | no negative slack | +5.8 ps block, +7.9 ps after the ECO | signoff-08, signoff-eco-02 |
 | Throughput | at least 3,800 MB/s | 3,805.8 MB/s | signoff-08, `test=workload` |
 | Frame latency, equal for every frame | at most 1,780 cycles | 1,770 cycles | signoff-08, `test=workload` |
-| Decode deadline | no frame late | bound 1,562 against 1,620; no late frame in any run | specification, section Schedule; every bench run |
-| RS decode, start to done | 100 and 80 cycles | 100 and 80 | unit bench of the decoder, specification |
+| Decode deadline | no frame late | bound 1,567 against 1,620, last level-3 pass measured at 1,194; no late frame in any run | specification, section Schedule; schedule-01; every bench run |
+| RS decode, start to done | 100 and 80 cycles | 100 and 80 worst case, 98 and 80 in the stress sequences | unit bench of the decoder, specification; schedule-01 |
 | Die area | 26,300 to 27,500 um2 | 26,916 um2 | signoff-08 |
 | Die aspect | 1.52 to 1.68 | 1.60 | signoff-08 |
 | Size | about 60,000 placed cells (56,498 synthesized), at most 120,000 | 59,725 placed, 65,215 after clock tree and hold repair | place-21, signoff-08 |
@@ -107,14 +114,16 @@ figures are estimates, and the SRAMs' power is the Liberty figure plus the
 
 Closed: the specification, reference model and testbench; all twelve bench
 runs bit-exact against the model, with no late frame, on the RTL and on the
-final netlists; the RS decoder within its cycle budgets; the schedule bound
-with frames whose columns list different rows; coverage and mutants; the
-outline at 48% utilization and its floorplan check; the clock slew at every
-clock-tree pin, corner and mode; the whole flow to GDS and the whole
-sign-off of both levels; the leakage-recovery ECO; the hand-off views
-(`make views`); the floorplan, scan shift, four-state, Vt-mix, clock and
-slack checks. The RTL is frozen at commit fbbd761. `signoff/pending` is
-empty.
+final netlists; the RS decoder within its cycle budgets; the schedule bound,
+with every figure and step measured on the RTL (design review T6); the
+cut-off at the decode deadline in every case that the specification defines
+(T7); coverage and mutants, with three survivors killed by the RTL benches;
+the outline at 48% utilization and its floorplan check; the congestion and
+unit maps in the flow; the clock slew at every clock-tree pin, corner and
+mode; the whole flow to GDS and the whole sign-off of both levels; the
+leakage-recovery ECO; the hand-off views (`make views`); the floorplan, scan
+shift, four-state, Vt-mix, clock and slack checks. The RTL is frozen at
+commit fbbd761. `signoff/pending` is empty.
 
 Open, as weaknesses rather than failed checks:
 - The clock and slack reports read the layout tool's own extraction and
@@ -124,15 +133,21 @@ Open, as weaknesses rather than failed checks:
   SRAM clock buffers of two data banks, in the top row under the banks at
   the mouths of their pin channels (run record signoff-08). It stays about
   a third of the 2% limit, and the buffers were not moved.
-- The floorplan variants of run record place-17 were judged on the layout
-  tool's timing and on a map of track use and a picture of cells by unit
-  made by short scripts outside the repository.
-- The schedule bound rests on estimated solver times and the first level-1
-  job, and no run measures it (design review T6). No bench run drives a
-  frame past the decode deadline, so the late path is untested (T7).
-- Logic that no input reaches is listed in the design review (U1 to U3) and
-  the testbench notes; a second mutant draw (`--seed 2`) has survivors that
-  the testbench notes list with their state.
+- No sequence of frames that the directed rows allow reaches the bound's
+  conditions: an older frame's last level-3 pass starts by cycle 1,194, so
+  the column gaps, the level-3 pool waits and the younger frame's pass at
+  level 3 were never above 0 and stay in the bound as derived (run record
+  schedule-01).
+- The RS decoder's arbitration between the two slots is never contended, in
+  any run or by moving a frame's age (design review U4).
+- The floorplan variants place-17 to place-20 were judged with maps from
+  scripts outside the repository; the flow's maps agree on the release
+  layout and on place-18, and read 112 hot tiles for place-19 against 109
+  (run record place-17).
+- The sign-off command's mutant draws run the port-level bench only, so
+  they still count the survivors that the RTL benches kill. Logic that no
+  input reaches is listed in the design review (U1 to U4) and the testbench
+  notes, section Mutants, with what each reading rests on.
 
 ## Using the repository
 
@@ -142,12 +157,14 @@ one runs.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off's lock, design, bench, coverage and mutants checks, then synthesis, placement, equivalence, `signoff --early` and the floorplan check |
+| `make ci` | The test command: sign-off's lock, design, bench, coverage and mutants checks, the RTL benches, then synthesis, placement, equivalence, `signoff --early` and the floorplan check |
 | `make place` | Synthesis, floorplan, power grid, placement and scan stitching |
 | `make final` | Every stage of `puttyroot` to its final database and GDS |
 | `make leakage-eco` | The leakage-recovery ECO on the closed database, to its own GDS |
 | `make views` | Hand-off views: GDS, LEF, SS, TT and FF Liberty, netlist, SPEF and SDC |
 | `make signoff` | Both levels to GDS, both whole sign-off runs and the project's own checks; `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make rtl-bench` | The RTL benches that read internal signals: `make schedule-bench`, `make cutoff-bench` and `make hazard-bench` |
+| `make congestion-map`, `make unit-map` | Track use by 2.7 um tile and layer with the count of hot tiles, and the cells by unit with their centroids and spans, of the final layout or of the DEF that `MAP_DEF` names, each as a text report and a picture |
 | `make xcheck`, `make scan-shift-final`, `make vt-mix-eco`, `make slack-report`, `make clock-report`, `make check-floorplan` | Four-state reset check, scan shift through every chain, Vt mix, worst endpoints by unit, clock slew at every clock-tree pin by corner and mode, utilization at the floorplan |
 
 Each stage rebuilds only when the content of its inputs changes, so a fresh
@@ -160,7 +177,7 @@ checkout over a kept build folder redoes only what changed. CI runs
 | `rtl/` | The RTL, one module per file |
 | `macros/` | Overwrite models of the two SRAM macros |
 | `model/` | The reference model, the bench's scoreboard |
-| `tb/` | The testbench and the own check benches |
+| `tb/` | The testbench, the RTL benches and the own check benches |
 | `tests/` | Directed error patterns with their generators' output, and the planted faults of the own checks |
 | `constraints/` | One SDC for each mode |
 | `flow/` | The layout scripts, by stage, the ECO and the views |
