@@ -46,3 +46,41 @@ stitching.
 Not checked: the overlap test took bank 0 in its turned position, so the
 separate move of bank 1 was not seen as an overlap of its own. The
 utilization, keep-out and layer checks were not spoiled.
+
+Layout maps
+-----------
+
+``make congestion-map`` and ``make unit-map`` were run on spoiled layouts in
+a scratch folder, from the release layout's DEF. Each run exited nonzero and
+left no report or picture behind:
+
+======================================  ====  ===========================================================
+Input                                   Exit  Message
+======================================  ====  ===========================================================
+A DEF that does not exist               1     ``congestion map: FAIL, .../absent.def does not exist``
+The placed DEF, with no routing         2     ``congestion map: FAIL, the layout has no routed signal
+                                              wires``
+The final DEF less one net's wire       2     ``congestion map: FAIL, 1 of the signal nets with two or
+                                              more terminals have no wire, _000101_ first``
+The final DEF cut off (both maps)       2     ``FAIL, .../truncated.def could not be read (ODB-0421)``
+The floorplan DEF (unit map)            2     ``unit map: FAIL, 56498 of the 56498 standard cells are not
+                                              placed, _056766_ first``
+======================================  ====  ===========================================================
+
+RTL bench runner
+----------------
+
+``tools/rtl_bench.sh`` was run with a bench file that did not yet exist and
+with a runs file that names an unknown test of the port-level bench. Both
+failed::
+
+  rtl_bench: missing input tb/schedule_tb.sv
+  rtl_bench: FAIL
+
+  ERROR 6: unknown test 'nosuchtest'
+  rtl_bench: bogus FAIL (simulator exit 0, verdict 'BENCH FAIL')
+  rtl_bench: FAIL in 1 of 2 runs of puttyroot_tb
+
+The second shows that a run fails on its verdict line even when the
+simulator exits 0. The checks of the three benches were each seen to fail on
+a bad input as the testbench notes describe.
