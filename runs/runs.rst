@@ -120,4 +120,7 @@ Record                                 Decision
                                        release 1.1: SIGNOFF PASS for both levels
 ``schedule-01.rst``                    The decode schedule measured on the RTL by ``make
                                        schedule-bench``, against the estimates and the step table
+``release-1.2.rst``                    ``make signoff`` with the release bars from a clean checkout of
+                                       release 1.2 with an empty build folder and the lock check:
+                                       SIGNOFF PASS for both levels
 =====================================  ==========================================================

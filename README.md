@@ -1,12 +1,14 @@
 # Puttyroot-ECC
 
-**Release 1.2.** Its figures come from `make signoff
-SIGNOFF_FLAGS=--release` from a clean checkout of the release commit with an
-empty build folder, beside the specification's limits, so that sign-off's
-lock check applied (run record release-1.2), and from the whole sign-off runs
+**Release 1.2 is commit 26f91f1.** Its figures come from `make signoff
+SIGNOFF_FLAGS=--release` from a clean checkout of that commit with an empty
+build folder, beside the specification's limits, so that sign-off's lock
+check applied (run record release-1.2), and from the whole sign-off runs
 signoff-08 (`puttyroot`) and signoff-eco-02 (`puttyroot_eco`) that recorded
-them. The RTL is frozen at commit fbbd761 and the layout flow is that of
-commit 5af1801, so the layouts are those of release 1.1.
+them and whose records that run compared. The RTL is frozen at commit
+fbbd761 and the layout flow is that of commit 5af1801, so the layouts are
+those of release 1.1. The commits after 26f91f1 change only documents and
+run records.
 
 ## What changed since release 1.1, and why
 
