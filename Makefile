@@ -237,5 +237,6 @@ include scripts/checks.mk
 include scripts/eco.mk
 include scripts/views.mk
 include scripts/maps.mk
+include scripts/hold.mk
 
 .DELETE_ON_ERROR:
