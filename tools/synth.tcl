@@ -21,9 +21,11 @@ foreach lef $::env(MACRO_LEFS) {
 
 # Bar cells
 # DFFHQx4 has no scan twin, and scan flops and clock gates are placed by the
-# flow itself. RVT cells stay barred until the leakage recovery.
+# flow itself. RVT cells stay barred until the leakage recovery, apart from
+# the clock gate that the wrapper in the RTL names (see the Makefile).
 set_dont_use [concat $::env(DONT_USE_CELLS) {*_ASAP7_75t_R}]
 unset_dont_use $::env(CLOCK_GATE_CELL)
+unset_dont_use $::env(WRAPPER_CLOCK_GATE)
 set_tie_cells -per_port -low [list $::env(TIE_LO_CELL) L] -high [list $::env(TIE_HI_CELL) H]
 
 # Read design
