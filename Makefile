@@ -38,6 +38,15 @@ export PLATFORM_DIR
 # output took over 100 ps a stage at SS once placed, so it is barred.
 export DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* FAx1*
 export CLOCK_GATE_CELL := ICGx1_ASAP7_75t_L
+# The clock-gate wrapper (rtl/clock_gate.sv) instantiates ICGx1_ASAP7_75t_R
+# for the five unit clock gates. Every step bars ICG* (synthesis infers its
+# own gates from CLOCK_GATE_CELL) and the RVT cells until the leakage
+# recovery, which put the wrapper's cell on the lists too. Synthesis and
+# each layout step therefore take WRAPPER_CLOCK_GATE off their lists again,
+# so that the lists agree with the RTL and no step warns of a barred cell
+# in the netlist. No step adds or swaps clock gates, so this frees no new
+# use of the cell.
+export WRAPPER_CLOCK_GATE := ICGx1_ASAP7_75t_R
 export CLOCK_GATE_MIN_BITS := 8
 export TIE_LO_CELL := TIELOx1_ASAP7_75t_L
 export TIE_HI_CELL := TIEHIx1_ASAP7_75t_L

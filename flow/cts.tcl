@@ -11,7 +11,7 @@ set ::scan_en_free 1
 read_constraints $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_dont_use [concat $::env(DONT_USE_CELLS) {*_ASAP7_75t_R}]
+bar_cells
 
 # Estimate clock wires on M5
 # The platform's clock estimate of 51 ohm/um is for thin layers, and the

@@ -10,7 +10,7 @@ set ::scan_en_free 1
 read_constraints $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_dont_use [concat $::env(DONT_USE_CELLS) {*_ASAP7_75t_R}]
+bar_cells
 
 # Place for scan order
 global_placement -density $place_density

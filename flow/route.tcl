@@ -11,7 +11,7 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
-set_dont_use [concat $::env(DONT_USE_CELLS) {*_ASAP7_75t_R}]
+bar_cells
 
 # Route globally
 set_routing_layers -signal $signal_layers -clock $clock_layers

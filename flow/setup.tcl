@@ -15,6 +15,13 @@ foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
   read_lef -library $lef
 }
 
+# Bar cells as synthesis does: the Makefile's list and the RVT cells, apart
+# from the clock gate that the RTL's wrapper names.
+proc bar_cells {} {
+  set_dont_use [concat $::env(DONT_USE_CELLS) {*_ASAP7_75t_R}]
+  unset_dont_use $::env(WRAPPER_CLOCK_GATE)
+}
+
 # Read an SDC and stop if any of its names matches nothing.
 proc read_constraints {file} {
   with_output_to_variable messages {read_sdc $file}
