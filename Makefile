@@ -112,7 +112,7 @@ $(LAYOUT_DIR)/place.def: $(LAYOUT_DIR)/floorplan.odb $(call stamps,$(FLOW_COMMON
 
 cts: $(LAYOUT_DIR)/cts.odb
 
-$(LAYOUT_DIR)/cts.odb: $(LAYOUT_DIR)/place.def $(call stamps,$(FLOW_COMMON) flow/cts.tcl flow/report.tcl)
+$(LAYOUT_DIR)/cts.odb: $(LAYOUT_DIR)/place.def $(call stamps,$(FLOW_COMMON) flow/cts.tcl flow/scan_restitch.tcl flow/report.tcl)
 	$(PNR) flow/cts.tcl 2>&1 | tee $(LAYOUT_DIR)/cts.log
 
 route: $(LAYOUT_DIR)/route.odb

@@ -46,7 +46,8 @@ set lockup_cell DLLx1_ASAP7_75t_L
 # Clock tree
 set clock_max_slew 60
 set clock_build_slew 50
-set clock_sram_buffer BUFx12_ASAP7_75t_L
+set clock_sram_buffers {BUFx4_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_sram_tap_levels 3
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_cluster_size 20

@@ -70,45 +70,98 @@ proc leaf_nets {port} {
   return $leaves
 }
 
-# Hang each SRAM on the register tree
+# Hang each SRAM on the register tree, ahead of its registers
 # A leaf net of the tree ends at registers 60 to 100 um from an SRAM, since
 # the channels hold no registers, and at the end of that wire the SRAM was
-# clocked about 200 ps after the registers. Each SRAM gets a buffer of its
-# own instead, fed from the input net of the nearest ungated leaf buffer and
-# placed halfway between that buffer and the clock pin, so that neither wire
-# breaks the slew limit. A BUFx4 drove the SRAM's 25 fF clock pin at 84 ps
-# of slew at SS, so the buffer is larger.
+# clocked about 200 ps after the registers. Each SRAM gets buffers of its
+# own instead, fed from the tree and spaced evenly along the way to its
+# clock pin, so that no wire breaks the slew limit. One BUFx4 drove the
+# SRAM's 25 fF clock pin at 84 ps of slew at SS, so the last buffer is a
+# BUFx12.
+#
+# The SRAM inputs need 50 ps of hold at every corner. Fed beside the
+# nearest leaf buffer, an SRAM was clocked about 30 ps after the registers
+# that drive its inputs at FF, and hold repair put 2,068 buffers on its
+# write data, address and enables, five a pin. The SRAM's buffers are
+# therefore fed from the input net of the nearest buffer that stands
+# $clock_sram_tap_levels levels above an ungated leaf buffer: a planned skew
+# of about 30 ps at FF and 55 ps at SS against the registers. The read
+# paths have over 400 ps of setup slack at SS and gain it, and the write
+# and address setup at SS keeps over 85 ps once the hold buffers are gone.
+# One buffer of its own, fed there, broke the slew limit by 0.7 ps at the
+# end of the shared input wire, so each SRAM has two: a small one near the
+# tree and the BUFx12 nearer the pin.
+
+# The buffers that many levels above the ungated leaf buffers of a clock
+proc tap_buffers {port levels} {
+  set taps {}
+  foreach net [leaf_nets $port] {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set buffer [$iterm getInst]
+      for {set level 1} {$level < $levels} {incr level} {
+        set driver ""
+        foreach other [[[$buffer getFirstInput] getNet] getITerms] {
+          if {[$other isOutputSignal]} {
+            set driver [$other getInst]
+          }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+          break
+        }
+        set buffer $driver
+      }
+      if {$level == $levels && [lsearch -exact $taps $buffer] < 0} {
+        lappend taps $buffer
+      }
+    }
+  }
+  return $taps
+}
+
 foreach entry $sram_clock_pins {
   lassign $entry pin port
   lassign [$pin getAvgXY] found pin_x pin_y
   set best ""
   set best_distance 0
-  foreach net [leaf_nets $port] {
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        lassign [$iterm getAvgXY] found x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$best eq "" || $distance < $best_distance} {
-          set best [$iterm getInst]
-          set best_distance $distance
-          set best_x $x
-          set best_y $y
-        }
-      }
+  foreach candidate [tap_buffers $port $clock_sram_tap_levels] {
+    lassign [[$candidate getFirstInput] getAvgXY] found x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $candidate
+      set best_distance $distance
+      set best_x $x
+      set best_y $y
     }
+  }
+  if {$best eq ""} {
+    error "cts: no buffer $clock_sram_tap_levels levels above a leaf of $port"
   }
   set sram [$pin getInst]
   set name [string map {. _} [$sram getName]]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_sram_buffer] clock_sram_$name]
-  [$buffer getFirstInput] connect [[$best getFirstInput] getNet]
-  set net [odb::dbNet_create $block clock_sram_${name}_net]
-  $net setSigType CLOCK
-  [$buffer getFirstOutput] connect $net
-  $pin connect $net
-  set row [[$buffer getMaster] getHeight]
-  set y [expr {($pin_y + $best_y) / 2}]
-  $buffer setLocation [expr {($pin_x + $best_x) / 2}] [expr {$y - $y % $row}]
-  $buffer setPlacementStatus PLACED
+  # A chain of buffers, spaced evenly from the tap to the pin
+  set input [[$best getFirstInput] getNet]
+  set count [llength $clock_sram_buffers]
+  set index 0
+  foreach cell $clock_sram_buffers {
+    set suffix [expr {$index == $count - 1 ? "" : "_$index"}]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] clock_sram_$name$suffix]
+    [$buffer getFirstInput] connect $input
+    set net [odb::dbNet_create $block clock_sram_${name}${suffix}_net]
+    $net setSigType CLOCK
+    [$buffer getFirstOutput] connect $net
+    set share [expr {double($index + 1) / ($count + 1)}]
+    set row [[$buffer getMaster] getHeight]
+    set x [expr {int($best_x + ($pin_x - $best_x) * $share)}]
+    set y [expr {int($best_y + ($pin_y - $best_y) * $share)}]
+    $buffer setLocation $x [expr {$y - $y % $row}]
+    $buffer setPlacementStatus PLACED
+    set input $net
+    incr index
+  }
+  $pin connect $input
   puts [format "cts: %s clocked by %s, fed like %s at %.1f um" [$sram getName] [$buffer getName] \
     [$best getName] [expr {double($best_distance) / $dbu}]]
 }
@@ -123,21 +176,29 @@ set_propagated_clock [all_clocks]
 set_max_transition -clock_path $clock_build_slew [all_clocks]
 estimate_parasitics -placement
 
+# Order the scan chains by the tree
+# The chains were stitched by location before the tree existed; now each
+# shift step is made to launch and capture on one leaf net where it can.
+source flow/scan_restitch.tcl
+estimate_parasitics -placement
+
 # Repair setup
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 detailed_placement
 
-# Open the channels for hold buffers
-# The SRAM inputs need about 50 ps of hold at every corner, and their
-# buffers belong next to the pins.
+# Open the channels for the hold buffers of the routing stage
+# Hold buffers for the SRAM inputs belong next to their pins.
 foreach blockage [$block getBlockages] {
   $blockage setSoft
 }
 
-# Repair hold
-estimate_parasitics -placement
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
+# Leave hold to the routing stage
+# Hold repaired here, on placement wires and before the two trees are
+# balanced, put in 3,567 buffers, and the final layout had from 10 to 60 ps
+# more hold slack than needed at most of their endpoints. Hold is repaired
+# once, on global routes with the trees balanced (flow/route.tcl). Setup
+# repair above keeps the hold it finds.
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -81,9 +81,13 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 
 # Repair on global routes
+# This is the one hold repair of the flow. It pads only the ends that miss
+# the hold margin: by default the repair also keeps slack in hand at ends
+# that meet it, and on release 1.2 it put in 940 buffers here with one end
+# short of the margin.
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only -max_buffer_percent 30
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $::env(LAYOUT_DIR)/groute_congestion_final.rpt
