@@ -224,6 +224,10 @@ signoff:
 	$(MAKE) clock-report CLOCK_REPORT_DB=$(ECO_LAYOUT_DIR)/final.def CLOCK_REPORT_DIR=$(ECO_LAYOUT_DIR) \
 	  || echo "clock report of the ECO" >> $(SIGNOFF_FAILURES)
 	$(MAKE) congestion-map unit-map || echo "layout maps of $(TOP)" >> $(SIGNOFF_FAILURES)
+	$(MAKE) hold-report || echo "hold-buffer report of $(TOP)" >> $(SIGNOFF_FAILURES)
+	$(MAKE) hold-report HOLD_REPORT_DB=$(ECO_LAYOUT_DIR)/final.odb \
+	  HOLD_REPORT_LOGS="$(HOLD_REPORT_LOGS) $(ECO_LAYOUT_DIR)/leakage_recovery.log" \
+	  || echo "hold-buffer report of the ECO" >> $(SIGNOFF_FAILURES)
 	@if [ -s $(SIGNOFF_FAILURES) ]; then \
 	  echo "signoff: FAIL in $$(wc -l < $(SIGNOFF_FAILURES)) steps:"; sed 's/^/  /' $(SIGNOFF_FAILURES); exit 1; \
 	fi
