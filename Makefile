@@ -44,8 +44,12 @@ export CLOCK_GATE_CELL := ICGx1_ASAP7_75t_L
 # recovery, which put the wrapper's cell on the lists too. Synthesis and
 # each layout step therefore take WRAPPER_CLOCK_GATE off their lists again,
 # so that the lists agree with the RTL and no step warns of a barred cell
-# in the netlist. No step adds or swaps clock gates, so this frees no new
-# use of the cell.
+# in the netlist. The cell is then free to setup repair too, which gives
+# inferred gates its RVT flavour where their paths have slack: 247 of the
+# 777 inferred gates of the release layout. Keeping them LVT with
+# dont_touch changed the clock tree (1,301 buffers against 1,106) and took
+# hold buffers from 819 to 1,377, so the swaps stand; the trees are built
+# and timed with them, and sign-off passes clock slew and skew.
 export WRAPPER_CLOCK_GATE := ICGx1_ASAP7_75t_R
 export CLOCK_GATE_MIN_BITS := 8
 export TIE_LO_CELL := TIELOx1_ASAP7_75t_L

@@ -1,31 +1,31 @@
 name,figure,value
 puttyroot,bench_latency_cycles,1770
 puttyroot,bench_throughput_mbyte_s,3805.8
-puttyroot,cell_area_um2,9654.19
+puttyroot,cell_area_um2,9378.44
 puttyroot,core_area_um2,25477.4
 puttyroot,die_area_um2,26915.8
 puttyroot,die_aspect,1.6025
 puttyroot,excepted_endpoints,0
 puttyroot,exceptions,2
-puttyroot,hold_slack_ns,0.005833
+puttyroot,hold_slack_ns,0.003244
 puttyroot,period_ns,0.909
-puttyroot,power_mw,44.9294
-puttyroot,setup_slack_ns,0.049918
+puttyroot,power_mw,44.6793
+puttyroot,setup_slack_ns,0.075464
 puttyroot,synth_cells,56498
 puttyroot,timed_endpoints,30190
-puttyroot,wire_length_um,447469
+puttyroot,wire_length_um,441058
 puttyroot_eco,bench_latency_cycles,1770
 puttyroot_eco,bench_throughput_mbyte_s,3805.8
-puttyroot_eco,cell_area_um2,9654.19
+puttyroot_eco,cell_area_um2,9378.44
 puttyroot_eco,core_area_um2,25477.4
 puttyroot_eco,die_area_um2,26915.8
 puttyroot_eco,die_aspect,1.6025
 puttyroot_eco,excepted_endpoints,0
 puttyroot_eco,exceptions,2
-puttyroot_eco,hold_slack_ns,0.007887
+puttyroot_eco,hold_slack_ns,0.004735
 puttyroot_eco,period_ns,0.909
-puttyroot_eco,power_mw,44.3329
-puttyroot_eco,setup_slack_ns,0.019062
+puttyroot_eco,power_mw,44.1006
+puttyroot_eco,setup_slack_ns,0.015723
 puttyroot_eco,synth_cells,56498
 puttyroot_eco,timed_endpoints,30190
-puttyroot_eco,wire_length_um,447469
+puttyroot_eco,wire_length_um,441058
