@@ -72,8 +72,8 @@ planned size, and filled 53% of it at the floorplan (place-15). The planned
 size is now the synthesized count (section Floorplan), and the core is sized
 at 48% utilization: the die is 207.7 x 129.6 um (26,916 um2, aspect 1.60),
 inside the limits of 26,300 to 27,500 um2 and 1.52 to 1.68, and cells, taps
-and macros fill 48.00% of the core at the floorplan and 52.1% routed
-(place-21, signoff-08).
+and macros fill 48.00% of the core at the floorplan and 51.0% routed
+(place-21, signoff-09).
 
 The Chien search grows with CHIEN_WIDTH (W), which is accepted from 56 to 96
 with the frame period unchanged. CHIEN_WIDTH is set to 64 in the RTL. It is
@@ -594,7 +594,12 @@ Scan
 Every flip-flop is a scan flip-flop. ASAP7's scan flip-flops have no
 asynchronous reset, which is why both resets are synchronous. The flip-flops
 form eight chains, from ``scan_in[i]`` to ``scan_out[i]``, which are stitched
-by placement after global placement and balanced in length. The block has
+by placement after global placement and balanced in length. Once the clock
+tree is built, each chain keeps its flip-flops, ports and length but is put
+in the tree's order: flip-flops on one leaf net of the tree follow one
+another, and the chain goes on to a nearby leaf net that is not clocked
+later, so that a shift path launches and captures on one leaf where it can
+(run record hold-01). The block has
 about 10,000 flip-flops (estimate), so a chain holds about 1,250 and loads in
 6.3 us at 200 MHz. The axil_clk flip-flops begin one chain. Where that
 chain passes to the clk flip-flops, a lockup latch clocked by axil_clk holds
@@ -637,9 +642,9 @@ and a margin of 2.16 um gives a die of 207.68 x 129.60 um (26,916 um^2,
 aspect 1.60), inside the specification's limits of 26,300 to 27,500 um^2 and
 1.52 to 1.68. The floorplan check fails where utilization at the floorplan
 is more than half a point from 48%. The core of release 1.0, sized by area to
-22,930 um^2, was 53.3% full. The clock trees and hold repair add about 4
-points: routed, cells, taps and macros fill 52.1% of the core (run record
-signoff-08), against 57.8% in release 1.0.
+22,930 um^2, was 53.3% full. The clock trees and hold repair add about 3
+points: routed, cells, taps and macros fill 51.0% of the core (run record
+signoff-09), against 52.1% in release 1.2 and 57.8% in release 1.0.
 
 All six macros stand along the north edge, in R0 or MY only, and all but the
 lower syndrome RAM are flush with the core edge. A macro's pins are all on
@@ -738,31 +743,32 @@ behind.
 
 .. figure:: congestion_map.png
 
-   Track use of the release layout (eco-04), by 2.7 um tile, for the busiest
+   Track use of the release layout (signoff-09), by 2.7 um tile, for the busiest
    layer of M2 and M3 (left) and of M4 to M7 (right), with the macros
    outlined. Orange and red tiles are hot. Drawn by ``make congestion-map``.
 
 .. figure:: unit_map.png
 
-   Cells of the release layout (eco-04) by unit, each 1.08 um square in the
+   Cells of the release layout (signoff-09) by unit, each 1.08 um square in the
    colour of the unit with the most cell area in it. Drawn by
    ``make unit-map``.
 
 In the release layout the upper layers are crowded only over the Chien
-array. Its 78 hot tiles lie between x = 37.8 and 72.9 um and y = 10.8 and
-51.3 um, inside the span of the Chien search's cells, and the peak is 83.1%
-of the M6 tracks in the tile at (62.1, 16.2) um. The die as a whole uses far
+array. Of its 62 hot tiles (78 in release 1.2), 60 lie between x = 37.8 and
+72.9 um and y = 10.8 and 51.3 um, inside the span of the Chien search's
+cells, and two near (118, 74) um over the corrector; the peak is 83.6% of
+the M6 tracks in the tile at (59.4, 16.2) um. The die as a whole uses far
 less:
 
 =======  ==========  ===============  =====
 Layer    Mean        95th percentile  Max
 =======  ==========  ===============  =====
-M2       9.8%        30.4%            52.1%
-M3       16.6%       49.7%            63.1%
-M4       16.0%       55.2%            74.1%
-M5       12.8%       48.4%            69.5%
-M6       12.8%       49.8%            83.1%
-M7       8.2%        41.2%            83.1%
+M2       9.6%        29.3%            45.9%
+M3       16.5%       48.9%            63.6%
+M4       15.9%       55.5%            78.7%
+M5       12.4%       48.1%            70.8%
+M6       12.5%       51.2%            83.6%
+M7       8.3%        41.7%            80.3%
 =======  ==========  ===============  =====
 
 The units lie where the paragraph on the logic above places them. Positions
@@ -772,26 +778,26 @@ unit's cells:
 =================  ======  ==============  ===============  ===============
 Unit               Cells   Centroid (um)   Span x (um)      Span y (um)
 =================  ======  ==============  ===============  ===============
-u_rs_decoder       22,195  177.0, 54.9     153.9 to 199.0   15.3 to 98.7
-u_chien_search     11,952  63.0, 30.4      36.3 to 92.2     10.7 to 51.4
-u_corrector        7,608   119.6, 60.9     104.8 to 135.9   25.2 to 84.9
-u_bm_solver        7,576   14.4, 63.0      5.8 to 23.1      14.4 to 111.4
-u_frame_sequencer  5,334   73.3, 75.6      29.9 to 131.2    54.1 to 108.1
-u_row_syndrome     3,935   34.8, 67.0      17.6 to 54.2     54.1 to 79.8
-Clock tree         1,929   102.9, 53.0     24.0 to 179.6    17.1 to 84.9
-u_stream_receiver  1,752   48.3, 50.1      10.4 to 103.9    31.2 to 65.7
-u_ecc_regs         1,261   132.7, 27.1     127.0 to 138.6   19.3 to 36.3
-u_data_writer      1,123   85.7, 71.8      31.9 to 120.7    63.0 to 83.0
-u_axil_slave       536     127.3, 5.0      121.4 to 133.0   2.6 to 7.7
+u_rs_decoder       22,130  177.0, 54.9     154.0 to 199.0   15.3 to 98.7
+u_chien_search     12,480  62.5, 30.3      36.3 to 91.5     10.7 to 51.2
+u_bm_solver        7,457   14.3, 62.6      5.7 to 22.8      14.4 to 111.6
+u_corrector        6,010   120.8, 55.1     106.2 to 135.0   24.2 to 81.1
+u_frame_sequencer  4,009   78.9, 71.1      29.6 to 133.6    54.1 to 97.9
+u_row_syndrome     3,844   34.4, 67.0      17.6 to 53.7     54.1 to 79.8
+Clock tree         1,935   102.8, 53.2     24.0 to 179.2    17.1 to 85.2
+u_ecc_regs         1,236   132.7, 26.7     127.2 to 138.8   19.0 to 36.3
+u_stream_receiver  1,123   43.7, 55.5      7.7 to 127.3     45.5 to 66.0
+u_data_writer      1,045   82.8, 71.2      28.6 to 121.0    60.2 to 82.8
+u_axil_slave       473     127.1, 4.9      120.9 to 132.8   2.6 to 7.4
 =================  ======  ==============  ===============  ===============
 
-Of the 65,215 cells, 6,914 carry a unit's name and 56,362 took a unit by
-vote in 10 rounds. Ten cells got no vote, and four tie cells belong to the
-syndrome RAMs' wrappers. The vote follows connections, not the RTL
+Of the 61,756 cells, 6,914 carry a unit's name, 1,935 drive a clock net and
+52,897 took a unit by vote in 8 rounds. Ten cells got no vote, and four tie
+cells belong to the syndrome RAMs' wrappers. The vote follows connections, not the RTL
 hierarchy, so a cell that synthesis shares between units or a buffer on a
 unit's boundary can land in either unit. The counts therefore differ from
 those of the synthesis that keeps the units apart (section Data flow), most
-for the Chien search (11,952 against 16,307) and the corrector (7,608
+for the Chien search (12,480 against 16,307) and the corrector (6,010
 against 5,592).
 
 The leakage-recovered layout gives the same figures in both maps, because
@@ -807,17 +813,27 @@ pin of the trees must stay within that figure at SS, TT and FF in both modes.
 Routed wires add about 5 ps to a tree built on estimates, so the tree is
 built to 50 ps at SS. The SRAMs' clock pins are taken off the clock nets
 before the tree is built, because the tree builder would give them a tree of
-their own that is clocked well before the registers. Each SRAM then gets a
-BUFx12 of its own, fed from the input net of the nearest ungated leaf buffer
-and placed halfway between that buffer and the clock pin. The nearest leaf
-buffer stands 60 to 100 um from an SRAM, since the channels hold no
-registers, and a buffer at either end of that wire broke the slew limit (up
-to 106 ps at SS). The SRAMs are then clocked within about 10 ps of the mean
-register arrival. The two trees are balanced at their roots on global routes
-and trimmed on extracted wires, so that their mean register arrivals agree
-at SS. On the final layout the worst clock-tree pin reads 53.7 ps at SS,
-46.7 ps at TT and 43.4 ps at FF, at the clock pin of the fourth data bank
-(run record signoff-08).
+their own that is clocked well before the registers. Each SRAM is then hung
+on the register tree with a planned skew: the SRAM inputs need 50 ps of hold
+at every corner, and an SRAM clocked with its registers took about five hold
+buffers on each input pin (2,068 in release 1.2). Each SRAM gets two buffers
+of its own, a BUFx4 and a BUFx12, spaced evenly from the input net of the
+nearest buffer that stands three levels above an ungated leaf buffer to the
+clock pin. The SRAMs are then clocked about 30 ps before the registers at FF
+and 55 ps before them at SS (233 to 249 ps at SS, against a mean register
+arrival of about 296 ps), and need no hold buffer. The read paths keep over
+490 ps of setup slack at SS, and the write data and address pins over 89 ps
+(run record hold-01). The nearest leaf buffer stands 50 to 100 um from an
+SRAM, since the channels hold no registers; one buffer on that way broke the
+slew limit at one end of its wire or the other. The two trees are balanced
+at their roots on global routes and trimmed on extracted wires, so that
+their mean register arrivals agree at SS. On the final layout the worst
+clock-tree pin reads 52.5 ps at SS, at the clock pin of the second data bank,
+and every pin is within 60 ps at TT and FF (run record hold-01).
+
+Hold is repaired once, on global routes after the trees are balanced, and
+only at the endpoints that miss a margin of 5 ps; the repair adds 819 hold
+buffers, 197 on scan-in pins and 622 on functional D pins.
 
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -839,12 +855,14 @@ the SRAMs' current ran along single M6 straps to the nearest M7 strap, and the
 drop reached 2.66% at the syndrome RAMs (run record signoff-02). With the
 grid above it was 0.56% on ``VDD`` and 0.58% on ``VSS`` (signoff-03), and
 0.57% at most in the core of release 1.0 (signoff-06 and signoff-eco-01). In
-the 48% outline it is 0.72% at the block and 0.71% after the leakage
-recovery, on ``VSS`` at the SRAM clock buffer of ``u_data_bank2``, with
-``VDD`` at 0.59% by the syndrome RAMs (signoff-08 and signoff-eco-02). The
-SRAM clock buffers (section Clock trees) of banks 1 and 2 stand in the top
-row under their banks, at the mouths of the pin channels, where the rows are
-cut short, and read the most drop on their rails. That is about a third of
+the 48% outline it was 0.72% at the block and 0.71% after the leakage
+recovery in release 1.2 (signoff-08 and signoff-eco-02), and it is 0.74% and
+0.73% in release 1.3 (signoff-09 and signoff-eco-03): 5.16 mV on ``VSS`` at
+the first clock buffer of ``u_data_bank2``'s SRAM at (121.6, 85.3) um, and
+0.65% on ``VDD`` at that of ``u_data_bank0`` at (61.1, 85.1) um. The SRAM
+clock buffers (section Clock trees) stand in the rows under the banks, near
+the mouths of the pin channels, where the rows are cut short, and read the
+most drop on their rails. That is about a third of
 the limit, which leaves the chip's own share of the drop to the levels above
 the block.
 
@@ -963,7 +981,7 @@ cycles, and its activity gives the power figure. All runs together should
 take under 15 seconds in Verilator. At W = 64, with the RTL of commit
 fbbd761, every run passed bit-exact with no late frame, and the workload run
 gave ``latency_cycles`` of 1,770 and ``throughput_mbyte_s`` of 3,805.8
-(run records signoff-06 and signoff-08).
+(run records signoff-06, signoff-08 and hold-01).
 
 Sign-off runs every bench run on the synthesized and on the final netlist,
 from random start states, and measures line and branch coverage and the
@@ -978,6 +996,9 @@ cover the rest:
   valid signals and ``irq``) is unknown after a reset of minimum length,
 - the Vt mix (SLVT at most 25%, and RVT at least 35% after the ECO) and
   leakage at TT before and after the ECO,
+- the hold buffers of each final database by the class of endpoint that
+  they delay, by the mode and corner that needs them, with their area and
+  leakage at TT (``make hold-report``, run record hold-01),
 - a check in CI of the placed design against the floorplan and scan targets
   (utilization, keep-outs, pin sides, macro orientation, chains and routing
   layers).
@@ -1009,7 +1030,8 @@ and changed after that for the RS decoder's cycle budgets and the decode
 schedule (Puttyroot-ECC design review, rows S3, S4 and T1), with CHIEN_WIDTH,
 the deadline and the output latency set again. At commit fbbd761 the bench,
 coverage and mutants pass, and the whole sign-off runs signoff-06 and
-signoff-eco-01, and on the 48% outline signoff-08 and signoff-eco-02, passed
+signoff-eco-01, and on the 48% outline signoff-08 and signoff-eco-02 and,
+with the hold repair of release 1.3, signoff-09 and signoff-eco-03, passed
 gate-level simulation, equivalence and the RTL comparison on both final
 netlists. A later change to ``rtl/`` needs a reason
 from a report, a review or a failing test, and the same checks again.
