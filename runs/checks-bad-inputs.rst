@@ -84,3 +84,19 @@ failed::
 The second shows that a run fails on its verdict line even when the
 simulator exits 0. The checks of the three benches were each seen to fail on
 a bad input as the testbench notes describe.
+
+Hold-buffer report
+------------------
+
+``scripts/hold_report.py`` was run on the six sessions of the release-1.2
+database of ``puttyroot`` (run hold-01) with only the clock-tree stage's log
+given as the logs of the repair, which put in 3,567 of the 4,507 hold
+buffers. It wrote its tables and exited with 1::
+
+  hold report: FAIL: 4507 hold buffers counted, 3567 put in by the repair
+
+A missing session file, a line with the wrong count of fields, a slack
+that is no number, a session that lists other buffers than the first, a
+buffer with no leakage and logs with no count of the repair each stop it
+with a FAIL line and exit 1, as its code reads; of these only the short
+list of logs was run.

@@ -20,7 +20,9 @@ variants of the 48% outline, laid out to detailed routing in scratch builds
 on 7 threads; their records give the figures that decided them. Runs
 place-21 to eco-04 were made with ``make final`` from commit 5af1801 (the
 RTL of fbbd761, the core sized at 48% utilization, the clock script of
-cts-10) on 8 threads.
+cts-10) on 8 threads. The hold variants h0 to run 5 of ``hold-01.rst`` were made
+from commits 1f5c6a1 to 9c8e585 in scratch builds on 8 threads, and their
+figures are in that record, not in the table below.
 
 Slack is setup at SS and hold at FF, in the functional constraints with
 ``scan_en`` left open as the flow reads them. It is measured on estimated
@@ -123,4 +125,8 @@ Record                                 Decision
 ``release-1.2.rst``                    ``make signoff`` with the release bars from a clean checkout of
                                        release 1.2 with an empty build folder and the lock check:
                                        SIGNOFF PASS for both levels
+``hold-01.rst``                        The hold buffers by class and cause, the SRAMs' planned skew,
+                                       scan chains in tree order and one hold repair on global
+                                       routes (4,507 to 819), and SIGNOFF PASS of both levels
+                                       (signoff-09, signoff-eco-03)
 =====================================  ==========================================================
