@@ -1,52 +1,69 @@
 # Puttyroot-ECC
 
-**Release 1.2 is commit 26f91f1.** Its figures come from `make signoff
-SIGNOFF_FLAGS=--release` from a clean checkout of that commit with an empty
-build folder, beside the specification's limits, so that sign-off's lock
-check applied (run record release-1.2), and from the whole sign-off runs
-signoff-08 (`puttyroot`) and signoff-eco-02 (`puttyroot_eco`) that recorded
-them and whose records that run compared. The RTL is frozen at commit
-fbbd761 and the layout flow is that of commit 5af1801, so the layouts are
-those of release 1.1. The commits after 26f91f1 change only documents and
-run records.
+**Release 1.3** is the commit that opened this README with it. Its figures come from the whole
+sign-off runs signoff-09 (`puttyroot`) and signoff-eco-03 (`puttyroot_eco`)
+that recorded them (run record hold-01), made by `make signoff` from a build
+folder that began empty, with the flow of commit 9c8e585. The RTL is frozen
+at commit fbbd761 and the synthesis netlist is unchanged; only the layout
+flow changed. The release run, `make signoff SIGNOFF_FLAGS=--release` from a
+clean checkout of the release commit with an empty build folder and the lock
+check applied, is recorded in run record release-1.3 once it has run.
 
-## What changed since release 1.1, and why
+## What changed since release 1.2, and why
 
-Release 1.1 (commit 43dd9e4, run record release-1.1) signed off both levels
-at the specification's targets, but left open weaknesses that a block owner
-closes before hand-off. Release 1.2 closes the verification ones and makes
-the floorplan decision reproducible. No test failed on the frozen RTL, so
-the RTL and the layouts are unchanged.
+Release 1.2 (commit 26f91f1, run record release-1.2) signed off both levels
+at the specification's targets with 4,507 hold buffers in the final netlist
+of `puttyroot`, 7% of its 65,215 cells. A block owner recovers those before
+hand-off: they cost cell area and power and crowd the SRAM pin channels.
+Release 1.3 reads where they sit and why, and removes them at their causes,
+with the outline, timing and function of release 1.2 held.
 
-- **The schedule measured (design review T6).** The schedule bench
-  (`make schedule-bench`) reads the design's internal signals and times
-  every figure and step of the specification's section Schedule for each
-  frame, on stress sequences of the heaviest frames one every 1,184 cycles
-  (new `test=stress`). No estimate was low: the BM solver takes 6, 8 and 10
-  cycles at t = 4, 6 and 8 against 6, 10 and 12, and the first level-1 job
-  comes at cycle 19 against 20. The RS decode grants take 2 and 3 cycles
-  that the step table had not counted, so the bound moved from 1,562 to
-  1,567, 53 cycles inside the deadline (run record schedule-01).
-- **The late path driven (T7).** The deadline bench (`make cutoff-bench`)
-  moves a chosen frame's age inside the RTL and drives every cut-off case of
-  the specification's section Decode deadline, in level 1, waiting for and
-  inside the RS decode, with listed rows left, and after an undo pass. It
-  checks every beat, the status and the counters against expectations built
-  from the model's decodes and the specification's rules, which now say how
-  a cut-off frame counts.
-- **The mutant survivors.** The deadline bench kills the survivors at
-  `rtl/frame_sequencer.sv` lines 840 and 898, and a data bank hazard bench
-  (`make hazard-bench`) kills the one at `rtl/corrector.sv:463`, each shown
-  on the mutation made in a copy of the RTL. The other survivors keep their
-  readings, checked again against the RTL, with what each rests on
-  (testbench notes, section Mutants).
-- **The floorplan's maps in the flow.** `make congestion-map` and `make
-  unit-map` read the routed layout into OpenROAD's database and give the
-  hot-tile count and the pictures by which run record place-17 chose the
-  floorplan. On the release layout they find the same 78 hot tiles.
+- **A hold-buffer report.** `make hold-report` reads a final database in a
+  session for each mode and corner and gives the hold buffers (told by the
+  repair's instance names, and checked against the repair's own count) by
+  the class of endpoint that they delay, by the mode and corner whose check
+  needs them, with their area and leakage at TT. `make signoff` runs it on
+  both levels. Release 1.2 had 2,068 on SRAM inputs, 1,472 on scan-in pins
+  and 964 on functional D pins.
+- **The surplus.** With every hold buffer taken out, release 1.2's layout
+  missed the hold margin at only 1,144 endpoints. Hold had been repaired on
+  placement wires, before the two clock trees were balanced, and the repair
+  kept slack in hand at endpoints that already met the margin. Hold is now
+  repaired once, on global routes after the balance, and only where an
+  endpoint misses the 5 ps margin.
+- **The SRAMs' planned skew.** The SRAM inputs need 50 ps of hold at every
+  corner, and the SRAMs were clocked about 30 ps after the registers that
+  drive them. Each SRAM is now fed three levels up the clock tree through
+  two buffers of its own and clocked about 30 ps before its registers at FF
+  (55 ps at SS). No SRAM input has a hold buffer; the write and address
+  setup slack at SS rose from at least 44 ps to at least 89 ps, and the read
+  paths keep over 490 ps.
+- **Scan chains in tree order.** The chains were stitched by location
+  before the tree existed, so neighbours hung on different units' gated
+  trees. Once the tree is built, each chain keeps its flops, ports and
+  length and is put in the tree's order; its wire fell from 19.5 to 16.0 mm
+  and the scan-in hold buffers from 1,472 to 197.
+- **The clock gates on the lists.** The clock-gate wrapper names
+  `ICGx1_ASAP7_75t_R`, which the RVT bar put on every step's dont_use list.
+  Synthesis and the layout steps now take it off, with the reason where the
+  lists are; the netlist is unchanged. Setup repair then gives 247 inferred
+  gates that RVT flavour where they have slack.
 
-The three benches run through `make rtl-bench`, in CI and in `make signoff`.
-Release 1.1's record stays in run record release-1.1.
+| Figure (sign-off, TT power) | 1.2 block | 1.3 block | 1.2 ECO level | 1.3 ECO level |
+|---|---|---|---|---|
+| Hold buffers | 4,507 | 819 | 4,507 | 819 |
+| ... on SRAM inputs, scan-in, functional D, other | 2,068, 1,472, 964, 3 | 0, 197, 622, 0 | 2,069, 1,493, 942, 3 | 0, 197, 622, 0 |
+| Placed cells | 65,215 | 61,756 | 65,215 | 61,756 |
+| Cell area | 9,654.2 um2 | 9,378.4 um2 | 9,654.2 um2 | 9,378.4 um2 |
+| Leakage at TT | 0.862 mW | 0.859 mW | 0.798 mW | 0.798 mW |
+| Workload power at TT | 44.93 mW | 44.68 mW | 44.33 mW | 44.10 mW |
+| Hot tiles (`make congestion-map`) | 78 | 62 | 78 | 62 |
+| Setup at SS / hold at FF | +49.9 / +5.8 ps | +75.5 / +3.2 ps | +19.1 / +7.9 ps | +15.7 / +4.7 ps |
+
+The hold buffers' own leakage was small (4.3 uW of the block's 862 uW at
+TT), so leakage barely moves; the gain is in cells, area, wire, routing
+crowding and workload power. The target of at most 2,250 hold buffers is
+met with 819. Release 1.2's record stays in run record release-1.2.
 
 ## The block
 
@@ -61,18 +78,18 @@ leakage-recovered level, `puttyroot_eco`.
 
 ![Routed layout of puttyroot](doc/layout.png)
 
-The picture is the routed layout of run eco-04 (the flow of commit 5af1801,
-the RTL of fbbd761): the two syndrome RAMs stacked at 20% of the width and
+The picture is the routed layout of run signoff-09 (the flow of commit
+9c8e585, the RTL of fbbd761): the two syndrome RAMs stacked at 20% of the width and
 the four data banks in two back-to-back pairs along the north edge, with
 their hatched pin channels, the stream input on the west edge and the output
 on the east. Power straps and signal wires are hidden. The leakage-recovered
 level has the same placement and wires.
 
-**Status: signed off.** Both levels end SIGNOFF PASS with the release bars
-and the lock check applied, from a clean checkout with an empty build
-folder, each with its record compared, and every own check passes, the RTL
-benches and the clock reports of both levels among them (run record
-release-1.2). `signoff/pending` is empty.
+**Status: signed off at the recorded runs.** Both levels end SIGNOFF PASS
+(signoff-09 and signoff-eco-03), and every own check of `make signoff`
+passes, the RTL benches, the clock reports and the hold reports of both
+levels among them (run record hold-01). The release run from a clean
+checkout is recorded in run record release-1.3. `signoff/pending` is empty.
 
 ![Track use of the routed layout](doc/congestion_map.png)
 
@@ -85,27 +102,28 @@ same layout (specification, section Floorplan).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off verdict, block | SIGNOFF PASS, release bars | PASS, 29 checks (30 with the lock check) | signoff-08, release-1.2 |
-| Sign-off verdict, ECO level | SIGNOFF PASS, release bars | PASS, 31 checks (32 with the lock check) | signoff-eco-02, release-1.2 |
-| clk at SS, both modes, extracted | 909 ps, no negative slack | +49.9 ps block, +19.1 ps after the ECO | signoff-08, signoff-eco-02 |
-| Hold at FF, both modes | no negative slack | +5.8 ps block, +7.9 ps after the ECO | signoff-08, signoff-eco-02 |
-| Throughput | at least 3,800 MB/s | 3,805.8 MB/s | signoff-08, `test=workload` |
-| Frame latency, equal for every frame | at most 1,780 cycles | 1,770 cycles | signoff-08, `test=workload` |
+| Sign-off verdict, block | SIGNOFF PASS, release bars | PASS, 29 checks | signoff-09 |
+| Sign-off verdict, ECO level | SIGNOFF PASS, release bars | PASS, 31 checks | signoff-eco-03 |
+| clk at SS, both modes, extracted | 909 ps, no negative slack | +75.5 ps block, +15.7 ps after the ECO | signoff-09, signoff-eco-03 |
+| Hold at FF, both modes | no negative slack | +3.2 ps block, +4.7 ps after the ECO | signoff-09, signoff-eco-03 |
+| Hold buffers | at most 2,250 in the block | 819 (197 scan-in, 622 functional D), both levels | `make hold-report`, hold-01 |
+| Throughput | at least 3,800 MB/s | 3,805.8 MB/s | signoff-09, `test=workload` |
+| Frame latency, equal for every frame | at most 1,780 cycles | 1,770 cycles | signoff-09, `test=workload` |
 | Decode deadline | no frame late | bound 1,567 against 1,620, last level-3 pass measured at 1,194; no late frame in any run | specification, section Schedule; schedule-01; every bench run |
 | RS decode, start to done | 100 and 80 cycles | 100 and 80 worst case, 98 and 80 in the stress sequences | unit bench of the decoder, specification; schedule-01 |
-| Die area | 26,300 to 27,500 um2 | 26,916 um2 | signoff-08 |
-| Die aspect | 1.52 to 1.68 | 1.60 | signoff-08 |
-| Size | about 60,000 placed cells (56,498 synthesized), at most 120,000 | 59,725 placed, 65,215 after clock tree and hold repair | place-21, signoff-08 |
-| Utilization | 48% at the floorplan, within half a point | 48.00% at the floorplan, 52.1% routed | place-21 (`make check-floorplan`), signoff-08 |
-| Routing | no overflow, no marker | none, none | route-10, signoff-08 |
-| Static IR drop | 2% a rail, SRAMs at 2 mW | 0.72% block, 0.71% after the ECO | signoff-08, signoff-eco-02 |
-| Clock slew, every clock-tree pin | 60 ps at SS, TT and FF, both modes | 53.7 ps at SS, 46.7 at TT, 43.4 at FF, both levels | `make clock-report`, signoff-08 |
-| Clock at SS | port registers within 30 ps of the mean | mean clk insertion 287.1 ps, port registers within 15.4 ps | `make clock-report`, signoff-08 |
-| Power at the workload, TT | | 44.9 mW block, 44.3 mW after the ECO | signoff-08, signoff-eco-02 |
-| Leakage at TT | not above the block's after the ECO | 0.862 mW before, 0.798 mW after | signoff-08, signoff-eco-02 |
-| SLVT share | at most 25% of cells | 0.5% block, 0.4% after the ECO | `make vt-mix-final`, `make vt-mix-eco` |
-| RVT share after leakage recovery | at least 35% of cells | 87.3% (56,945 of 65,215) | `make vt-mix-eco` |
-| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 98.0% and 97.1%; 29 of 30, 19 of 20 | signoff-08 |
+| Die area | 26,300 to 27,500 um2 | 26,916 um2 | signoff-09 |
+| Die aspect | 1.52 to 1.68 | 1.60 | signoff-09 |
+| Size | about 60,000 placed cells (56,498 synthesized), at most 120,000 | 59,725 placed, 61,756 after clock tree and hold repair | place-21, signoff-09 |
+| Utilization | 48% at the floorplan, within half a point | 48.00% at the floorplan, 51.0% routed | place-21 (`make check-floorplan`), signoff-09 |
+| Routing | no overflow, no marker | none, none; 62 hot tiles | signoff-09, `make congestion-map` |
+| Static IR drop | 2% a rail, SRAMs at 2 mW | 0.74% block, 0.73% after the ECO | signoff-09, signoff-eco-03 |
+| Clock slew, every clock-tree pin | 60 ps at SS, TT and FF, both modes | 52.5 ps at SS, 45.8 at TT, 43.3 at FF, both levels | `make clock-report`, hold-01 |
+| Clock at SS | port registers within 30 ps of the mean | port registers within 12.6 ps of the mean (12.8 after the ECO) | `make clock-report`, hold-01 |
+| Power at the workload, TT | | 44.7 mW block, 44.1 mW after the ECO | signoff-09, signoff-eco-03 |
+| Leakage at TT | not above the block's after the ECO | 0.859 mW before, 0.798 mW after | signoff-09, signoff-eco-03 |
+| SLVT share | at most 25% of cells | 0.8% block, 0.5% after the ECO | `make vt-mix-final`, `make vt-mix-eco` |
+| RVT share after leakage recovery | at least 35% of cells | 88.3% (54,560 of 61,756) | `make vt-mix-eco` |
+| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 98.0% and 97.1%; 29 of 30, 19 of 20 | signoff-09 |
 
 `runs/runs.rst` has every run and `runs/signoff.csv` the recorded figures.
 Paths through the SRAMs rest on their typical-only Liberty, so those timing
@@ -121,20 +139,34 @@ with every figure and step measured on the RTL (design review T6); the
 cut-off at the decode deadline in every case that the specification defines
 (T7); coverage and mutants, with three survivors killed by the RTL benches;
 the outline at 48% utilization and its floorplan check; the congestion and
-unit maps in the flow; the clock slew at every clock-tree pin, corner and
+unit maps in the flow; the hold buffers, from 4,507 to 819 by their causes,
+with the hold-buffer report in the flow; the clock slew at every clock-tree pin, corner and
 mode; the whole flow to GDS and the whole sign-off of both levels; the
 leakage-recovery ECO; the hand-off views (`make views`); the floorplan, scan
 shift, four-state, Vt-mix, clock and slack checks. The RTL is frozen at
 commit fbbd761. `signoff/pending` is empty.
 
 Open, as weaknesses rather than failed checks:
-- The clock and slack reports read the layout tool's own extraction and
-  timer, not sign-off's: on the block, sign-off read setup 12.7 ps and hold
-  1.3 ps better (run record signoff-08).
-- The static IR drop rose from 0.57% to 0.72%. Its new worst points are the
-  SRAM clock buffers of two data banks, in the top row under the banks at
-  the mouths of their pin channels (run record signoff-08). It stays about
-  a third of the 2% limit, and the buffers were not moved.
+- 622 hold buffers stay on functional D pins: the stream and AXI4-Lite
+  input registers are clocked about 22 ps after the mean arrival from which
+  the inputs' minimum delay of 0 counts, the constraints give paths between
+  the two clocks 48 ps of hold uncertainty, and paths between units cross
+  gated trees. Clocking the stream input registers earlier moved the misses
+  to the next stage and was not kept. 197 stay on scan-in pins, mostly
+  where a chain passes from one unit's gated tree to another's (run record
+  hold-01).
+- Hold at FF is +3.2 ps on the block, against +5.8 ps in release 1.2: the
+  repair now pads only what misses its 5 ps margin on global routes.
+- Setup repair gives 247 of the 777 inferred clock gates the RVT flavour,
+  so the clock network mixes two flavours of gate; clock slew and skew pass
+  at every corner, and keeping the gates LVT cost 558 more hold buffers.
+- The clock, slack and hold reports read the layout tool's own extraction
+  and timer, not sign-off's: on the block of release 1.2, sign-off read
+  setup 12.7 ps and hold 1.3 ps better (run record signoff-08).
+- The static IR drop is 0.74%, worst at the SRAM clock buffers of two data
+  banks near the mouths of their pin channels (specification, section Power
+  grid and IR drop). It stays about a third of the 2% limit, and the
+  buffers were not moved.
 - No sequence of frames that the directed rows allow reaches the bound's
   conditions: an older frame's last level-3 pass starts by cycle 1,194, so
   the column gaps, the level-3 pool waits and the younger frame's pass at
@@ -166,6 +198,7 @@ one runs.
 | `make views` | Hand-off views: GDS, LEF, SS, TT and FF Liberty, netlist, SPEF and SDC |
 | `make signoff` | Both levels to GDS, both whole sign-off runs and the project's own checks; `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make rtl-bench` | The RTL benches that read internal signals: `make schedule-bench`, `make cutoff-bench` and `make hazard-bench` |
+| `make hold-report` | The hold buffers of the final database (or of `HOLD_REPORT_DB`) by endpoint class, by the mode and corner that needs them, with area and leakage at TT |
 | `make congestion-map`, `make unit-map` | Track use by 2.7 um tile and layer with the count of hot tiles, and the cells by unit with their centroids and spans, of the final layout or of the DEF that `MAP_DEF` names, each as a text report and a picture |
 | `make xcheck`, `make scan-shift-final`, `make vt-mix-eco`, `make slack-report`, `make clock-report`, `make check-floorplan` | Four-state reset check, scan shift through every chain, Vt mix, worst endpoints by unit, clock slew at every clock-tree pin by corner and mode, utilization at the floorplan |
 
