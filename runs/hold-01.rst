@@ -180,8 +180,8 @@ The fixes are in ``flow/cts.tcl``, ``flow/scan_restitch.tcl``,
    BUFx12 nearer the pin, spaced evenly). One BUFx12 fed there broke the
    clock slew limit by 0.7 ps at SS at the end of the shared input wire,
    and one placed nearer the tree broke it at the SRAM pin (71.7 ps); fed
-   two levels up with one buffer it passed by 0.8 ps, with 40 SRAM hold
-   buffers left.
+   two levels up with one buffer it passed by 0.8 ps, with 1,107 hold
+   buffers in all and 0.1 ps of hold missed at the ECO stage (run 4).
 3. **The scan chains are put in tree order after the tree.** Each chain
    keeps its flops, ports, length and first and last flop. Its core-clock
    flops are regrouped by leaf net; from one leaf net the chain goes on to
@@ -202,6 +202,7 @@ c2           a2 and SRAMs fed 2 levels up, one buffer         1,358         62.7
 c3           a2 and SRAMs fed 3 levels up, one buffer         1,316         50.6         5.1         1.6
 b3           c3 and scan chains in tree order                 826           25.6         5.1         -6.6
 run 3        b3, nearest tap 3 levels up, one buffer          906           44.2         5.1         3.1 (ECO)
+run 4        run 3 fed 2 levels up                            1,107         47.2         5.1         -0.1 (ECO)
 run 5        run 3 with two SRAM buffers (the release flow)   819           46.1         5.2         2.7 (ECO)
 ===========  ===============================================  ============  ===========  ==========  ===========
 
