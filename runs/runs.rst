@@ -129,4 +129,7 @@ Record                                 Decision
                                        scan chains in tree order and one hold repair on global
                                        routes (4,507 to 819), and SIGNOFF PASS of both levels
                                        (signoff-09, signoff-eco-03)
+``release-1.3.rst``                    ``make signoff`` with the release bars from a clean checkout of
+                                       release 1.3 with an empty build folder and the lock check:
+                                       SIGNOFF PASS for both levels
 =====================================  ==========================================================

@@ -1,13 +1,14 @@
 # Puttyroot-ECC
 
-**Release 1.3** is the commit that opened this README with it. Its figures come from the whole
-sign-off runs signoff-09 (`puttyroot`) and signoff-eco-03 (`puttyroot_eco`)
-that recorded them (run record hold-01), made by `make signoff` from a build
-folder that began empty, with the flow of commit 9c8e585. The RTL is frozen
-at commit fbbd761 and the synthesis netlist is unchanged; only the layout
-flow changed. The release run, `make signoff SIGNOFF_FLAGS=--release` from a
-clean checkout of the release commit with an empty build folder and the lock
-check applied, is recorded in run record release-1.3 once it has run.
+**Release 1.3 is commit ef2bd64.** Its figures come from `make signoff
+SIGNOFF_FLAGS=--release` from a clean checkout of that commit with an empty
+build folder, beside the specification's limits (which now hold the
+testbench), so that sign-off's lock check applied (run record release-1.3),
+and from the whole sign-off runs signoff-09 (`puttyroot`) and signoff-eco-03
+(`puttyroot_eco`) that recorded them and whose records that run compared
+(run record hold-01). The RTL is frozen at commit fbbd761 and the synthesis
+netlist is unchanged; the layout flow is that of commit 9c8e585. The commits
+after ef2bd64 change only documents and run records.
 
 ## What changed since release 1.2, and why
 
@@ -85,11 +86,11 @@ their hatched pin channels, the stream input on the west edge and the output
 on the east. Power straps and signal wires are hidden. The leakage-recovered
 level has the same placement and wires.
 
-**Status: signed off at the recorded runs.** Both levels end SIGNOFF PASS
-(signoff-09 and signoff-eco-03), and every own check of `make signoff`
-passes, the RTL benches, the clock reports and the hold reports of both
-levels among them (run record hold-01). The release run from a clean
-checkout is recorded in run record release-1.3. `signoff/pending` is empty.
+**Status: signed off.** Both levels end SIGNOFF PASS with the release bars
+and the lock check applied, from a clean checkout with an empty build
+folder, each with its record compared, and every own check passes, the RTL
+benches, the clock reports and the hold-buffer reports of both levels among
+them (run record release-1.3). `signoff/pending` is empty.
 
 ![Track use of the routed layout](doc/congestion_map.png)
 
@@ -102,8 +103,8 @@ same layout (specification, section Floorplan).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off verdict, block | SIGNOFF PASS, release bars | PASS, 29 checks | signoff-09 |
-| Sign-off verdict, ECO level | SIGNOFF PASS, release bars | PASS, 31 checks | signoff-eco-03 |
+| Sign-off verdict, block | SIGNOFF PASS, release bars | PASS, 29 checks (30 with the lock check) | signoff-09, release-1.3 |
+| Sign-off verdict, ECO level | SIGNOFF PASS, release bars | PASS, 31 checks (32 with the lock check) | signoff-eco-03, release-1.3 |
 | clk at SS, both modes, extracted | 909 ps, no negative slack | +75.5 ps block, +15.7 ps after the ECO | signoff-09, signoff-eco-03 |
 | Hold at FF, both modes | no negative slack | +3.2 ps block, +4.7 ps after the ECO | signoff-09, signoff-eco-03 |
 | Hold buffers | at most 2,250 in the block | 819 (197 scan-in, 622 functional D), both levels | `make hold-report`, hold-01 |
