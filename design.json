@@ -3,6 +3,7 @@
   "files": [
     "rtl/puttyroot_pkg.sv",
     "rtl/clock_gate.sv",
+    "rtl/metal_revision.sv",
     "rtl/sram_256x64.sv",
     "rtl/sram_128x64.sv",
     "rtl/stream_receiver.sv",

@@ -113,7 +113,7 @@ return 0 with OKAY, and writes to one are ignored with OKAY.
 =======  =================  ======  ==========  ===================================================
 Offset   Name               Access  Reset       Fields
 =======  =================  ======  ==========  ===================================================
-0x00     ID                 RO      0x50520100  Block identifier and version
+0x00     ID                 RO      0x50520100  [31:8] block identifier and version, [7:0] revision
 0x04     CTRL               RW      0x00000006  [0] enable, [2:1] max_level (0 and 1 both mean 1)
 0x08     IRQ_STATUS         W1C     0           [0] done, [1] uncorrectable, [2] dropped
 0x0C     IRQ_ENABLE         RW      0           Same bits as IRQ_STATUS
@@ -133,6 +133,13 @@ IRQ_ENABLE. ``irq`` is high while ``IRQ_STATUS & IRQ_ENABLE`` is nonzero.
 Interrupt causes are set in the clk cycle of their event: done and
 uncorrectable when the status beat leaves ``m_axis``, dropped when a start is
 rejected or a frame is aborted. The counters change in the same cycles.
+
+ID bits 7:0 are the revision of the metal layers, 0x00 for revision A0. Each
+bit is set in the layout by a tie-high and a tie-low cell placed side by
+side, with the bit connected to one of them. A metal revision changes a bit
+by moving that connection to the other cell, so the base layers stay as they
+are. Bits 31:8 do not change in a metal revision, and the table gives the
+value of revision A0.
 
 Requests that meet
 ------------------

@@ -155,12 +155,21 @@ module ecc_regs
     end
   end
 
+  // revision field, held in tie cells for metal-only changes
+  logic [7:0] revision;
+
+  metal_revision #(
+    .VALUE (BLOCK_ID[7:0])
+  ) u_revision (
+    .revision (revision)
+  );
+
   // read data
   logic [31:0] read_value;
 
   always_comb begin
     case (word)
-      WORD_ID: read_value = BLOCK_ID;
+      WORD_ID: read_value = {BLOCK_ID[31:8], revision};
       WORD_CTRL: read_value = {29'd0, ctrl_max_level, ctrl_enable};
       WORD_IRQ_STATUS: read_value = {29'd0, irq_status};
       WORD_IRQ_ENABLE: read_value = {29'd0, irq_enable};

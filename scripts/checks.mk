@@ -65,7 +65,8 @@ scan-shift-final: $(FINAL_LAYOUT_DIR)/final.def $(CELL_MODELS)
 RTL_BENCHES := schedule cutoff hazard
 RTL_BENCH_DIR := $(CHECKS_DIR)/rtl_bench
 CLOCK_GATE_MODEL := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-RTL_BENCH_SOURCES := -v $(CLOCK_GATE_MODEL) $(RTL_FILES) $(MACRO_MODELS) \
+TIE_CELL_MODEL := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
+RTL_BENCH_SOURCES := -v $(CLOCK_GATE_MODEL) -v $(TIE_CELL_MODEL) $(RTL_FILES) $(MACRO_MODELS) \
   model/puttyroot_model_pkg.sv tb/puttyroot_tb.sv
 
 .PHONY: rtl-bench $(addsuffix -bench,$(RTL_BENCHES))
