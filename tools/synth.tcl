@@ -22,10 +22,12 @@ foreach lef $::env(MACRO_LEFS) {
 # Bar cells
 # DFFHQx4 has no scan twin, and scan flops and clock gates are placed by the
 # flow itself. RVT cells stay barred until the leakage recovery, apart from
-# the clock gate that the wrapper in the RTL names (see the Makefile).
+# the clock gate and the revision ties that wrappers in the RTL name (see the
+# Makefile).
 set_dont_use [concat $::env(DONT_USE_CELLS) {*_ASAP7_75t_R}]
 unset_dont_use $::env(CLOCK_GATE_CELL)
 unset_dont_use $::env(WRAPPER_CLOCK_GATE)
+unset_dont_use $::env(REVISION_TIE_CELLS)
 set_tie_cells -per_port -low [list $::env(TIE_LO_CELL) L] -high [list $::env(TIE_HI_CELL) H]
 
 # Read design
@@ -43,6 +45,18 @@ set_design_rules -same_polarity
 if {$::env(SYNTH_BY_UNIT)} {
   set_keep_hierarchy -all
 }
+
+# Keep the revision ties
+# Half of them have open outputs, and the other half drive constants, so
+# without dont_touch the first would be removed and the second folded into
+# the ID read. The nets keep the read logic fed by the cells, so a metal
+# revision changes the value read. Kept units name them by path.
+set revision_cells $::env(REVISION_CELLS)
+if {$::env(SYNTH_BY_UNIT)} {
+  set revision_cells [string map {. /} $revision_cells]
+}
+set_dont_touch [get_cells $revision_cells]
+set_dont_touch [get_nets $revision_cells]
 
 # Gate register banks
 set_clock_gating -cells $::env(CLOCK_GATE_CELL) -min_bits $::env(CLOCK_GATE_MIN_BITS)
