@@ -51,6 +51,16 @@ export CLOCK_GATE_CELL := ICGx1_ASAP7_75t_L
 # hold buffers from 819 to 1,377, so the swaps stand; the trees are built
 # and timed with them, and sign-off passes clock slew and skew.
 export WRAPPER_CLOCK_GATE := ICGx1_ASAP7_75t_R
+# The revision field (rtl/metal_revision.sv) gives each bit of the ID
+# register's revision a tie-high and a tie-low cell, with the bit's net on
+# one and the other output open, so that a metal-only revision can move the
+# net across. They are RVT, because the kit's simulation models name only
+# RVT cells, and each leaks about 1 pW. Synthesis takes these masters off
+# its list, as for the clock gate, and keeps the cells under REVISION_CELLS
+# and their nets with dont_touch. Without it the cells with open outputs are
+# removed and the bits become constants in the read logic.
+export REVISION_TIE_CELLS := TIEHIx1_ASAP7_75t_R TIELOx1_ASAP7_75t_R
+export REVISION_CELLS := u_ecc_regs.u_revision.*
 export CLOCK_GATE_MIN_BITS := 8
 export TIE_LO_CELL := TIELOx1_ASAP7_75t_L
 export TIE_HI_CELL := TIEHIx1_ASAP7_75t_L
@@ -111,7 +121,7 @@ $(LAYOUT_DIR)/floorplan.odb: $(SYNTH_DIR)/synth.v $(call stamps,$(FUNC_SDC) $(FL
 place: $(LAYOUT_DIR)/place.def
 
 $(LAYOUT_DIR)/place.def: $(LAYOUT_DIR)/floorplan.odb $(call stamps,$(FLOW_COMMON) \
-    flow/place.tcl flow/scan_stitch.tcl flow/pins.tcl flow/report.tcl flow/checks.tcl)
+    flow/place.tcl flow/scan_stitch.tcl flow/pins.tcl flow/spares.tcl scripts/spare_plan.py flow/report.tcl flow/checks.tcl)
 	$(PNR) flow/place.tcl 2>&1 | tee $(LAYOUT_DIR)/place.log
 
 cts: $(LAYOUT_DIR)/cts.odb
@@ -232,6 +242,9 @@ signoff:
 	$(MAKE) hold-report HOLD_REPORT_DB=$(ECO_LAYOUT_DIR)/final.odb \
 	  HOLD_REPORT_LOGS="$(HOLD_REPORT_LOGS) $(ECO_LAYOUT_DIR)/leakage_recovery.log" \
 	  || echo "hold-buffer report of the ECO" >> $(SIGNOFF_FAILURES)
+	$(MAKE) spare-report || echo "spare-cell report of $(TOP)" >> $(SIGNOFF_FAILURES)
+	$(MAKE) spare-report SPARE_REPORT_DB=$(ECO_LAYOUT_DIR)/final.odb \
+	  || echo "spare-cell report of the ECO" >> $(SIGNOFF_FAILURES)
 	@if [ -s $(SIGNOFF_FAILURES) ]; then \
 	  echo "signoff: FAIL in $$(wc -l < $(SIGNOFF_FAILURES)) steps:"; sed 's/^/  /' $(SIGNOFF_FAILURES); exit 1; \
 	fi
@@ -255,5 +268,6 @@ include scripts/eco.mk
 include scripts/views.mk
 include scripts/maps.mk
 include scripts/hold.mk
+include scripts/spare.mk
 
 .DELETE_ON_ERROR:

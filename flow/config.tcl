@@ -43,6 +43,24 @@ set place_routing_target 0.9
 set scan_chains 8
 set lockup_cell DLLx1_ASAP7_75t_L
 
+# Spare cells
+# LVT, as synthesis maps the logic, and one tie-low cell a cluster. Control
+# clusters reach every register of the control units within spare_reach um
+# (Manhattan), the report allows spare_reach_limit after legalization, and
+# datapath clusters stand on a coarser pitch elsewhere, outside the Chien
+# array and the SRAM channels.
+set spare_flavour L
+set spare_tie TIELOx1
+set spare_control_cells {INVx2 INVx2 NAND2x1 NAND2x1 NOR2x1 NOR2x1 AND2x2 AOI21x1 OAI21x1 AOI22x1 AO22x1 XOR2x1 BUFx8 SDFHx1 SDFHx1 TIEHIx1}
+set spare_datapath_cells {INVx2 NAND2x1 NOR2x1 AO22x1 XOR2x1 BUFx8 SDFHx1 TIEHIx1}
+set spare_control_units {u_frame_sequencer u_ecc_regs u_axil_slave}
+set spare_bit_units {u_corrector u_rs_decoder}
+set spare_control_bits 16
+set spare_array_unit u_chien_search
+set spare_reach 10
+set spare_reach_limit 15
+set spare_datapath_pitch 28
+
 # Clock tree
 set clock_max_slew 60
 set clock_build_slew 50

@@ -6,6 +6,10 @@ source flow/config.tcl
 # Read netlist
 read_verilog $::env(SYNTH_NETLIST)
 link_design $::env(TOP)
+
+# Keep the revision ties, also those whose outputs are open
+set_dont_touch [get_cells $::env(REVISION_CELLS)]
+puts "revision: [llength [get_cells $::env(REVISION_CELLS)]] tie cells under dont_touch"
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 

@@ -35,7 +35,9 @@ puts "leakage recovery: [dict size $clock_cells] clock tree cells stay as they a
 
 # Collect the cells that may change threshold voltage
 # Lockup latches, clock gates, taps and fill are left out, and so is any
-# cell without a footprint twin in the RVT library.
+# cell without a footprint twin in the RVT library. Spares and the revision
+# ties are dont_touch and keep the threshold voltage that a metal change
+# will find.
 set db [ord::get_db]
 set candidates {}
 set original {}
@@ -45,7 +47,7 @@ foreach inst [$block getInsts] {
   if {[$master isBlock] || [$master getType] ne "CORE" || [dict exists $clock_cells $name]} {
     continue
   }
-  if {[physical $master] || [regexp {^(ICG|DLL|DHL)} [$master getName]]} {
+  if {[physical $master] || [regexp {^(ICG|DLL|DHL)} [$master getName]] || [$inst isDoNotTouch]} {
     continue
   }
   dict set original $name [$master getName]

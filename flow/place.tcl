@@ -33,6 +33,33 @@ global_placement -timing_driven -routability_driven -routability_target_rc_metri
   -density $place_density
 write_db $::env(LAYOUT_DIR)/global_place.odb
 
+# Add the spare cells
+source flow/spares.tcl
+
+# Pair the revision ties
+# The open cell of each pair has no pin to pull it, so it is put beside the
+# cell that drives the bit before legalization, and a metal revision then
+# moves the bit between neighbours.
+set revision_pairs {}
+foreach inst [$block getInsts] {
+  if {![string match $::env(REVISION_CELLS) [$inst getName]] || ![string match *.u_low [$inst getName]]} {
+    continue
+  }
+  set low $inst
+  set high [$block findInst "[string range [$low getName] 0 end-3]high"]
+  set low_net [[$low getFirstOutput] getNet]
+  if {$low_net ne "NULL" && [llength [$low_net getITerms]] > 1} {
+    set driver $low
+    set open $high
+  } else {
+    set driver $high
+    set open $low
+  }
+  lassign [$driver getLocation] x y
+  $open setLocation [expr {$x + [[$driver getMaster] getWidth]}] $y
+  lappend revision_pairs [list $driver $open]
+}
+
 # Repair and legalize
 estimate_parasitics -placement
 buffer_ports
@@ -40,6 +67,28 @@ repair_design
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+
+# Fix the spares where they were legalized
+set channel [open $::env(LAYOUT_DIR)/spares/placed.tsv w]
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+    lassign [$inst getLocation] x y
+    puts $channel [join [list [$inst getName] [[$inst getMaster] getName] $x $y [$inst getOrient]] \t]
+  }
+}
+close $channel
+
+# Fix the revision pairs and report their spacing
+foreach pair $revision_pairs {
+  lassign $pair driver open
+  lassign [$driver getLocation] driver_x driver_y
+  lassign [$open getLocation] open_x open_y
+  set apart [expr {double(abs($open_x - $driver_x) + abs($open_y - $driver_y)) / [$block getDefUnits]}]
+  puts [format "revision: %s drives the bit, %s is open, %.3f um apart" [$driver getName] [$open getName] $apart]
+  $driver setPlacementStatus FIRM
+  $open setPlacementStatus FIRM
+}
 
 # Report and check
 set stage place

@@ -44,7 +44,7 @@ puts "scan: $opened clock gates moved onto scan_en"
 # Remove tie cells left without loads
 set removed 0
 foreach inst [$block getInsts] {
-  if {![string match TIE* [[$inst getMaster] getName]]} {
+  if {![string match TIE* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
     continue
   }
   set net [[$inst getFirstOutput] getNet]

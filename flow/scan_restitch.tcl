@@ -220,12 +220,14 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 }
 
 # Take out buffers and inverters that drove only a scan input and now drive nothing
+# Spares are dont_touch and stay.
 set swept 1
 while {$swept} {
   set swept 0
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {!([string match BUF* $master] || [string match INV* $master]) || [regexp {^(clk|clock)} [$inst getName]]} {
+    if {!([string match BUF* $master] || [string match INV* $master]) || [regexp {^(clk|clock)} [$inst getName]]
+        || [$inst isDoNotTouch]} {
       continue
     }
     set output [[$inst getFirstOutput] getNet]

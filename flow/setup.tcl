@@ -20,6 +20,7 @@ foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
 proc bar_cells {} {
   set_dont_use [concat $::env(DONT_USE_CELLS) {*_ASAP7_75t_R}]
   unset_dont_use $::env(WRAPPER_CLOCK_GATE)
+  unset_dont_use $::env(REVISION_TIE_CELLS)
 }
 
 # Read an SDC and stop if any of its names matches nothing.

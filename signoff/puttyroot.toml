@@ -122,3 +122,11 @@ needs = [
   "build/puttyroot/layout/cts.odb", "build/puttyroot/layout/route.odb",
   "build/puttyroot/layout/eco.odb", "build/puttyroot/layout/final.def"
 ]
+
+# The spare-cell report must fail on a spare taken into use without a record
+[[fault]]
+name = "spare_used"
+build = "make spare-fault"
+command = "make spare-report"
+says = "spare report: FAIL"
+needs = ["build/puttyroot/layout/final.odb", "build/puttyroot/layout/spares/placed.tsv"]
