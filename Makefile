@@ -204,7 +204,8 @@ slack-report: $(SLACK_REPORT_DB)
 # Layout picture
 picture: $(LAYOUT_DIR)/final.def flow/picture.tcl
 	PICTURE=$(LAYOUT_DIR)/layout_full.png QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl
-	convert $(LAYOUT_DIR)/layout_full.png -resize 640x -colors 32 png8:$(LAYOUT_DIR)/layout.png
+	convert $(LAYOUT_DIR)/layout_full.png -draw "$$(cat $(LAYOUT_DIR)/layout_full.png.draw)" -resize 640x -colors 32 \
+	  png8:$(LAYOUT_DIR)/layout.png
 	@echo "picture: wrote $(LAYOUT_DIR)/layout.png, $$(stat -c %s $(LAYOUT_DIR)/layout.png) bytes"
 
 # Sign-off

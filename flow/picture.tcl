@@ -23,5 +23,30 @@ foreach layer {V3 M4 V4 M5 V5 M6 V6 M7} {
 # Draw at full size
 # The cells are drawn only where they span a few pixels, so the picture is
 # drawn large and scaled down afterwards.
-save_image -width 1600 {*}$options $::env(PICTURE)
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set die [$block getDieArea]
+set width 1600
+set scale [expr {double($width) / [$die dx]}]
+save_image -width $width -area [list [expr {[$die xMin] / double($dbu)}] [expr {[$die yMin] / double($dbu)}] \
+  [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]] {*}$options $::env(PICTURE)
 puts "picture: wrote $::env(PICTURE)"
+
+# Mark the spare cells and revision ties
+# The viewer highlights nothing without a window, so each cell becomes a
+# magenta box for the picture target to draw, at least three pixels wide.
+set channel [open $::env(PICTURE).draw w]
+puts $channel "fill magenta"
+set marked 0
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]] && ![string match u_ecc_regs.u_revision.* [$inst getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x0 [expr {int(([$box xMin] - [$die xMin]) * $scale)}]
+  set y0 [expr {int(([$die yMax] - [$box yMax]) * $scale)}]
+  puts $channel "rectangle $x0,$y0 [expr {max($x0 + 2, int(([$box xMax] - [$die xMin]) * $scale))}],[expr {max($y0 + 2, int(([$die yMax] - [$box yMin]) * $scale))}]"
+  incr marked
+}
+close $channel
+puts "picture: $marked spare and revision cells marked"
