@@ -4,6 +4,11 @@
 # Cells, taps and macros fill 48% of the core at the floorplan.
 set core_utilization 48.0
 set core_aspect 1.6
+# The outline is held at release 1.3's core (die 207.684 x 129.600 um), since
+# the chip's floorplan reserves it for every revision. The floorplan sizes
+# the core from the utilization when this is empty, and stops if the held
+# core misses 48% by more than 0.05 points.
+set core_size {203.364 125.280}
 set core_margin 2.16
 set site_name asap7sc7p5t
 set syndrome_column_at 0.20

@@ -70,7 +70,7 @@ set ram_height [expr {double([[[lindex $syndrome_rams 0] getMaster] getHeight]) 
 # A and B back to back with pins outward, each pin edge on its own channel.
 proc lay_out_core {core_area} {
   global block dbu site_name site_width row_height core_aspect core_margin syndrome_column_at syndrome_gap
-  global channel_width macro_halo tap_cell tap_distance data_banks syndrome_rams
+  global channel_width macro_halo tap_cell tap_distance data_banks syndrome_rams core_size
   global bank_width bank_height ram_width ram_height core_width core_height rows column_x
 
   foreach inst [$block getInsts] {
@@ -84,6 +84,11 @@ proc lay_out_core {core_area} {
   set rows [expr {int(round(sqrt($core_area / $core_aspect) / $row_height / 8.0)) * 8}]
   set core_height [expr {$rows * $row_height}]
   set sites [expr {int(round($core_area / $core_height / $site_width))}]
+  if {[llength $core_size]} {
+    set rows [expr {int(round([lindex $core_size 1] / $row_height))}]
+    set core_height [expr {$rows * $row_height}]
+    set sites [expr {int(round([lindex $core_size 0] / $site_width))}]
+  }
   set core_width [expr {$sites * $site_width}]
   set die_width [expr {$core_width + 2 * $core_margin}]
   set die_height [expr {$core_height + 2 * $core_margin}]
