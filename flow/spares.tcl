@@ -34,7 +34,7 @@ close $registers
 # Plan the clusters
 puts [exec python3 scripts/spare_plan.py --dir $plan_dir \
   --control-units {*}$spare_control_units --bit-units {*}$spare_bit_units --bits $spare_control_bits \
-  --array-unit $spare_array_unit --reach $spare_reach --limit $spare_reach_limit --pitch $spare_datapath_pitch \
+  --array-unit $spare_array_unit --reach $spare_reach --pitch $spare_datapath_pitch \
   --keepout $channel_width]
 
 # Create each cluster at its site

@@ -375,7 +375,11 @@ def check_chains(design, lefs, report):
             net = net_of.get((other, "CLK" if pin == "GCLK" else "A"))
         return None
 
-    flops = {name for name, item in components.items() if item["master"].startswith("SDFH")}
+    # Spare flops stay off the chains until a metal change uses one
+    flops = {name for name, item in components.items()
+             if item["master"].startswith("SDFH") and not name.startswith("spare_")}
+    spares = sum(1 for name, item in components.items()
+                 if item["master"].startswith("SDFH") and name.startswith("spare_"))
     visited = set()
     lengths = []
     problems = []
@@ -414,7 +418,8 @@ def check_chains(design, lefs, report):
         lengths.append(length)
     missing = flops - visited
     report.check(not problems and not missing,
-                 f"chains: {CHAINS} chains of {min(lengths)} to {max(lengths)} flops, {len(missing)} flops on none"
+                 f"chains: {CHAINS} chains of {min(lengths)} to {max(lengths)} flops, {len(missing)} flops on none, "
+                 f"{spares} spare flops left off"
                  + (f" ({'; '.join(problems[:3])})" if problems else ""))
     report.check(max(lengths) - min(lengths) <= max(1, 0.02 * max(lengths)), "chains: lengths balanced within 2%")
 

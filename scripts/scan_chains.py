@@ -322,10 +322,14 @@ def main():
         return 1
     netlist.index_pins()
     masters = Counter(master for master, _ in netlist.instances.values())
-    scan_flops = {name for name, (master, _) in netlist.instances.items() if SCAN_FLOP.match(master)}
+    # Spare flops stay off the chains until a metal change uses one
+    spare_flops = {name for name, (master, _) in netlist.instances.items()
+                   if SCAN_FLOP.match(master) and name.startswith("spare_")}
+    scan_flops = {name for name, (master, _) in netlist.instances.items()
+                  if SCAN_FLOP.match(master)} - spare_flops
     plain_flops = [name for name, (master, _) in netlist.instances.items() if PLAIN_FLOP.match(master)]
     print(f"scan_chains: {len(netlist.instances)} instances, {len(scan_flops)} scan flops, "
-          f"{len(plain_flops)} flops without scan", flush=True)
+          f"{len(plain_flops)} flops without scan, {len(spare_flops)} spare flops left off the chains", flush=True)
 
     # Trace every chain
     failed = bool(plain_flops) or not scan_flops

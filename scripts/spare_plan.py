@@ -83,7 +83,6 @@ def main():
     parser.add_argument("--bits", type=int, required=True)
     parser.add_argument("--array-unit", required=True)
     parser.add_argument("--reach", type=float, required=True)
-    parser.add_argument("--limit", type=float, required=True)
     parser.add_argument("--pitch", type=float, required=True)
     parser.add_argument("--keepout", type=float, required=True)
     args = parser.parse_args()
@@ -113,6 +112,8 @@ def main():
     columns, rows = array.shape
     site_column = np.clip(((site_x - core[0]) / BIN).astype(int), 0, columns - 1)
     site_row = np.clip(((site_y - core[1]) / BIN).astype(int), 0, rows - 1)
+    # A register that no other site reaches may take a site in the array
+    near_x, near_y = site_x[allowed], site_y[allowed]
     allowed &= ~array[site_column, site_row]
     site_x, site_y = site_x[allowed], site_y[allowed]
     print(f"spare plan: {len(site_x)} sites allowed, {int(array.sum())} bins of {args.array_unit} left out")
@@ -122,26 +123,25 @@ def main():
     points = np.array([(x, y) for name, x, y in registers if name in control])
     uncovered = np.ones(len(points), bool)
     clusters = []
-    widest = 0.0
     while uncovered.any():
         left = points[uncovered]
         reach = (np.abs(site_x[:, None] - left[None, :, 0]) + np.abs(site_y[:, None] - left[None, :, 1])) <= args.reach
         gain = reach.sum(axis=1)
         best = int(np.argmax(gain))
-        radius = args.reach
+        x, y = site_x[best], site_y[best]
         if gain[best] == 0:
-            # A register beside a keep-out gets the nearest allowed site, within the limit
-            near = np.abs(site_x - left[0, 0]) + np.abs(site_y - left[0, 1])
-            best = int(np.argmin(near))
-            radius = near[best]
-            if radius > args.limit:
-                fail(f"control register at {left[0, 0]:.1f} {left[0, 1]:.1f} lies {radius:.1f} um from the nearest allowed site")
-            print(f"spare plan: a control register at {left[0, 0]:.1f} {left[0, 1]:.1f} is {radius:.1f} um from the nearest allowed site")
-        widest = max(widest, radius)
-        clusters.append(("control", site_x[best], site_y[best]))
-        distance = np.abs(points[:, 0] - site_x[best]) + np.abs(points[:, 1] - site_y[best])
-        uncovered &= distance > radius
-    print(f"spare plan: {len(clusters)} control clusters reach every control register within {widest:.1f} um")
+            # Registers that no allowed site reaches may take a site in the array's bins
+            reach = (np.abs(near_x[:, None] - left[None, :, 0]) + np.abs(near_y[:, None] - left[None, :, 1])) <= args.reach
+            gain = reach.sum(axis=1)
+            best = int(np.argmax(gain))
+            x, y = near_x[best], near_y[best]
+            if gain[best] == 0:
+                fail(f"control register at {left[0, 0]:.1f} {left[0, 1]:.1f} lies beyond {args.reach} um of every site")
+            print(f"spare plan: a cluster at {x:.1f} {y:.1f} in the array's bins reaches {int(gain[best])} control registers")
+        clusters.append(("control", x, y))
+        distance = np.abs(points[:, 0] - x) + np.abs(points[:, 1] - y)
+        uncovered &= distance > args.reach
+    print(f"spare plan: {len(clusters)} control clusters reach every control register within {args.reach} um")
 
     # Spread the datapath clusters
     # A coarse grid over the rest, skipping points near a cluster already placed.
