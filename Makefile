@@ -246,6 +246,7 @@ signoff:
 	$(MAKE) spare-report || echo "spare-cell report of $(TOP)" >> $(SIGNOFF_FAILURES)
 	$(MAKE) spare-report SPARE_REPORT_DB=$(ECO_LAYOUT_DIR)/final.odb \
 	  || echo "spare-cell report of the ECO" >> $(SIGNOFF_FAILURES)
+	$(MAKE) tapeout-check || echo "tape-out database of revision $(TAPEOUT_REVISION)" >> $(SIGNOFF_FAILURES)
 	@if [ -s $(SIGNOFF_FAILURES) ]; then \
 	  echo "signoff: FAIL in $$(wc -l < $(SIGNOFF_FAILURES)) steps:"; sed 's/^/  /' $(SIGNOFF_FAILURES); exit 1; \
 	fi
@@ -270,5 +271,6 @@ include scripts/views.mk
 include scripts/maps.mk
 include scripts/hold.mk
 include scripts/spare.mk
+include scripts/tapeout.mk
 
 .DELETE_ON_ERROR:

@@ -100,3 +100,17 @@ needs = [
   "build/puttyroot_eco/layout/final.def", "build/puttyroot_eco/layout/final.odb",
   "build/puttyroot_eco/layout/final.v"
 ]
+
+# The tape-out check must fail on a build whose DEF differs from revision A0
+[[fault]]
+name = "tapeout_drift"
+build = "python3 tests/faults/tapeout_drift.py"
+command = "make tapeout-check"
+says = "tapeout: FAIL, this build differs from revision A0"
+needs = [
+  "build/puttyroot/layout/floorplan.odb", "build/puttyroot/layout/place.def",
+  "build/puttyroot/layout/cts.odb", "build/puttyroot/layout/route.odb",
+  "build/puttyroot/layout/eco.odb", "build/puttyroot/layout/final.def",
+  "build/puttyroot_eco/layout/final.def", "build/puttyroot_eco/layout/final.odb",
+  "build/puttyroot_eco/layout/final.v"
+]
