@@ -144,17 +144,27 @@ def main():
     print(f"spare plan: {len(clusters)} control clusters reach every control register within {args.reach} um")
 
     # Spread the datapath clusters
-    # A coarse grid over the rest, skipping points near a cluster already placed.
+    # A coarse grid over the rest, skipping points near a cluster already
+    # placed. Datapath clusters stand only in bins that hold registers: a
+    # change uses spares beside the registers it touches, and the bins
+    # without any are the insides of the Chien array's trees, where its
+    # hot tiles lie.
+    held = np.zeros((columns, rows))
+    for name, x, y in registers:
+        held[min(columns - 1, max(0, int((x - core[0]) / BIN))), min(rows - 1, max(0, int((y - core[1]) / BIN)))] += 1
+    with_registers = held[np.clip(((site_x - core[0]) / BIN).astype(int), 0, columns - 1),
+                          np.clip(((site_y - core[1]) / BIN).astype(int), 0, rows - 1)] > 0
+    data_x, data_y = site_x[with_registers], site_y[with_registers]
     for x in np.arange(core[0] + args.pitch / 2, core[2], args.pitch):
         for y in np.arange(core[1] + args.pitch / 2, core[3], args.pitch):
-            near = np.abs(site_x - x) + np.abs(site_y - y)
+            near = np.abs(data_x - x) + np.abs(data_y - y)
             best = int(np.argmin(near))
             if near[best] > args.pitch / 4:
                 continue
-            taken = [abs(cx - site_x[best]) + abs(cy - site_y[best]) for kind, cx, cy in clusters]
+            taken = [abs(cx - data_x[best]) + abs(cy - data_y[best]) for kind, cx, cy in clusters]
             if min(taken) < args.pitch / 2:
                 continue
-            clusters.append(("datapath", site_x[best], site_y[best]))
+            clusters.append(("datapath", data_x[best], data_y[best]))
     print(f"spare plan: {sum(kind == 'datapath' for kind, x, y in clusters)} datapath clusters on a {args.pitch} um pitch")
 
     # Write the clusters
