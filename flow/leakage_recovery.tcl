@@ -221,10 +221,20 @@ proc revert_failing {swapped} {
         }
       }
     }
-    if {![dict size $found]} {
-      if {$failing} {
-        error "leakage recovery: a path fails with no swapped cell on it"
+    # A batch can fail a path on which none of its cells stands, through the
+    # slew of a driver two nets away. The whole batch then goes back.
+    if {![dict size $found] && $failing} {
+      foreach name [dict keys $swapped] {
+        if {![dict exists $reverted $name]} {
+          dict set found $name 1
+        }
       }
+      if {![dict size $found]} {
+        error "leakage recovery: a path fails with no swapped cell left to revert"
+      }
+      puts "leakage recovery: a failing path holds no swapped cell, so the batch's [dict size $found] remaining swaps go back"
+    }
+    if {![dict size $found]} {
       return [dict keys $reverted]
     }
     restore [lsort [dict keys $found]]
