@@ -1,19 +1,19 @@
 name,figure,value
 puttyroot,bench_latency_cycles,1770
 puttyroot,bench_throughput_mbyte_s,3805.8
-puttyroot,cell_area_um2,9378.44
+puttyroot,cell_area_um2,9437.59
 puttyroot,core_area_um2,25477.4
 puttyroot,die_area_um2,26915.8
 puttyroot,die_aspect,1.6025
 puttyroot,excepted_endpoints,0
 puttyroot,exceptions,2
-puttyroot,hold_slack_ns,0.003244
+puttyroot,hold_slack_ns,0.002304
 puttyroot,period_ns,0.909
-puttyroot,power_mw,44.6793
-puttyroot,setup_slack_ns,0.075464
-puttyroot,synth_cells,56498
+puttyroot,power_mw,44.5608
+puttyroot,setup_slack_ns,0.065114
+puttyroot,synth_cells,56593
 puttyroot,timed_endpoints,30190
-puttyroot,wire_length_um,441058
+puttyroot,wire_length_um,428238
 puttyroot_eco,bench_latency_cycles,1770
 puttyroot_eco,bench_throughput_mbyte_s,3805.8
 puttyroot_eco,cell_area_um2,9378.44

@@ -64,11 +64,11 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "log
 layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V0", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8", "V9"]
 reason = "Only threshold voltages change, by a swap between footprint twins, so ports, pin shapes and order, outline, placement, the clock tree and every wire stay. A swap counts as a resize, which logic allows. netlist and base_layers are left out, because each swap changes a cell's master and its implant layers."
 
-# Leakage at TT must not rise above the frozen design's figure, 0.862 mW
-# (0.8616) in its whole sign-off run signoff-08.
+# Leakage at TT must not rise above the frozen design's figure, 0.859 mW
+# (0.8589) in its whole sign-off run signoff-10 of revision A0.
 [[goal]]
 figure = "leakage_power_mw"
-max = 0.862
+max = 0.859
 
 # Hand-off views, committed and compared with the ones just built
 [[rebuilt]]

@@ -15,7 +15,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  126.576 0 126.6 0.084 ;
+        RECT  129.6 0 129.624 0.084 ;
     END
   END axil_clk
   PIN axil_rst_n
@@ -23,7 +23,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  123.696 0 123.72 0.084 ;
+        RECT  128.304 0 128.328 0.084 ;
     END
   END axil_rst_n
   PIN clk
@@ -31,7 +31,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  108.144 0 108.168 0.084 ;
+        RECT  103.824 0 103.848 0.084 ;
     END
   END clk
   PIN irq
@@ -39,7 +39,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  124.56 0 124.584 0.084 ;
+        RECT  129.888 0 129.912 0.084 ;
     END
   END irq
   PIN m_axis_tdata[0]
@@ -47,7 +47,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  207.6 77.328 207.684 77.352 ;
+        RECT  207.6 76.176 207.684 76.2 ;
     END
   END m_axis_tdata[0]
   PIN m_axis_tdata[10]
@@ -55,7 +55,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  207.6 76.752 207.684 76.776 ;
+        RECT  207.6 73.728 207.684 73.752 ;
     END
   END m_axis_tdata[10]
   PIN m_axis_tdata[11]
@@ -63,7 +63,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  207.6 76.464 207.684 76.488 ;
+        RECT  207.6 74.016 207.684 74.04 ;
     END
   END m_axis_tdata[11]
   PIN m_axis_tdata[12]
@@ -71,7 +71,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  207.6 76.608 207.684 76.632 ;
+        RECT  207.6 73.584 207.684 73.608 ;
     END
   END m_axis_tdata[12]
   PIN m_axis_tdata[13]
@@ -79,7 +79,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  207.6 78.048 207.684 78.072 ;
+        RECT  207.6 73.296 207.684 73.32 ;
     END
   END m_axis_tdata[13]
   PIN m_axis_tdata[14]
@@ -87,7 +87,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  207.6 77.904 207.684 77.928 ;
+        RECT  207.6 74.592 207.684 74.616 ;
     END
   END m_axis_tdata[14]
   PIN m_axis_tdata[15]
@@ -95,7 +95,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  207.6 78.624 207.684 78.648 ;
+        RECT  207.6 75.888 207.684 75.912 ;
     END
   END m_axis_tdata[15]
   PIN m_axis_tdata[16]
@@ -103,7 +103,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  207.6 75.312 207.684 75.336 ;
+        RECT  207.6 78.336 207.684 78.36 ;
     END
   END m_axis_tdata[16]
   PIN m_axis_tdata[17]
@@ -111,7 +111,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  207.6 75.6 207.684 75.624 ;
+        RECT  207.6 77.184 207.684 77.208 ;
     END
   END m_axis_tdata[17]
   PIN m_axis_tdata[18]
@@ -119,7 +119,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  207.6 74.592 207.684 74.616 ;
+        RECT  207.6 77.328 207.684 77.352 ;
     END
   END m_axis_tdata[18]
   PIN m_axis_tdata[19]
@@ -127,7 +127,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  207.6 74.88 207.684 74.904 ;
+        RECT  207.6 78.192 207.684 78.216 ;
     END
   END m_axis_tdata[19]
   PIN m_axis_tdata[1]
@@ -135,7 +135,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  207.6 75.888 207.684 75.912 ;
+        RECT  207.6 75.312 207.684 75.336 ;
     END
   END m_axis_tdata[1]
   PIN m_axis_tdata[20]
@@ -143,7 +143,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  207.6 74.736 207.684 74.76 ;
+        RECT  207.6 77.04 207.684 77.064 ;
     END
   END m_axis_tdata[20]
   PIN m_axis_tdata[21]
@@ -151,7 +151,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  207.6 76.032 207.684 76.056 ;
+        RECT  207.6 79.056 207.684 79.08 ;
     END
   END m_axis_tdata[21]
   PIN m_axis_tdata[22]
@@ -159,7 +159,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  207.6 76.32 207.684 76.344 ;
+        RECT  207.6 78.768 207.684 78.792 ;
     END
   END m_axis_tdata[22]
   PIN m_axis_tdata[23]
@@ -167,7 +167,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  207.6 75.168 207.684 75.192 ;
+        RECT  207.6 79.2 207.684 79.224 ;
     END
   END m_axis_tdata[23]
   PIN m_axis_tdata[24]
@@ -175,7 +175,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  207.6 75.744 207.684 75.768 ;
+        RECT  207.6 75.6 207.684 75.624 ;
     END
   END m_axis_tdata[24]
   PIN m_axis_tdata[25]
@@ -183,7 +183,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  207.6 77.04 207.684 77.064 ;
+        RECT  207.6 77.76 207.684 77.784 ;
     END
   END m_axis_tdata[25]
   PIN m_axis_tdata[26]
@@ -191,7 +191,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  207.6 76.896 207.684 76.92 ;
+        RECT  207.6 76.608 207.684 76.632 ;
     END
   END m_axis_tdata[26]
   PIN m_axis_tdata[27]
@@ -199,7 +199,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  207.6 75.456 207.684 75.48 ;
+        RECT  207.6 77.616 207.684 77.64 ;
     END
   END m_axis_tdata[27]
   PIN m_axis_tdata[28]
@@ -207,7 +207,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  207.6 77.76 207.684 77.784 ;
+        RECT  207.6 75.744 207.684 75.768 ;
     END
   END m_axis_tdata[28]
   PIN m_axis_tdata[29]
@@ -215,7 +215,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  207.6 78.48 207.684 78.504 ;
+        RECT  207.6 77.472 207.684 77.496 ;
     END
   END m_axis_tdata[29]
   PIN m_axis_tdata[2]
@@ -223,7 +223,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  207.6 75.024 207.684 75.048 ;
+        RECT  207.6 76.032 207.684 76.056 ;
     END
   END m_axis_tdata[2]
   PIN m_axis_tdata[30]
@@ -231,7 +231,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  207.6 76.176 207.684 76.2 ;
+        RECT  207.6 77.904 207.684 77.928 ;
     END
   END m_axis_tdata[30]
   PIN m_axis_tdata[31]
@@ -239,7 +239,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  207.6 77.184 207.684 77.208 ;
+        RECT  207.6 76.752 207.684 76.776 ;
     END
   END m_axis_tdata[31]
   PIN m_axis_tdata[32]
@@ -247,7 +247,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  207.6 79.344 207.684 79.368 ;
+        RECT  207.6 80.784 207.684 80.808 ;
     END
   END m_axis_tdata[32]
   PIN m_axis_tdata[33]
@@ -255,7 +255,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  207.6 80.208 207.684 80.232 ;
+        RECT  207.6 80.352 207.684 80.376 ;
     END
   END m_axis_tdata[33]
   PIN m_axis_tdata[34]
@@ -263,7 +263,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  207.6 80.496 207.684 80.52 ;
+        RECT  207.6 80.208 207.684 80.232 ;
     END
   END m_axis_tdata[34]
   PIN m_axis_tdata[35]
@@ -271,7 +271,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  207.6 79.488 207.684 79.512 ;
+        RECT  207.6 81.36 207.684 81.384 ;
     END
   END m_axis_tdata[35]
   PIN m_axis_tdata[36]
@@ -279,7 +279,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  207.6 80.928 207.684 80.952 ;
+        RECT  207.6 81.072 207.684 81.096 ;
     END
   END m_axis_tdata[36]
   PIN m_axis_tdata[37]
@@ -287,7 +287,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  207.6 79.776 207.684 79.8 ;
+        RECT  207.6 80.496 207.684 80.52 ;
     END
   END m_axis_tdata[37]
   PIN m_axis_tdata[38]
@@ -295,7 +295,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  207.6 81.216 207.684 81.24 ;
+        RECT  207.6 81.792 207.684 81.816 ;
     END
   END m_axis_tdata[38]
   PIN m_axis_tdata[39]
@@ -303,7 +303,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  207.6 81.504 207.684 81.528 ;
+        RECT  207.6 82.08 207.684 82.104 ;
     END
   END m_axis_tdata[39]
   PIN m_axis_tdata[3]
@@ -311,7 +311,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  207.6 78.336 207.684 78.36 ;
+        RECT  207.6 75.024 207.684 75.048 ;
     END
   END m_axis_tdata[3]
   PIN m_axis_tdata[40]
@@ -319,7 +319,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  207.6 85.104 207.684 85.128 ;
+        RECT  207.6 83.232 207.684 83.256 ;
     END
   END m_axis_tdata[40]
   PIN m_axis_tdata[41]
@@ -327,7 +327,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  207.6 85.248 207.684 85.272 ;
+        RECT  207.6 83.808 207.684 83.832 ;
     END
   END m_axis_tdata[41]
   PIN m_axis_tdata[42]
@@ -335,7 +335,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  207.6 83.808 207.684 83.832 ;
+        RECT  207.6 83.952 207.684 83.976 ;
     END
   END m_axis_tdata[42]
   PIN m_axis_tdata[43]
@@ -343,7 +343,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  207.6 85.392 207.684 85.416 ;
+        RECT  207.6 83.52 207.684 83.544 ;
     END
   END m_axis_tdata[43]
   PIN m_axis_tdata[44]
@@ -351,7 +351,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  207.6 85.536 207.684 85.56 ;
+        RECT  207.6 83.376 207.684 83.4 ;
     END
   END m_axis_tdata[44]
   PIN m_axis_tdata[45]
@@ -359,7 +359,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  207.6 85.68 207.684 85.704 ;
+        RECT  207.6 83.088 207.684 83.112 ;
     END
   END m_axis_tdata[45]
   PIN m_axis_tdata[46]
@@ -367,7 +367,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  207.6 85.824 207.684 85.848 ;
+        RECT  207.6 84.096 207.684 84.12 ;
     END
   END m_axis_tdata[46]
   PIN m_axis_tdata[47]
@@ -375,7 +375,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  207.6 85.968 207.684 85.992 ;
+        RECT  207.6 84.24 207.684 84.264 ;
     END
   END m_axis_tdata[47]
   PIN m_axis_tdata[48]
@@ -383,7 +383,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  207.6 83.376 207.684 83.4 ;
+        RECT  207.6 88.272 207.684 88.296 ;
     END
   END m_axis_tdata[48]
   PIN m_axis_tdata[49]
@@ -391,7 +391,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  207.6 83.664 207.684 83.688 ;
+        RECT  207.6 88.416 207.684 88.44 ;
     END
   END m_axis_tdata[49]
   PIN m_axis_tdata[4]
@@ -399,7 +399,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  207.6 78.768 207.684 78.792 ;
+        RECT  207.6 74.448 207.684 74.472 ;
     END
   END m_axis_tdata[4]
   PIN m_axis_tdata[50]
@@ -407,7 +407,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  207.6 84.384 207.684 84.408 ;
+        RECT  207.6 87.408 207.684 87.432 ;
     END
   END m_axis_tdata[50]
   PIN m_axis_tdata[51]
@@ -415,7 +415,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  207.6 84.528 207.684 84.552 ;
+        RECT  207.6 88.128 207.684 88.152 ;
     END
   END m_axis_tdata[51]
   PIN m_axis_tdata[52]
@@ -423,7 +423,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  207.6 84.672 207.684 84.696 ;
+        RECT  207.6 88.56 207.684 88.584 ;
     END
   END m_axis_tdata[52]
   PIN m_axis_tdata[53]
@@ -431,7 +431,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  207.6 83.232 207.684 83.256 ;
+        RECT  207.6 87.552 207.684 87.576 ;
     END
   END m_axis_tdata[53]
   PIN m_axis_tdata[54]
@@ -439,7 +439,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  207.6 83.52 207.684 83.544 ;
+        RECT  207.6 87.84 207.684 87.864 ;
     END
   END m_axis_tdata[54]
   PIN m_axis_tdata[55]
@@ -447,7 +447,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  207.6 84.816 207.684 84.84 ;
+        RECT  207.6 87.264 207.684 87.288 ;
     END
   END m_axis_tdata[55]
   PIN m_axis_tdata[56]
@@ -455,7 +455,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  207.6 84.24 207.684 84.264 ;
+        RECT  207.6 82.512 207.684 82.536 ;
     END
   END m_axis_tdata[56]
   PIN m_axis_tdata[57]
@@ -463,7 +463,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  207.6 84.96 207.684 84.984 ;
+        RECT  207.6 82.656 207.684 82.68 ;
     END
   END m_axis_tdata[57]
   PIN m_axis_tdata[58]
@@ -471,7 +471,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  207.6 84.096 207.684 84.12 ;
+        RECT  207.6 83.664 207.684 83.688 ;
     END
   END m_axis_tdata[58]
   PIN m_axis_tdata[59]
@@ -479,7 +479,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  207.6 83.088 207.684 83.112 ;
+        RECT  207.6 84.384 207.684 84.408 ;
     END
   END m_axis_tdata[59]
   PIN m_axis_tdata[5]
@@ -487,7 +487,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  207.6 77.472 207.684 77.496 ;
+        RECT  207.6 76.464 207.684 76.488 ;
     END
   END m_axis_tdata[5]
   PIN m_axis_tdata[60]
@@ -495,7 +495,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  207.6 82.944 207.684 82.968 ;
+        RECT  207.6 84.528 207.684 84.552 ;
     END
   END m_axis_tdata[60]
   PIN m_axis_tdata[61]
@@ -503,7 +503,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  207.6 82.8 207.684 82.824 ;
+        RECT  207.6 84.672 207.684 84.696 ;
     END
   END m_axis_tdata[61]
   PIN m_axis_tdata[62]
@@ -511,7 +511,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  207.6 83.952 207.684 83.976 ;
+        RECT  207.6 82.944 207.684 82.968 ;
     END
   END m_axis_tdata[62]
   PIN m_axis_tdata[63]
@@ -519,7 +519,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  207.6 82.656 207.684 82.68 ;
+        RECT  207.6 82.8 207.684 82.824 ;
     END
   END m_axis_tdata[63]
   PIN m_axis_tdata[6]
@@ -527,7 +527,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  207.6 78.192 207.684 78.216 ;
+        RECT  207.6 74.736 207.684 74.76 ;
     END
   END m_axis_tdata[6]
   PIN m_axis_tdata[7]
@@ -535,7 +535,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  207.6 78.912 207.684 78.936 ;
+        RECT  207.6 75.456 207.684 75.48 ;
     END
   END m_axis_tdata[7]
   PIN m_axis_tdata[8]
@@ -543,7 +543,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  207.6 77.616 207.684 77.64 ;
+        RECT  207.6 74.88 207.684 74.904 ;
     END
   END m_axis_tdata[8]
   PIN m_axis_tdata[9]
@@ -551,7 +551,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  207.6 79.056 207.684 79.08 ;
+        RECT  207.6 75.168 207.684 75.192 ;
     END
   END m_axis_tdata[9]
   PIN m_axis_tlast
@@ -559,7 +559,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  207.6 67.104 207.684 67.128 ;
+        RECT  207.6 70.992 207.684 71.016 ;
     END
   END m_axis_tlast
   PIN m_axis_tuser
@@ -567,7 +567,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  207.6 69.408 207.684 69.432 ;
+        RECT  207.6 71.28 207.684 71.304 ;
     END
   END m_axis_tuser
   PIN m_axis_tvalid
@@ -575,7 +575,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  207.6 68.688 207.684 68.712 ;
+        RECT  207.6 72.576 207.684 72.6 ;
     END
   END m_axis_tvalid
   PIN rst_n
@@ -583,7 +583,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  123.84 0 123.864 0.084 ;
+        RECT  102.24 0 102.264 0.084 ;
     END
   END rst_n
   PIN s_axil_araddr[0]
@@ -607,7 +607,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  120.384 0 120.408 0.084 ;
+        RECT  127.296 0 127.32 0.084 ;
     END
   END s_axil_araddr[2]
   PIN s_axil_araddr[3]
@@ -615,7 +615,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  120.816 0 120.84 0.084 ;
+        RECT  127.008 0 127.032 0.084 ;
     END
   END s_axil_araddr[3]
   PIN s_axil_araddr[4]
@@ -623,7 +623,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  121.248 0 121.272 0.084 ;
+        RECT  127.44 0 127.464 0.084 ;
     END
   END s_axil_araddr[4]
   PIN s_axil_araddr[5]
@@ -631,7 +631,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  121.968 0 121.992 0.084 ;
+        RECT  129.024 0 129.048 0.084 ;
     END
   END s_axil_araddr[5]
   PIN s_axil_araddr[6]
@@ -639,7 +639,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  119.808 0 119.832 0.084 ;
+        RECT  127.872 0 127.896 0.084 ;
     END
   END s_axil_araddr[6]
   PIN s_axil_araddr[7]
@@ -647,7 +647,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  120.096 0 120.12 0.084 ;
+        RECT  128.16 0 128.184 0.084 ;
     END
   END s_axil_araddr[7]
   PIN s_axil_arready
@@ -655,7 +655,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  126.288 0 126.312 0.084 ;
+        RECT  132.768 0 132.792 0.084 ;
     END
   END s_axil_arready
   PIN s_axil_arvalid
@@ -663,7 +663,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  125.856 0 125.88 0.084 ;
+        RECT  130.464 0 130.488 0.084 ;
     END
   END s_axil_arvalid
   PIN s_axil_awaddr[0]
@@ -687,7 +687,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  120.96 0 120.984 0.084 ;
+        RECT  128.592 0 128.616 0.084 ;
     END
   END s_axil_awaddr[2]
   PIN s_axil_awaddr[3]
@@ -695,7 +695,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  121.536 0 121.56 0.084 ;
+        RECT  127.728 0 127.752 0.084 ;
     END
   END s_axil_awaddr[3]
   PIN s_axil_awaddr[4]
@@ -703,7 +703,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  122.112 0 122.136 0.084 ;
+        RECT  128.448 0 128.472 0.084 ;
     END
   END s_axil_awaddr[4]
   PIN s_axil_awaddr[5]
@@ -711,7 +711,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  122.256 0 122.28 0.084 ;
+        RECT  129.312 0 129.336 0.084 ;
     END
   END s_axil_awaddr[5]
   PIN s_axil_awaddr[6]
@@ -719,7 +719,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  119.376 0 119.4 0.084 ;
+        RECT  126.864 0 126.888 0.084 ;
     END
   END s_axil_awaddr[6]
   PIN s_axil_awaddr[7]
@@ -727,7 +727,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  119.664 0 119.688 0.084 ;
+        RECT  127.152 0 127.176 0.084 ;
     END
   END s_axil_awaddr[7]
   PIN s_axil_awready
@@ -735,7 +735,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  127.152 0 127.176 0.084 ;
+        RECT  131.472 0 131.496 0.084 ;
     END
   END s_axil_awready
   PIN s_axil_awvalid
@@ -743,7 +743,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  124.848 0 124.872 0.084 ;
+        RECT  133.488 0 133.512 0.084 ;
     END
   END s_axil_awvalid
   PIN s_axil_bready
@@ -751,7 +751,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  127.872 0 127.896 0.084 ;
+        RECT  131.328 0 131.352 0.084 ;
     END
   END s_axil_bready
   PIN s_axil_bresp[0]
@@ -759,7 +759,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  130.896 0 130.92 0.084 ;
+        RECT  135.36 0 135.384 0.084 ;
     END
   END s_axil_bresp[0]
   PIN s_axil_bresp[1]
@@ -767,7 +767,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  129.744 0 129.768 0.084 ;
+        RECT  133.92 0 133.944 0.084 ;
     END
   END s_axil_bresp[1]
   PIN s_axil_bvalid
@@ -775,7 +775,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  129.024 0 129.048 0.084 ;
+        RECT  131.904 0 131.928 0.084 ;
     END
   END s_axil_bvalid
   PIN s_axil_rdata[0]
@@ -783,7 +783,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  125.28 0 125.304 0.084 ;
+        RECT  130.32 0 130.344 0.084 ;
     END
   END s_axil_rdata[0]
   PIN s_axil_rdata[10]
@@ -791,7 +791,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  126.432 0 126.456 0.084 ;
+        RECT  132.192 0 132.216 0.084 ;
     END
   END s_axil_rdata[10]
   PIN s_axil_rdata[11]
@@ -799,7 +799,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  126.864 0 126.888 0.084 ;
+        RECT  132.336 0 132.36 0.084 ;
     END
   END s_axil_rdata[11]
   PIN s_axil_rdata[12]
@@ -807,7 +807,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  128.016 0 128.04 0.084 ;
+        RECT  132.624 0 132.648 0.084 ;
     END
   END s_axil_rdata[12]
   PIN s_axil_rdata[13]
@@ -815,7 +815,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  128.448 0 128.472 0.084 ;
+        RECT  133.056 0 133.08 0.084 ;
     END
   END s_axil_rdata[13]
   PIN s_axil_rdata[14]
@@ -823,7 +823,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  128.736 0 128.76 0.084 ;
+        RECT  133.344 0 133.368 0.084 ;
     END
   END s_axil_rdata[14]
   PIN s_axil_rdata[15]
@@ -831,7 +831,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  129.456 0 129.48 0.084 ;
+        RECT  133.776 0 133.8 0.084 ;
     END
   END s_axil_rdata[15]
   PIN s_axil_rdata[16]
@@ -839,7 +839,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  130.176 0 130.2 0.084 ;
+        RECT  134.352 0 134.376 0.084 ;
     END
   END s_axil_rdata[16]
   PIN s_axil_rdata[17]
@@ -847,7 +847,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  130.032 0 130.056 0.084 ;
+        RECT  134.64 0 134.664 0.084 ;
     END
   END s_axil_rdata[17]
   PIN s_axil_rdata[18]
@@ -855,7 +855,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  130.464 0 130.488 0.084 ;
+        RECT  134.496 0 134.52 0.084 ;
     END
   END s_axil_rdata[18]
   PIN s_axil_rdata[19]
@@ -863,7 +863,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  131.328 0 131.352 0.084 ;
+        RECT  134.784 0 134.808 0.084 ;
     END
   END s_axil_rdata[19]
   PIN s_axil_rdata[1]
@@ -871,7 +871,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  124.272 0 124.296 0.084 ;
+        RECT  131.616 0 131.64 0.084 ;
     END
   END s_axil_rdata[1]
   PIN s_axil_rdata[20]
@@ -879,7 +879,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  130.608 0 130.632 0.084 ;
+        RECT  134.928 0 134.952 0.084 ;
     END
   END s_axil_rdata[20]
   PIN s_axil_rdata[21]
@@ -887,7 +887,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  132.048 0 132.072 0.084 ;
+        RECT  135.792 0 135.816 0.084 ;
     END
   END s_axil_rdata[21]
   PIN s_axil_rdata[22]
@@ -895,7 +895,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  131.184 0 131.208 0.084 ;
+        RECT  135.216 0 135.24 0.084 ;
     END
   END s_axil_rdata[22]
   PIN s_axil_rdata[23]
@@ -903,7 +903,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  132.48 0 132.504 0.084 ;
+        RECT  135.936 0 135.96 0.084 ;
     END
   END s_axil_rdata[23]
   PIN s_axil_rdata[24]
@@ -911,7 +911,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  132.768 0 132.792 0.084 ;
+        RECT  136.368 0 136.392 0.084 ;
     END
   END s_axil_rdata[24]
   PIN s_axil_rdata[25]
@@ -919,7 +919,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  133.056 0 133.08 0.084 ;
+        RECT  137.088 0 137.112 0.084 ;
     END
   END s_axil_rdata[25]
   PIN s_axil_rdata[26]
@@ -927,7 +927,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  133.2 0 133.224 0.084 ;
+        RECT  136.656 0 136.68 0.084 ;
     END
   END s_axil_rdata[26]
   PIN s_axil_rdata[27]
@@ -935,7 +935,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  133.344 0 133.368 0.084 ;
+        RECT  136.944 0 136.968 0.084 ;
     END
   END s_axil_rdata[27]
   PIN s_axil_rdata[28]
@@ -943,7 +943,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  131.616 0 131.64 0.084 ;
+        RECT  135.648 0 135.672 0.084 ;
     END
   END s_axil_rdata[28]
   PIN s_axil_rdata[29]
@@ -951,7 +951,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  133.488 0 133.512 0.084 ;
+        RECT  136.8 0 136.824 0.084 ;
     END
   END s_axil_rdata[29]
   PIN s_axil_rdata[2]
@@ -959,7 +959,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  125.712 0 125.736 0.084 ;
+        RECT  130.752 0 130.776 0.084 ;
     END
   END s_axil_rdata[2]
   PIN s_axil_rdata[30]
@@ -967,7 +967,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  131.76 0 131.784 0.084 ;
+        RECT  135.504 0 135.528 0.084 ;
     END
   END s_axil_rdata[30]
   PIN s_axil_rdata[31]
@@ -975,7 +975,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  132.912 0 132.936 0.084 ;
+        RECT  136.512 0 136.536 0.084 ;
     END
   END s_axil_rdata[31]
   PIN s_axil_rdata[3]
@@ -983,7 +983,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  125.568 0 125.592 0.084 ;
+        RECT  130.032 0 130.056 0.084 ;
     END
   END s_axil_rdata[3]
   PIN s_axil_rdata[4]
@@ -991,7 +991,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  125.424 0 125.448 0.084 ;
+        RECT  130.176 0 130.2 0.084 ;
     END
   END s_axil_rdata[4]
   PIN s_axil_rdata[5]
@@ -999,7 +999,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  124.416 0 124.44 0.084 ;
+        RECT  129.744 0 129.768 0.084 ;
     END
   END s_axil_rdata[5]
   PIN s_axil_rdata[6]
@@ -1007,7 +1007,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  124.992 0 125.016 0.084 ;
+        RECT  130.608 0 130.632 0.084 ;
     END
   END s_axil_rdata[6]
   PIN s_axil_rdata[7]
@@ -1015,7 +1015,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  124.704 0 124.728 0.084 ;
+        RECT  131.04 0 131.064 0.084 ;
     END
   END s_axil_rdata[7]
   PIN s_axil_rdata[8]
@@ -1023,7 +1023,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  126.72 0 126.744 0.084 ;
+        RECT  132.912 0 132.936 0.084 ;
     END
   END s_axil_rdata[8]
   PIN s_axil_rdata[9]
@@ -1031,7 +1031,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  126 0 126.024 0.084 ;
+        RECT  131.76 0 131.784 0.084 ;
     END
   END s_axil_rdata[9]
   PIN s_axil_rready
@@ -1039,7 +1039,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  127.728 0 127.752 0.084 ;
+        RECT  131.184 0 131.208 0.084 ;
     END
   END s_axil_rready
   PIN s_axil_rresp[0]
@@ -1047,7 +1047,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  131.904 0 131.928 0.084 ;
+        RECT  136.224 0 136.248 0.084 ;
     END
   END s_axil_rresp[0]
   PIN s_axil_rresp[1]
@@ -1055,7 +1055,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  129.888 0 129.912 0.084 ;
+        RECT  134.064 0 134.088 0.084 ;
     END
   END s_axil_rresp[1]
   PIN s_axil_rvalid
@@ -1063,7 +1063,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  128.592 0 128.616 0.084 ;
+        RECT  132.48 0 132.504 0.084 ;
     END
   END s_axil_rvalid
   PIN s_axil_wdata[0]
@@ -1071,7 +1071,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  120.672 0 120.696 0.084 ;
+        RECT  126.288 0 126.312 0.084 ;
     END
   END s_axil_wdata[0]
   PIN s_axil_wdata[10]
@@ -1159,7 +1159,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  120.528 0 120.552 0.084 ;
+        RECT  126.144 0 126.168 0.084 ;
     END
   END s_axil_wdata[1]
   PIN s_axil_wdata[20]
@@ -1247,7 +1247,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  119.952 0 119.976 0.084 ;
+        RECT  125.856 0 125.88 0.084 ;
     END
   END s_axil_wdata[2]
   PIN s_axil_wdata[30]
@@ -1327,7 +1327,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  126.144 0 126.168 0.084 ;
+        RECT  130.896 0 130.92 0.084 ;
     END
   END s_axil_wready
   PIN s_axil_wstrb[0]
@@ -1335,7 +1335,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  122.976 0 123 0.084 ;
+        RECT  126 0 126.024 0.084 ;
     END
   END s_axil_wstrb[0]
   PIN s_axil_wstrb[1]
@@ -1343,7 +1343,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  123.408 0 123.432 0.084 ;
+        RECT  125.568 0 125.592 0.084 ;
     END
   END s_axil_wstrb[1]
   PIN s_axil_wstrb[2]
@@ -1351,7 +1351,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  123.264 0 123.288 0.084 ;
+        RECT  125.424 0 125.448 0.084 ;
     END
   END s_axil_wstrb[2]
   PIN s_axil_wstrb[3]
@@ -1359,7 +1359,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  123.552 0 123.576 0.084 ;
+        RECT  125.28 0 125.304 0.084 ;
     END
   END s_axil_wstrb[3]
   PIN s_axil_wvalid
@@ -1367,7 +1367,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  125.136 0 125.16 0.084 ;
+        RECT  133.632 0 133.656 0.084 ;
     END
   END s_axil_wvalid
   PIN s_axis_tdata[0]
@@ -1375,7 +1375,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 45.648 0.084 45.672 ;
+        RECT  0 96.192 0.084 96.216 ;
     END
   END s_axis_tdata[0]
   PIN s_axis_tdata[10]
@@ -1383,7 +1383,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 49.104 0.084 49.128 ;
+        RECT  0 102.096 0.084 102.12 ;
     END
   END s_axis_tdata[10]
   PIN s_axis_tdata[11]
@@ -1391,7 +1391,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 49.248 0.084 49.272 ;
+        RECT  0 100.944 0.084 100.968 ;
     END
   END s_axis_tdata[11]
   PIN s_axis_tdata[12]
@@ -1399,7 +1399,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 48.096 0.084 48.12 ;
+        RECT  0 101.664 0.084 101.688 ;
     END
   END s_axis_tdata[12]
   PIN s_axis_tdata[13]
@@ -1407,7 +1407,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 48.24 0.084 48.264 ;
+        RECT  0 100.08 0.084 100.104 ;
     END
   END s_axis_tdata[13]
   PIN s_axis_tdata[14]
@@ -1415,7 +1415,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 47.376 0.084 47.4 ;
+        RECT  0 98.208 0.084 98.232 ;
     END
   END s_axis_tdata[14]
   PIN s_axis_tdata[15]
@@ -1423,7 +1423,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 48.528 0.084 48.552 ;
+        RECT  0 98.928 0.084 98.952 ;
     END
   END s_axis_tdata[15]
   PIN s_axis_tdata[16]
@@ -1431,7 +1431,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 44.352 0.084 44.376 ;
+        RECT  0 84.528 0.084 84.552 ;
     END
   END s_axis_tdata[16]
   PIN s_axis_tdata[17]
@@ -1439,7 +1439,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 44.208 0.084 44.232 ;
+        RECT  0 82.224 0.084 82.248 ;
     END
   END s_axis_tdata[17]
   PIN s_axis_tdata[18]
@@ -1447,7 +1447,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 44.64 0.084 44.664 ;
+        RECT  0 80.208 0.084 80.232 ;
     END
   END s_axis_tdata[18]
   PIN s_axis_tdata[19]
@@ -1455,7 +1455,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 44.784 0.084 44.808 ;
+        RECT  0 79.632 0.084 79.656 ;
     END
   END s_axis_tdata[19]
   PIN s_axis_tdata[1]
@@ -1463,7 +1463,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 48.384 0.084 48.408 ;
+        RECT  0 95.328 0.084 95.352 ;
     END
   END s_axis_tdata[1]
   PIN s_axis_tdata[20]
@@ -1471,7 +1471,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 43.776 0.084 43.8 ;
+        RECT  0 83.808 0.084 83.832 ;
     END
   END s_axis_tdata[20]
   PIN s_axis_tdata[21]
@@ -1479,7 +1479,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 45.504 0.084 45.528 ;
+        RECT  0 80.784 0.084 80.808 ;
     END
   END s_axis_tdata[21]
   PIN s_axis_tdata[22]
@@ -1487,7 +1487,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 43.488 0.084 43.512 ;
+        RECT  0 82.944 0.084 82.968 ;
     END
   END s_axis_tdata[22]
   PIN s_axis_tdata[23]
@@ -1495,7 +1495,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 45.072 0.084 45.096 ;
+        RECT  0 81.36 0.084 81.384 ;
     END
   END s_axis_tdata[23]
   PIN s_axis_tdata[24]
@@ -1503,7 +1503,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 45.36 0.084 45.384 ;
+        RECT  0 93.744 0.084 93.768 ;
     END
   END s_axis_tdata[24]
   PIN s_axis_tdata[25]
@@ -1511,7 +1511,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 44.064 0.084 44.088 ;
+        RECT  0 92.736 0.084 92.76 ;
     END
   END s_axis_tdata[25]
   PIN s_axis_tdata[26]
@@ -1519,7 +1519,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 45.936 0.084 45.96 ;
+        RECT  0 93.312 0.084 93.336 ;
     END
   END s_axis_tdata[26]
   PIN s_axis_tdata[27]
@@ -1527,7 +1527,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 44.928 0.084 44.952 ;
+        RECT  0 94.464 0.084 94.488 ;
     END
   END s_axis_tdata[27]
   PIN s_axis_tdata[28]
@@ -1535,7 +1535,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 43.632 0.084 43.656 ;
+        RECT  0 94.608 0.084 94.632 ;
     END
   END s_axis_tdata[28]
   PIN s_axis_tdata[29]
@@ -1543,7 +1543,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 43.344 0.084 43.368 ;
+        RECT  0 91.584 0.084 91.608 ;
     END
   END s_axis_tdata[29]
   PIN s_axis_tdata[2]
@@ -1551,7 +1551,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 47.664 0.084 47.688 ;
+        RECT  0 96.336 0.084 96.36 ;
     END
   END s_axis_tdata[2]
   PIN s_axis_tdata[30]
@@ -1559,7 +1559,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 45.216 0.084 45.24 ;
+        RECT  0 91.008 0.084 91.032 ;
     END
   END s_axis_tdata[30]
   PIN s_axis_tdata[31]
@@ -1567,7 +1567,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 44.496 0.084 44.52 ;
+        RECT  0 92.016 0.084 92.04 ;
     END
   END s_axis_tdata[31]
   PIN s_axis_tdata[32]
@@ -1575,7 +1575,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 52.704 0.084 52.728 ;
+        RECT  0 85.536 0.084 85.56 ;
     END
   END s_axis_tdata[32]
   PIN s_axis_tdata[33]
@@ -1583,7 +1583,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 50.832 0.084 50.856 ;
+        RECT  0 84.672 0.084 84.696 ;
     END
   END s_axis_tdata[33]
   PIN s_axis_tdata[34]
@@ -1591,7 +1591,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 51.696 0.084 51.72 ;
+        RECT  0 85.68 0.084 85.704 ;
     END
   END s_axis_tdata[34]
   PIN s_axis_tdata[35]
@@ -1599,7 +1599,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 51.84 0.084 51.864 ;
+        RECT  0 90.432 0.084 90.456 ;
     END
   END s_axis_tdata[35]
   PIN s_axis_tdata[36]
@@ -1607,7 +1607,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 51.552 0.084 51.576 ;
+        RECT  0 86.544 0.084 86.568 ;
     END
   END s_axis_tdata[36]
   PIN s_axis_tdata[37]
@@ -1615,7 +1615,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 52.128 0.084 52.152 ;
+        RECT  0 86.688 0.084 86.712 ;
     END
   END s_axis_tdata[37]
   PIN s_axis_tdata[38]
@@ -1623,7 +1623,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 50.112 0.084 50.136 ;
+        RECT  0 88.128 0.084 88.152 ;
     END
   END s_axis_tdata[38]
   PIN s_axis_tdata[39]
@@ -1631,7 +1631,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 50.688 0.084 50.712 ;
+        RECT  0 87.696 0.084 87.72 ;
     END
   END s_axis_tdata[39]
   PIN s_axis_tdata[3]
@@ -1639,7 +1639,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 47.232 0.084 47.256 ;
+        RECT  0 97.488 0.084 97.512 ;
     END
   END s_axis_tdata[3]
   PIN s_axis_tdata[40]
@@ -1647,7 +1647,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 50.544 0.084 50.568 ;
+        RECT  0 92.448 0.084 92.472 ;
     END
   END s_axis_tdata[40]
   PIN s_axis_tdata[41]
@@ -1655,7 +1655,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 49.968 0.084 49.992 ;
+        RECT  0 88.56 0.084 88.584 ;
     END
   END s_axis_tdata[41]
   PIN s_axis_tdata[42]
@@ -1663,7 +1663,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 51.984 0.084 52.008 ;
+        RECT  0 94.032 0.084 94.056 ;
     END
   END s_axis_tdata[42]
   PIN s_axis_tdata[43]
@@ -1671,7 +1671,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 49.824 0.084 49.848 ;
+        RECT  0 90.144 0.084 90.168 ;
     END
   END s_axis_tdata[43]
   PIN s_axis_tdata[44]
@@ -1679,7 +1679,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 50.256 0.084 50.28 ;
+        RECT  0 89.424 0.084 89.448 ;
     END
   END s_axis_tdata[44]
   PIN s_axis_tdata[45]
@@ -1687,7 +1687,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 50.976 0.084 51 ;
+        RECT  0 87.408 0.084 87.432 ;
     END
   END s_axis_tdata[45]
   PIN s_axis_tdata[46]
@@ -1695,7 +1695,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 51.12 0.084 51.144 ;
+        RECT  0 88.992 0.084 89.016 ;
     END
   END s_axis_tdata[46]
   PIN s_axis_tdata[47]
@@ -1703,7 +1703,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 49.392 0.084 49.416 ;
+        RECT  0 89.568 0.084 89.592 ;
     END
   END s_axis_tdata[47]
   PIN s_axis_tdata[48]
@@ -1711,7 +1711,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 43.92 0.084 43.944 ;
+        RECT  0 98.064 0.084 98.088 ;
     END
   END s_axis_tdata[48]
   PIN s_axis_tdata[49]
@@ -1719,7 +1719,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 46.368 0.084 46.392 ;
+        RECT  0 97.2 0.084 97.224 ;
     END
   END s_axis_tdata[49]
   PIN s_axis_tdata[4]
@@ -1727,7 +1727,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 47.52 0.084 47.544 ;
+        RECT  0 100.368 0.084 100.392 ;
     END
   END s_axis_tdata[4]
   PIN s_axis_tdata[50]
@@ -1735,7 +1735,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 46.08 0.084 46.104 ;
+        RECT  0 96.912 0.084 96.936 ;
     END
   END s_axis_tdata[50]
   PIN s_axis_tdata[51]
@@ -1743,7 +1743,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 46.8 0.084 46.824 ;
+        RECT  0 103.248 0.084 103.272 ;
     END
   END s_axis_tdata[51]
   PIN s_axis_tdata[52]
@@ -1751,7 +1751,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 46.224 0.084 46.248 ;
+        RECT  0 100.8 0.084 100.824 ;
     END
   END s_axis_tdata[52]
   PIN s_axis_tdata[53]
@@ -1759,7 +1759,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 47.088 0.084 47.112 ;
+        RECT  0 98.64 0.084 98.664 ;
     END
   END s_axis_tdata[53]
   PIN s_axis_tdata[54]
@@ -1767,7 +1767,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 43.2 0.084 43.224 ;
+        RECT  0 101.376 0.084 101.4 ;
     END
   END s_axis_tdata[54]
   PIN s_axis_tdata[55]
@@ -1775,7 +1775,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 45.792 0.084 45.816 ;
+        RECT  0 103.392 0.084 103.416 ;
     END
   END s_axis_tdata[55]
   PIN s_axis_tdata[56]
@@ -1783,7 +1783,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 46.944 0.084 46.968 ;
+        RECT  0 103.104 0.084 103.128 ;
     END
   END s_axis_tdata[56]
   PIN s_axis_tdata[57]
@@ -1791,7 +1791,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 47.952 0.084 47.976 ;
+        RECT  0 105.12 0.084 105.144 ;
     END
   END s_axis_tdata[57]
   PIN s_axis_tdata[58]
@@ -1799,7 +1799,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 49.536 0.084 49.56 ;
+        RECT  0 104.4 0.084 104.424 ;
     END
   END s_axis_tdata[58]
   PIN s_axis_tdata[59]
@@ -1807,7 +1807,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 48.672 0.084 48.696 ;
+        RECT  0 102.528 0.084 102.552 ;
     END
   END s_axis_tdata[59]
   PIN s_axis_tdata[5]
@@ -1815,7 +1815,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 46.656 0.084 46.68 ;
+        RECT  0 95.472 0.084 95.496 ;
     END
   END s_axis_tdata[5]
   PIN s_axis_tdata[60]
@@ -1823,7 +1823,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 48.816 0.084 48.84 ;
+        RECT  0 105.408 0.084 105.432 ;
     END
   END s_axis_tdata[60]
   PIN s_axis_tdata[61]
@@ -1831,7 +1831,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 48.96 0.084 48.984 ;
+        RECT  0 105.552 0.084 105.576 ;
     END
   END s_axis_tdata[61]
   PIN s_axis_tdata[62]
@@ -1839,7 +1839,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 46.512 0.084 46.536 ;
+        RECT  0 104.256 0.084 104.28 ;
     END
   END s_axis_tdata[62]
   PIN s_axis_tdata[63]
@@ -1847,7 +1847,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 49.68 0.084 49.704 ;
+        RECT  0 104.544 0.084 104.568 ;
     END
   END s_axis_tdata[63]
   PIN s_axis_tdata[6]
@@ -1855,7 +1855,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 47.808 0.084 47.832 ;
+        RECT  0 99.36 0.084 99.384 ;
     END
   END s_axis_tdata[6]
   PIN s_axis_tdata[7]
@@ -1863,7 +1863,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 50.4 0.084 50.424 ;
+        RECT  0 99.648 0.084 99.672 ;
     END
   END s_axis_tdata[7]
   PIN s_axis_tdata[8]
@@ -1871,7 +1871,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 51.264 0.084 51.288 ;
+        RECT  0 103.536 0.084 103.56 ;
     END
   END s_axis_tdata[8]
   PIN s_axis_tdata[9]
@@ -1879,7 +1879,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 51.408 0.084 51.432 ;
+        RECT  0 102.384 0.084 102.408 ;
     END
   END s_axis_tdata[9]
   PIN s_axis_tlast
@@ -1887,7 +1887,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 41.328 0.084 41.352 ;
+        RECT  0 73.44 0.084 73.464 ;
     END
   END s_axis_tlast
   PIN s_axis_tuser
@@ -1895,7 +1895,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 42.48 0.084 42.504 ;
+        RECT  0 72.576 0.084 72.6 ;
     END
   END s_axis_tuser
   PIN s_axis_tvalid
@@ -1903,7 +1903,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 52.416 0.084 52.44 ;
+        RECT  0 73.584 0.084 73.608 ;
     END
   END s_axis_tvalid
   PIN scan_en
@@ -1911,7 +1911,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  105.12 0 105.144 0.084 ;
+        RECT  100.224 0 100.248 0.084 ;
     END
   END scan_en
   PIN scan_in[0]
@@ -1919,7 +1919,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  18 0 18.024 0.084 ;
+        RECT  16.272 0 16.296 0.084 ;
     END
   END scan_in[0]
   PIN scan_in[1]
@@ -1927,7 +1927,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  48.384 0 48.408 0.084 ;
+        RECT  30.528 0 30.552 0.084 ;
     END
   END scan_in[1]
   PIN scan_in[2]
@@ -1935,7 +1935,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  72 0 72.024 0.084 ;
+        RECT  57.6 0 57.624 0.084 ;
     END
   END scan_in[2]
   PIN scan_in[3]
@@ -1943,7 +1943,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  90.72 0 90.744 0.084 ;
+        RECT  99.216 0 99.24 0.084 ;
     END
   END scan_in[3]
   PIN scan_in[4]
@@ -1951,7 +1951,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  105.264 0 105.288 0.084 ;
+        RECT  106.704 0 106.728 0.084 ;
     END
   END scan_in[4]
   PIN scan_in[5]
@@ -1959,7 +1959,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  119.52 0 119.544 0.084 ;
+        RECT  125.712 0 125.736 0.084 ;
     END
   END scan_in[5]
   PIN scan_in[6]
@@ -1967,7 +1967,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  146.736 0 146.76 0.084 ;
+        RECT  150.768 0 150.792 0.084 ;
     END
   END scan_in[6]
   PIN scan_in[7]
@@ -1975,7 +1975,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  176.256 0 176.28 0.084 ;
+        RECT  170.352 0 170.376 0.084 ;
     END
   END scan_in[7]
   PIN scan_out[0]
@@ -1983,7 +1983,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  38.736 0 38.76 0.084 ;
+        RECT  23.328 0 23.352 0.084 ;
     END
   END scan_out[0]
   PIN scan_out[1]
@@ -1991,7 +1991,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  61.344 0 61.368 0.084 ;
+        RECT  59.328 0 59.352 0.084 ;
     END
   END scan_out[1]
   PIN scan_out[2]
@@ -1999,7 +1999,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  82.368 0 82.392 0.084 ;
+        RECT  90 0 90.024 0.084 ;
     END
   END scan_out[2]
   PIN scan_out[3]
@@ -2007,7 +2007,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  104.688 0 104.712 0.084 ;
+        RECT  115.488 0 115.512 0.084 ;
     END
   END scan_out[3]
   PIN scan_out[4]
@@ -2015,7 +2015,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  121.104 0 121.128 0.084 ;
+        RECT  118.944 0 118.968 0.084 ;
     END
   END scan_out[4]
   PIN scan_out[5]
@@ -2023,7 +2023,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  132.624 0 132.648 0.084 ;
+        RECT  132.048 0 132.072 0.084 ;
     END
   END scan_out[5]
   PIN scan_out[6]
@@ -2031,7 +2031,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  158.544 0 158.568 0.084 ;
+        RECT  160.56 0 160.584 0.084 ;
     END
   END scan_out[6]
   PIN scan_out[7]
@@ -2039,7 +2039,7 @@ MACRO puttyroot
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  182.448 0 182.472 0.084 ;
+        RECT  196.56 0 196.584 0.084 ;
     END
   END scan_out[7]
   PIN VDD
