@@ -146,6 +146,18 @@ output, so a chain inverts. You must hold ``scan_en`` low in functional mode,
 because the block's functional timing assumes it is 0 and every clock gate
 passes the clock while it is high.
 
+Revisions and spares
+--------------------
+
+Revision A0 is the tape-out base. Later revisions of the macro change the
+metal layers only: the outline, pins, cells and their places stay those of
+A0, so the chip's floorplan and the base layers need no change, and the
+LEF abstract changes only in its routing obstructions. Software tells the
+revisions apart by ID bits 7:0 (0x00 for A0, Puttyroot-ECC interface,
+section Registers). The macro holds 709 spare cells for such changes; they
+are not connected and draw only leakage (0.90 uW at TT). The A0 database is
+identified by the checksums in ``tapeout/A0.sha256``.
+
 What the chip must do
 ---------------------
 

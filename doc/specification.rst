@@ -72,8 +72,8 @@ planned size, and filled 53% of it at the floorplan (place-15). The planned
 size is now the synthesized count (section Floorplan), and the core is sized
 at 48% utilization: the die is 207.7 x 129.6 um (26,916 um2, aspect 1.60),
 inside the limits of 26,300 to 27,500 um2 and 1.52 to 1.68, and cells, taps
-and macros fill 48.00% of the core at the floorplan and 51.0% routed
-(place-21, signoff-09).
+and macros fill 48.01% of the core at the floorplan and 51.3% routed
+(place-22, signoff-10).
 
 The Chien search grows with CHIEN_WIDTH (W), which is accepted from 56 to 96
 with the frame period unchanged. CHIEN_WIDTH is set to 64 in the RTL. It is
@@ -643,8 +643,17 @@ aspect 1.60), inside the specification's limits of 26,300 to 27,500 um^2 and
 1.52 to 1.68. The floorplan check fails where utilization at the floorplan
 is more than half a point from 48%. The core of release 1.0, sized by area to
 22,930 um^2, was 53.3% full. The clock trees and hold repair add about 3
-points: routed, cells, taps and macros fill 51.0% of the core (run record
-signoff-09), against 52.1% in release 1.2 and 57.8% in release 1.0.
+points: routed, cells, taps and macros fill 51.3% of the core in revision
+A0 (signoff-10, spares included), 51.0% in release 1.3, 52.1% in release 1.2
+and 57.8% in release 1.0.
+
+From revision A0 on, the outline is held: ``core_size`` in the flow's
+settings gives the floorplan release 1.3's core, because the chip's
+floorplan reserves the macro's outline for every revision, and the
+floorplan stops if that core misses 48% by more than 0.05 points. The
+revision field's cells added 3.3 um^2 of cells, which the sizing would have
+met with one site more (26,923 um^2). The held core is 48.01% full at the
+floorplan.
 
 All six macros stand along the north edge, in R0 or MY only, and all but the
 lower syndrome RAM are flush with the core edge. A macro's pins are all on
@@ -677,10 +686,11 @@ buffers that the SRAM inputs need. Placement keeps the channels free of
 logic, and only those buffers go there.
 
 The logic lies in the band below the macros. Placement puts the Chien search
-in the south-west, the BM solver along the west edge and in the north-west
-corner beside the syndrome column, the row syndrome unit and sequencer in the
-west centre, the corrector in the centre and the RS decoder in the east
-third, up to the north edge east of the macro row. Stream input pins are on
+in the south-west, the BM solver along the west edge, the row syndrome unit
+in the north-west corner beside the syndrome column (in release 1.3 the
+solver stood there and the row syndrome unit in the west centre), the
+sequencer in the west centre, the corrector in the centre and the RS decoder
+in the east third, up to the north edge east of the macro row. Stream input pins are on
 the west edge and output pins on the east edge. AXI4-Lite, ``irq``, clocks,
 resets and scan are on the south edge. The north edge has no pins. Scripts
 find macros, pins and regions by query, so pins, channels and the SRAM grid
@@ -743,32 +753,32 @@ behind.
 
 .. figure:: congestion_map.png
 
-   Track use of the release layout (signoff-09), by 2.7 um tile, for the busiest
+   Track use of the release layout (signoff-10), by 2.7 um tile, for the busiest
    layer of M2 and M3 (left) and of M4 to M7 (right), with the macros
    outlined. Orange and red tiles are hot. Drawn by ``make congestion-map``.
 
 .. figure:: unit_map.png
 
-   Cells of the release layout (signoff-09) by unit, each 1.08 um square in the
+   Cells of the release layout (signoff-10) by unit, each 1.08 um square in the
    colour of the unit with the most cell area in it. Drawn by
    ``make unit-map``.
 
 In the release layout the upper layers are crowded only over the Chien
-array. Of its 62 hot tiles (78 in release 1.2), 60 lie between x = 37.8 and
-72.9 um and y = 10.8 and 51.3 um, inside the span of the Chien search's
-cells, and two near (118, 74) um over the corrector; the peak is 83.6% of
-the M6 tracks in the tile at (59.4, 16.2) um. The die as a whole uses far
-less:
+array. Its 75 hot tiles (62 in release 1.3, 78 in release 1.2) all lie
+between x = 48.6 and 89.1 um and y = 10.8 and 45.9 um, inside the span of
+the Chien search's cells, and no spare cell stands in that region; the peak
+is 90.4% of the M7 tracks in the tile at (70.2, 32.4) um. The die as a whole
+uses far less:
 
 =======  ==========  ===============  =====
 Layer    Mean        95th percentile  Max
 =======  ==========  ===============  =====
-M2       9.6%        29.3%            45.9%
-M3       16.5%       48.9%            63.6%
-M4       15.9%       55.5%            78.7%
-M5       12.4%       48.1%            70.8%
-M6       12.5%       51.2%            83.6%
-M7       8.3%        41.7%            80.3%
+M2       9.4%        28.9%            47.8%
+M3       16.6%       51.1%            63.5%
+M4       15.1%       54.3%            77.4%
+M5       12.0%       49.0%            67.0%
+M6       12.0%       50.4%            84.8%
+M7       7.4%        40.8%            90.4%
 =======  ==========  ===============  =====
 
 The units lie where the paragraph on the logic above places them. Positions
@@ -778,22 +788,22 @@ unit's cells:
 =================  ======  ==============  ===============  ===============
 Unit               Cells   Centroid (um)   Span x (um)      Span y (um)
 =================  ======  ==============  ===============  ===============
-u_rs_decoder       22,130  177.0, 54.9     154.0 to 199.0   15.3 to 98.7
-u_chien_search     12,480  62.5, 30.3      36.3 to 91.5     10.7 to 51.2
-u_bm_solver        7,457   14.3, 62.6      5.7 to 22.8      14.4 to 111.6
-u_corrector        6,010   120.8, 55.1     106.2 to 135.0   24.2 to 81.1
-u_frame_sequencer  4,009   78.9, 71.1      29.6 to 133.6    54.1 to 97.9
-u_row_syndrome     3,844   34.4, 67.0      17.6 to 53.7     54.1 to 79.8
-Clock tree         1,935   102.8, 53.2     24.0 to 179.2    17.1 to 85.2
-u_ecc_regs         1,236   132.7, 26.7     127.2 to 138.8   19.0 to 36.3
-u_stream_receiver  1,123   43.7, 55.5      7.7 to 127.3     45.5 to 66.0
-u_data_writer      1,045   82.8, 71.2      28.6 to 121.0    60.2 to 82.8
-u_axil_slave       473     127.1, 4.9      120.9 to 132.8   2.6 to 7.4
+u_rs_decoder       22,177  176.6, 53.3     154.0 to 198.8   15.8 to 97.3
+u_chien_search     12,009  71.1, 34.0      49.6 to 93.1     10.4 to 59.0
+u_bm_solver        7,550   24.6, 36.6      12.6 to 35.8     9.9 to 62.2
+u_corrector        5,853   118.9, 59.3     104.1 to 135.5   29.3 to 80.9
+u_frame_sequencer  3,980   72.2, 69.4      30.7 to 133.4    32.5 to 101.7
+u_row_syndrome     3,804   20.6, 95.3      10.3 to 29.6     75.5 to 116.5
+Clock tree         1,916   103.8, 57.3     24.1 to 181.4    20.5 to 92.5
+u_stream_receiver  1,347   30.9, 86.2      2.9 to 131.4     69.5 to 101.7
+u_ecc_regs         1,228   136.0, 39.5     131.4 to 140.9   31.5 to 52.2
+u_data_writer      889     72.9, 82.5      17.1 to 123.4    77.9 to 87.1
+u_axil_slave       484     131.9, 6.8      127.1 to 136.0   2.8 to 9.0
 =================  ======  ==============  ===============  ===============
 
-Of the 61,756 cells, 6,914 carry a unit's name, 1,935 drive a clock net and
-52,897 took a unit by vote in 8 rounds. Ten cells got no vote, and four tie
-cells belong to the syndrome RAMs' wrappers. The vote follows connections, not the RTL
+Of the 61,955 cells, 6,930 carry a unit's name, 1,916 drive a clock net and
+52,396 took a unit by vote in 8 rounds. 713 cells got no vote, the 709 spares
+among them, and five tie cells belong to the syndrome RAMs' wrappers. The vote follows connections, not the RTL
 hierarchy, so a cell that synthesis shares between units or a buffer on a
 unit's boundary can land in either unit. The counts therefore differ from
 those of the synthesis that keeps the units apart (section Data flow), most
@@ -802,6 +812,181 @@ against 5,592).
 
 The leakage-recovered layout gives the same figures in both maps, because
 its swaps of threshold voltage move no cell and no wire.
+
+Spare cells
+~~~~~~~~~~~
+
+Revision A0 is the tape-out base, and a change of function found after tape-out
+should be made in the metal layers alone. The layout therefore carries spare
+cells near the logic that such changes reach, and the ID register's revision
+field is set by tie cells (section Revision field). A spare is an ordinary
+cell of the kit with its inputs on a tie cell and its outputs open. A metal
+change connects it to the logic and leaves every base layer as it was.
+
+Functional changes after tape-out are mostly changes of control: a state
+decoded differently, a condition added to an enable, a flag registered or
+inverted, a count compared at another value. The spares are chosen to build
+such changes. The datapath arrays (the syndrome trees, the solver's and the
+RS decoder's multipliers, the Chien slices) are wide and regular, and a
+change there does not fit in spare cells, so they get few.
+
+=================  ===========  ========  =======================================================
+Cell               Control      Datapath  Use in a change
+=================  ===========  ========  =======================================================
+INVx2              2            1         Inversion, polarity of a select or enable
+NAND2x1, NOR2x1    2 each       1 each    Any function of two signals, with the inverters
+AND2x2             1                      Enable gating, synchronous reset of a spare register
+AOI21x1, OAI21x1   1 each                 Set and clear terms of a state bit
+AOI22x1, AO22x1    1 each       AO22 1    2:1 mux with an inverter on the select, or a gated OR
+XOR2x1             1            1         Inverting a bit under control, comparing two bits
+BUFx8              1            1         Driving a long net or a new fanout
+SDFHx1             2            1         A new register
+TIEHIx1            1            1         A constant 1
+TIELOx1            1            1         Ties the cluster's inputs, and gives a constant 0
+=================  ===========  ========  =======================================================
+
+The kit's 7.5-track library has no 2:1 mux cell, so a mux is built from
+AO22x1 or AOI22x1 and an inverter. The block's registers are scan flip-flops
+(SDFHx1) with synchronous resets in their logic (no register has an
+asynchronous reset), so a spare register is the same SDFHx1, and a reset is
+given to it through the AND2x2 of its cluster.
+
+Every spare is LVT, as synthesis maps the block's logic. A metal change cannot
+change an implant, so the threshold voltage is fixed now. A patched path
+crosses a spare cluster and up to about 15 um of new wire at 1,100 MHz, and at
+SS an RVT cell is about 30% slower than LVT (section Threshold voltages); the
+spares' whole leakage is about 1 uW at TT, 0.1% of the block's, against
+about 10 uW in SLVT. LVT keeps patched paths as fast as the logic they
+replace at a leakage that does not show.
+
+Each cluster has its inputs on its own tie-low cell (``spare_<cluster>_tie``,
+net ``spare_<cluster>_tie_lo``), never on the rails, so that a metal change
+takes an input off the tie by cutting a wire. Outputs are open. The spares
+are named ``spare_<cluster>_<cell>_<n>``, where a cluster is ``c`` (control)
+or ``d`` (datapath) and a number.
+
+The spares are created after the timing-driven global placement, at sites
+that are planned from the registers' places (flow/spares.tcl and
+scripts/spare_plan.py): created earlier, the placer would spread cells that
+have no connections across the core, and the plan needs the registers where
+they will stay. A control register is any register of the frame sequencer,
+the register file and the AXI4-Lite slave, and in the corrector and the RS
+decoder any register of a signal of at most 16 bits (states, counters,
+flags, row, bank and address fields), since their data words are 10-bit
+symbols and 64-bit words. A control cluster goes where it reaches the most
+control registers not yet reached within 10 um (Manhattan), until all are
+reached. Datapath clusters stand on a 28 um grid over the rest, 14 um or
+more from any other cluster, and only in 10.8 um bins that hold registers:
+a change uses spares beside the registers that it touches, and the bins
+without any are the insides of the Chien array's trees. No cluster stands within 10 um of an SRAM,
+which keeps them out of the pin channels, or in a 10.8 um bin where the
+Chien search holds the most registers of the bins around it, which keeps
+them out of the Chien array's hot tiles. Where the frame sequencer's
+registers reach into such bins beside the syndrome RAMs, and no other site
+reaches them, a control cluster may stand in the bin. Legalization then places each
+cluster's cells around its site, and the spares are fixed there (FIRM)
+with dont_touch, so that no later placement, repair, resizing, clock-tree
+step or swap of threshold voltage moves or changes them. The placement
+stage records each spare's master and place (spares/placed.tsv).
+
+The spare flip-flops hang neither on the clock tree nor on a scan chain.
+On the tree, the 83 spare flops would each add a leaf pin, and so clock
+power and sinks for the tree to balance, for registers that may never be
+used, and a dont_touch flop on the tree stops the tree builder. A patch
+instead connects a spare flop's clock pin to the nearest leaf net of the
+clock and gate that the logic it joins uses, which adds one pin and a short
+wire to that leaf (the trial in run record metal-01 measured it). A used
+spare flop is not on a scan chain, so its register is not covered by scan
+tests, unless the patch also threads it into the chain beside it. The
+leakage-recovery ECO leaves every dont_touch cell at its threshold
+voltage, so the spares of ``puttyroot_eco`` are those of ``puttyroot``.
+
+In revision A0 the plan gives 38 control clusters (three of them in the
+Chien search's bins) and 7 datapath clusters: 709 cells of 92.9 um2, 1.2%
+of the block's 61,246 other cells and 1.0% of their area, with 83 spare
+flip-flops and 0.90 uW of leakage at TT. Every control register lies within
+10.9 um of a spare flip-flop, 5.0 um on average. The spares are created
+after the floorplan, so the 48.01% utilization at the floorplan does not
+count them; routed, they are 0.4 points of the 51.3%.
+
+=================  =========  ============  ================  ==============
+Unit               Registers  Control       Worst (um)        Mean (um)
+=================  =========  ============  ================  ==============
+u_frame_sequencer  987        987           10.0              5.0
+u_ecc_regs         237        237           10.5              4.7
+u_axil_slave       70         70            9.3               4.3
+u_corrector        1,977      59            10.3 (21.2 all)   5.9 (10.9 all)
+u_rs_decoder       1,433      101           10.9 (32.2 all)   6.2 (13.2 all)
+u_chien_search     793        0             40.9              14.0
+u_bm_solver        434        0             29.9              13.0
+u_row_syndrome     610        0             26.9              10.8
+u_stream_receiver  208        0             31.6              14.5
+u_data_writer      139        0             22.5              13.7
+=================  =========  ============  ================  ==============
+
+The distances run from each register to the nearest spare flip-flop, for
+the control registers where the unit has both (``make spare-report`` on
+the layout of run signoff-10).
+
+``make spare-report`` reads a final database and lists the spares by master
+and by cluster with their area and leakage at TT, and for each unit the
+worst and mean distance from its registers to the nearest spare flip-flop. It
+fails unless every spare is free (each input on its cluster's tie net, which
+reaches nothing else, each output open, dont_touch kept) and at the master
+and place recorded at placement, and every control register lies within
+15 um of a spare flip-flop (10 um planned, and legalization moves a cell a
+few um). ``make signoff`` runs it on both levels.
+
+Revision field
+~~~~~~~~~~~~~~
+
+Bits 7:0 of the ID register hold the revision of the metal layers, so that
+software can tell a metal revision from the base design. Bits 31:8 come from
+``BLOCK_ID`` in the package and do not change in a metal revision. Revision
+A0, the tape-out base, reads 0x00, so ID reads 0x50520100 (Puttyroot-ECC
+interface, section Registers).
+
+Each bit is set by a pair of RVT tie cells, a ``TIEHIx1_ASAP7_75t_R`` and a
+``TIELOx1_ASAP7_75t_R``, placed side by side. The bit's net is connected to
+the cell that gives its value, and the other cell's output is left open. The
+cells are instantiated by the ``metal_revision`` wrapper in the register
+file, whose parameter ``VALUE`` is ``BLOCK_ID[7:0]``. RVT is used because the
+kit's simulation models name only RVT cells, and a tie cell leaks about 1 pW
+at SS. The read logic of ID bits 7:0 is fed by these nets, so the value read
+always follows the cells.
+
+=================================================  ===================  ======================================
+Instance (N is the bit, 0 to 7)                    Cell                 Output in revision A0
+=================================================  ===================  ======================================
+``u_ecc_regs.u_revision.g_bit[N].g_cells.u_low``   TIELOx1_ASAP7_75t_R  ``u_ecc_regs.u_revision.revision[N]``
+``u_ecc_regs.u_revision.g_bit[N].g_cells.u_high``  TIEHIx1_ASAP7_75t_R  Open
+=================================================  ===================  ======================================
+
+The names do not depend on ``VALUE``, so every revision keeps them.
+Synthesis keeps the 16 cells and the eight bit nets under dont_touch.
+Without it, the cells with open outputs would be removed and the bits would
+be folded into the read logic as constants. The layout keeps the cells
+under dont_touch too. Scan insertion, which removes tie cells that have no
+loads, leaves them in place, and placement puts each open cell beside the
+cell that drives its bit before legalization and fixes both there. In
+revision A0 the two cells of a pair stand 0.16 to 0.38 um apart.
+
+A metal revision flips a bit by moving its net from the output pin of one
+cell of the pair to that of the other: from ``L`` of ``u_low`` to ``H`` of
+``u_high`` to set the bit, and back to clear it. Only the wires and vias
+between the two pins change. The cells, their places and every other mask
+stay as they are. Each metal revision of the A base takes the next value
+(A1 reads 0x01, A2 reads 0x02), and flips exactly the bits that differ from
+the revision before it.
+
+The RTL of a metal revision changes only ``BLOCK_ID[7:0]``, to the new
+value, as a patch in ``eco/`` together with the testbench's expected ID.
+Equivalence checking proves the revision's netlist equal to that RTL, and
+the testbench checks the new value on every read of ID. The revised RTL is
+synthesized for the proof alone and is never laid out, because a change of
+one constant gives a different netlist throughout the block. A new
+base-layer revision is synthesized and laid out from its own RTL, with its
+value in ``BLOCK_ID``.
 
 Clock trees
 ~~~~~~~~~~~
@@ -862,8 +1047,9 @@ the first clock buffer of ``u_data_bank2``'s SRAM at (121.6, 85.3) um, and
 0.65% on ``VDD`` at that of ``u_data_bank0`` at (61.1, 85.1) um. The SRAM
 clock buffers (section Clock trees) stand in the rows under the banks, near
 the mouths of the pin channels, where the rows are cut short, and read the
-most drop on their rails. That is about a third of
-the limit, which leaves the chip's own share of the drop to the levels above
+most drop on their rails. In revision A0 the block reads 0.82% (5.71 mV on
+``VSS`` at the same buffer of ``u_data_bank2``) and the ECO level 0.81%
+(signoff-10 and signoff-eco-04). That is under half of the limit, which leaves the chip's own share of the drop to the levels above
 the block.
 
 Timing
@@ -914,7 +1100,11 @@ LVT.
 On the closure of the 48% outline the ECO reached 87.3% RVT and 0.4% SLVT,
 with setup at SS at +19.1 ps and hold at FF at +7.9 ps, and leakage at TT
 fell from 0.862 to 0.798 mW, of which the SRAMs' views give 0.773 mW (run
-record leakage-03). In release 1.0 it had reached 87.7% RVT (leakage-02).
+record leakage-03). In release 1.0 it had reached 87.7% RVT (leakage-02). In
+revision A0 it reaches 86.0% RVT and 0.4% SLVT, with setup at +23.4 ps and
+hold at +4.5 ps, and leakage at TT falls from 0.859 to 0.799 mW (signoff-10
+and signoff-eco-04). The 709 spares and the 16 revision ties are dont_touch
+and keep their flavour.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -1033,5 +1223,8 @@ coverage and mutants pass, and the whole sign-off runs signoff-06 and
 signoff-eco-01, and on the 48% outline signoff-08 and signoff-eco-02 and,
 with the hold repair of release 1.3, signoff-09 and signoff-eco-03, passed
 gate-level simulation, equivalence and the RTL comparison on both final
-netlists. A later change to ``rtl/`` needs a reason
+netlists. The one change since is the revision field of revision A0 (commit
+f3893c6), whose reason is the metal revisions (section Revision field); with
+it signoff-10 and signoff-eco-04 passed the same checks. A later change to
+``rtl/`` needs a reason
 from a report, a review or a failing test, and the same checks again.

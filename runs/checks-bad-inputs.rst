@@ -100,3 +100,42 @@ that is no number, a session that lists other buffers than the first, a
 buffer with no leakage and logs with no count of the repair each stop it
 with a FAIL line and exit 1, as its code reads; of these only the short
 list of logs was run.
+
+Spare-cell report
+-----------------
+
+``make spare-fault`` (``tests/faults/spare_used.tcl``) was run in a copy of
+the project holding the final database of scratch layout sp2 and its
+placement record. It moved input ``A`` of ``spare_c00_nand2x1_2`` from the
+cluster's tie net onto a register's output net, lifting dont_touch for the
+edit and setting it again. ``make spare-report`` had passed on the same
+copy before the edit and failed after it, with exit 2 from make::
+
+  spare report: FAIL, 6 problems
+    spare_c00_nand2x1_2/A is on _000205_, not on spare_c00_tie_lo
+    spare_c00_nand2x1_2/A: tie net _000205_ also reaches _088127_/A1
+
+The same plant is the sign-off configuration's fault ``spare_used``, which
+passed in signoff-10. A spare missing from the database or the record, a
+master, place or orientation other than the record's, a lost dont_touch, an
+output that drives a net and a control register beyond the limit each add a
+problem, as the script's code reads; of these only the used input was run.
+
+Tape-out check
+--------------
+
+``tests/faults/tapeout_drift.py`` moved ``spare_c00_and2x2_6`` by one site
+(54 nm) in the ECO's final DEF of a copy of the project built from the A0
+flow. ``make tapeout-check`` had passed on the copy and failed after the
+edit::
+
+  puttyroot_eco.def.gz: FAILED
+  puttyroot_eco.v.gz: OK
+  sha256sum: WARNING: 1 computed checksum did NOT match
+  tapeout: FAIL, this build differs from revision A0
+
+It is the fault ``tapeout_drift`` of the ECO level's configuration. A
+missing ``tapeout/A0.sha256`` also fails it, as the target reads; that was
+not run. A first try of the plant with make's ``-o`` on the DEF rebuilt the
+whole flow in the copy, whose stamps were missing, and the rebuilt DEF
+equalled the kept one, which shows the flow repeating from synthesis.

@@ -20,7 +20,10 @@ variants of the 48% outline, laid out to detailed routing in scratch builds
 on 7 threads; their records give the figures that decided them. Runs
 place-21 to eco-04 were made with ``make final`` from commit 5af1801 (the
 RTL of fbbd761, the core sized at 48% utilization, the clock script of
-cts-10) on 8 threads. The hold variants h0 to run 5 of ``hold-01.rst`` were made
+cts-10) on 8 threads. Runs place-22 to eco-05 are revision A0, made with ``make final`` from
+commit 90cab6b (the RTL with the revision field, spares, the outline held at
+release 1.3's core) on 8 threads; their cell counts include the 709 spares.
+The hold variants h0 to run 5 of ``hold-01.rst`` were made
 from commits 1f5c6a1 to 9c8e585 in scratch builds on 8 threads, and their
 figures are in that record, not in the table below.
 
@@ -72,6 +75,10 @@ place-21  W = 64, core at 48%          placement         48.1     217.2         
 cts-11    place-21                     clock tree        7.9      121.8         0       5.8       none      none  9,558.6    64,275
 route-10  cts-11                       detailed routing  37.3     106.4         0       4.9       0         0     9,654.3    65,216
 eco-04    route-10                     routing ECO       37.3     94.2          0       4.7       0         0     9,654.2    65,215
+place-22  W = 64, A0, spares             placement         15.5     215.3         0       -40.9     none      none  9,070.8    60,456
+cts-12    place-22                     clock tree        31.3     123.5         0       -56.6     none      none  9,336.1    60,935
+route-11  cts-12                       detailed routing  58.3     107.6         0       -8.8      0         0     9,437.7    61,956
+eco-05    route-11                     routing ECO       58.3     84.8          0       2.4       0         0     9,437.6    61,955
 ========  ===========================  ================  =======  ============  ======  ========  ========  ====  =========  ============
 
 Slacks and TNS are in ps, cell area in um2. W is CHIEN_WIDTH. TNS is the
@@ -132,4 +139,10 @@ Record                                 Decision
 ``release-1.3.rst``                    ``make signoff`` with the release bars from a clean checkout of
                                        release 1.3 with an empty build folder and the lock check:
                                        SIGNOFF PASS for both levels
+``spares-01.rst``                      Spare cells and the revision field of revision A0, the plan's
+                                       reach and pitch, the flow's faults that they showed, and
+                                       the A0 layout (place-22 to eco-05, signoff-10,
+                                       signoff-eco-04)
+``metal-01.rst``                       A trial metal-only change on the A0 database of
+                                       ``puttyroot_eco``, judged by sign-off's frozen check
 =====================================  ==========================================================

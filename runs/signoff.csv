@@ -16,16 +16,16 @@ puttyroot,timed_endpoints,30190
 puttyroot,wire_length_um,428238
 puttyroot_eco,bench_latency_cycles,1770
 puttyroot_eco,bench_throughput_mbyte_s,3805.8
-puttyroot_eco,cell_area_um2,9378.44
+puttyroot_eco,cell_area_um2,9437.59
 puttyroot_eco,core_area_um2,25477.4
 puttyroot_eco,die_area_um2,26915.8
 puttyroot_eco,die_aspect,1.6025
 puttyroot_eco,excepted_endpoints,0
 puttyroot_eco,exceptions,2
-puttyroot_eco,hold_slack_ns,0.004735
+puttyroot_eco,hold_slack_ns,0.004547
 puttyroot_eco,period_ns,0.909
-puttyroot_eco,power_mw,44.1006
-puttyroot_eco,setup_slack_ns,0.015723
-puttyroot_eco,synth_cells,56498
+puttyroot_eco,power_mw,44.0011
+puttyroot_eco,setup_slack_ns,0.023388
+puttyroot_eco,synth_cells,56593
 puttyroot_eco,timed_endpoints,30190
-puttyroot_eco,wire_length_um,441058
+puttyroot_eco,wire_length_um,428238
