@@ -928,6 +928,20 @@ The distances run from each register to the nearest spare flip-flop, for
 the control registers where the unit has both (``make spare-report`` on
 the layout of run signoff-10).
 
+The trial of run record metal-01 inverted a status bit of the register
+file with cluster ``c02``'s spares, 6.3 to 8.7 um from the register, routed
+it in metal alone and passed sign-off's frozen check with no cell added or
+moved and the block's slack unchanged. It showed four points for a real
+change. A patch should take its inputs from nets with few loads, because
+every touched net is rerouted whole (the first form hung a spare gate on a
+reset net of 49 loads, which was rerouted up to M7). The spare flop's clock
+pin goes on the leaf net of the clock gate that the replaced register uses,
+and the frozen check then needs that flop's name under ``except`` for the
+clock tree. In ``[frozen]``, ``layers`` names the layers that must stay
+(V0 and M8 to V9), not those that change. One bit took one of a cluster's
+two flops, so a change of several bits in one unit takes the next cluster
+too.
+
 ``make spare-report`` reads a final database and lists the spares by master
 and by cluster with their area and leakage at TT, and for each unit the
 worst and mean distance from its registers to the nearest spare flip-flop. It
@@ -948,7 +962,8 @@ interface, section Registers).
 
 Each bit is set by a pair of RVT tie cells, a ``TIEHIx1_ASAP7_75t_R`` and a
 ``TIELOx1_ASAP7_75t_R``, placed side by side. The bit's net is connected to
-the cell that gives its value, and the other cell's output is left open. The
+the cell that gives its value, and the other cell's output drives nothing
+(synthesis gives it a net of its own, with no load). The
 cells are instantiated by the ``metal_revision`` wrapper in the register
 file, whose parameter ``VALUE`` is ``BLOCK_ID[7:0]``. RVT is used because the
 kit's simulation models name only RVT cells, and a tie cell leaks about 1 pW
@@ -959,14 +974,14 @@ always follows the cells.
 Instance (N is the bit, 0 to 7)                    Cell                 Output in revision A0
 =================================================  ===================  ======================================
 ``u_ecc_regs.u_revision.g_bit[N].g_cells.u_low``   TIELOx1_ASAP7_75t_R  ``u_ecc_regs.u_revision.revision[N]``
-``u_ecc_regs.u_revision.g_bit[N].g_cells.u_high``  TIEHIx1_ASAP7_75t_R  Open
+``u_ecc_regs.u_revision.g_bit[N].g_cells.u_high``  TIEHIx1_ASAP7_75t_R  A net without load
 =================================================  ===================  ======================================
 
 The names do not depend on ``VALUE``, so every revision keeps them.
 Synthesis keeps the 16 cells and the eight bit nets under dont_touch.
 Without it, the cells with open outputs would be removed and the bits would
-be folded into the read logic as constants. The layout keeps the cells
-under dont_touch too. Scan insertion, which removes tie cells that have no
+be folded into the read logic as constants. The layout keeps the 16 cells
+under dont_touch too, but not the bit nets. Scan insertion, which removes tie cells that have no
 loads, leaves them in place, and placement puts each open cell beside the
 cell that drives its bit before legalization and fixes both there. In
 revision A0 the two cells of a pair stand 0.16 to 0.38 um apart.
@@ -974,15 +989,18 @@ revision A0 the two cells of a pair stand 0.16 to 0.38 um apart.
 A metal revision flips a bit by moving its net from the output pin of one
 cell of the pair to that of the other: from ``L`` of ``u_low`` to ``H`` of
 ``u_high`` to set the bit, and back to clear it. Only the wires and vias
-between the two pins change. The cells, their places and every other mask
-stay as they are. Each metal revision of the A base takes the next value
+between the two pins change, and the two cells trade nets. The cells, their
+places and every other mask stay as they are. The trial of run record
+metal-01 moved bit 0 so on the A0 database and routed it at once. Each metal revision of the A base takes the next value
 (A1 reads 0x01, A2 reads 0x02), and flips exactly the bits that differ from
 the revision before it.
 
 The RTL of a metal revision changes only ``BLOCK_ID[7:0]``, to the new
 value, as a patch in ``eco/`` together with the testbench's expected ID.
-Equivalence checking proves the revision's netlist equal to that RTL, and
-the testbench checks the new value on every read of ID. The revised RTL is
+Equivalence checking is to prove the revision's netlist equal to that RTL,
+and the testbench checks the new value on every read of ID. In the trial of
+run record metal-01 no proof of a patched netlist finished (each ended
+undecided, with the registers unpaired), so that proof is still open. The revised RTL is
 synthesized for the proof alone and is never laid out, because a change of
 one constant gives a different netlist throughout the block. A new
 base-layer revision is synthesized and laid out from its own RTL, with its

@@ -169,6 +169,11 @@ Open, as weaknesses rather than failed checks:
   (peak 90.4% on M7 in the Chien array) with the A0 netlist and the spares;
   11 buffers sit again on a syndrome RAM's write data. Hold at FF is +2.3 ps
   on the block. No cause was chased (run record spares-01).
+- The trial metal change (run record metal-01) passed sign-off's frozen,
+  slack, routing, DRC and structure checks, but no equivalence proof of a
+  patched netlist finished: each ended undecided with the registers
+  unpaired. A metal revision therefore has no proof of its function yet,
+  and sign-off's equiv and rtl checks were not run on the patch.
 - The spare flip-flops hang on no clock tree and no scan chain. A patch
   wires a spare flop's clock to a leaf net of its clock, and a used spare
   flop is not scan-tested unless the patch also threads it into a chain. The
