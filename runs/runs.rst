@@ -75,7 +75,7 @@ place-21  W = 64, core at 48%          placement         48.1     217.2         
 cts-11    place-21                     clock tree        7.9      121.8         0       5.8       none      none  9,558.6    64,275
 route-10  cts-11                       detailed routing  37.3     106.4         0       4.9       0         0     9,654.3    65,216
 eco-04    route-10                     routing ECO       37.3     94.2          0       4.7       0         0     9,654.2    65,215
-place-22  W = 64, A0, spares             placement         15.5     215.3         0       -40.9     none      none  9,070.8    60,456
+place-22  W = 64, A0, spares           placement         15.5     215.3         0       -40.9     none      none  9,070.8    60,456
 cts-12    place-22                     clock tree        31.3     123.5         0       -56.6     none      none  9,336.1    60,935
 route-11  cts-12                       detailed routing  58.3     107.6         0       -8.8      0         0     9,437.7    61,956
 eco-05    route-11                     routing ECO       58.3     84.8          0       2.4       0         0     9,437.6    61,955
@@ -145,4 +145,7 @@ Record                                 Decision
                                        signoff-eco-04)
 ``metal-01.rst``                       A trial metal-only change on the A0 database of
                                        ``puttyroot_eco``, judged by sign-off's frozen check
+``release-1.4.rst``                    ``make signoff`` with the release bars from a clean checkout of
+                                       release 1.4 (revision A0) with an empty build folder and the
+                                       lock check: SIGNOFF PASS for both levels
 =====================================  ==========================================================

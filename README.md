@@ -1,14 +1,15 @@
 # Puttyroot-ECC
 
-**Release 1.4 is revision A0, the tape-out base.** Its figures come from
-`make signoff SIGNOFF_FLAGS=--release` from a clean checkout of the release commit
-with an empty build folder, beside the specification's limits, so that
+**Release 1.4, revision A0, the tape-out base, is commit 0d52355.** Its
+figures come from `make signoff SIGNOFF_FLAGS=--release` from a clean
+checkout of that commit with an empty build folder, beside the specification's limits, so that
 sign-off's lock check applied (run record release-1.4), and from the whole
 sign-off runs signoff-10 (`puttyroot`) and signoff-eco-04 (`puttyroot_eco`)
 that recorded them and whose records that run compared (run record
 spares-01). The block's layout is that of commit 90cab6b and the ECO's of
 commit da92923; the commits after them change only the ECO's leakage goal,
-records, views and documents.
+records, views and documents, and those after 0d52355 only documents and
+run records.
 
 ## What changed since release 1.3, and why
 
@@ -162,7 +163,7 @@ Open, as weaknesses rather than failed checks:
 - The A0 DEF and netlist themselves are not in the repository, which the
   statement of work keeps free of routed databases and netlists: only their
   checksums are, and a metal revision starts from a build of
-  release 1.4 that `make tapeout-check` has shown equal. If the tools
+  commit 0d52355, which `make tapeout-check` has shown equal. If the tools
   installed then no longer repeat the flow exactly, the files must come from
   the release run's build folder, which is kept outside the repository.
 - The hold buffers rose from 819 to 1,043 and the hot tiles from 62 to 75
