@@ -2,6 +2,7 @@
 # Scan chain trace
 
 import argparse
+import os
 import re
 import sys
 from collections import Counter, defaultdict
@@ -227,6 +228,27 @@ def clock_port(netlist, name):
     return None
 
 
+# Follow a scan enable pin back to its port, counting inverters
+def scan_enable_port(netlist, name):
+    net = netlist.pin_net(name, "SE")
+    inverters = 0
+    for _ in range(256):
+        if net is None:
+            return None
+        if netlist.ports.get(net) == "input":
+            return net if inverters % 2 == 0 else f"inverted {net}"
+        driver = netlist.driver(net)
+        if driver is None:
+            return None
+        cell, pin = driver
+        master = netlist.master(cell)
+        if pin != "Y" or not (BUFFER.match(master) or INVERTER.match(master)):
+            return None
+        inverters += 1 if INVERTER.match(master) else 0
+        net = netlist.pin_net(cell, "A")
+    return None
+
+
 # Find the scan loads of a net through buffers and inverters
 def scan_loads(netlist, net):
     found = []
@@ -253,7 +275,7 @@ def scan_loads(netlist, net):
 
 
 def trace(netlist, chain, visited):
-    result = {"flops": 0, "latches": [], "inverters": 0, "clocks": Counter(), "problems": []}
+    result = {"flops": 0, "latches": [], "inverters": 0, "clocks": Counter(), "problems": [], "order": []}
     net = netlist.net(f"scan_in[{chain}]")
     if f"scan_in[{chain}]" not in netlist.ports:
         result["problems"].append(f"no port scan_in[{chain}]")
@@ -268,6 +290,7 @@ def trace(netlist, chain, visited):
             return result
         kind, name, inverters = loads[0]
         result["inverters"] += inverters
+        result["order"].append((name, inverters))
         if kind == "port":
             if name != f"scan_out[{chain}]":
                 result["problems"].append(f"ends at {name}")
@@ -295,6 +318,30 @@ def trace(netlist, chain, visited):
         net = netlist.pin_net(name, "QN")
 
 
+# Read the chain changes that a metal patch wrote
+# A line "chain C: FUNCTION is SPARE at position P, between BEFORE and AFTER;"
+# gives a threaded spare flop, with P counted from 1 after scan_in, and a
+# line "scan: chain C holds N flops" a chain's length after the patch. The
+# names are taken as the database writes them, with or without escapes.
+CHANGE = re.compile(r"^chain (\d+): (\S+) is (\S+) at position (\d+), between (\S+) and (\S+);")
+
+
+def read_changes(path):
+    links = {}
+    for number, line in enumerate(open(path), 1):
+        if line.startswith("#") or not line.strip() or re.match(r"scan: chain \d+ holds \d+ flops|chain \d+: \d+ flops added", line):
+            continue
+        match = CHANGE.match(line.replace("\\", ""))
+        if not match:
+            raise NetlistError(f"{path} line {number} cannot be read: {line.strip()[:80]!r}")
+        chain, function, spare, position, before, after = match.groups()
+        if spare in links:
+            raise NetlistError(f"{path} names {spare} twice")
+        links[spare] = {"chain": int(chain), "function": function, "position": int(position),
+                        "before": before, "after": after}
+    return links, logged_lengths(path)
+
+
 # Read the chain lengths that stitching logged
 def logged_lengths(path):
     lengths = {}
@@ -310,26 +357,43 @@ def main():
     parser.add_argument("netlist", help="flat Verilog netlist with stitched chains")
     parser.add_argument("--log", help="placement log whose stitching lines give the expected lengths")
     parser.add_argument("--plusargs", help="write each chain's length and inversion for the shift bench here")
+    parser.add_argument("--changes", help="chain changes of a metal patch, by default scan_changes.txt beside "
+                        "the netlist where it exists")
     args = parser.parse_args()
+    if args.changes is None:
+        beside = os.path.join(os.path.dirname(args.netlist), "scan_changes.txt")
+        args.changes = beside if os.path.isfile(beside) else None
 
     # Read the netlist
     print(f"scan_chains: reading {args.netlist}", flush=True)
     try:
         netlist = Netlist(args.netlist)
+        links, patched_lengths = {}, {}
+        if args.changes:
+            print(f"scan_chains: reading the chain changes of {args.changes}", flush=True)
+            links, patched_lengths = read_changes(args.changes)
     except (OSError, NetlistError) as error:
         print(f"scan_chains: {error}")
         print("SCAN CHAINS FAIL")
         return 1
     netlist.index_pins()
     masters = Counter(master for master, _ in netlist.instances.values())
-    # Spare flops stay off the chains until a metal change uses one
+
+    # Sort the spare flops
+    # A free spare flop has its clock pin on its cluster's tie net and stays
+    # off the chains. One that a metal change takes into use has a clock
+    # behind it, and full scan asks that it is threaded into a chain.
     spare_flops = {name for name, (master, _) in netlist.instances.items()
                    if SCAN_FLOP.match(master) and name.startswith("spare_")}
+    used_spares = {name for name in spare_flops if clock_port(netlist, name) is not None}
     scan_flops = {name for name, (master, _) in netlist.instances.items()
                   if SCAN_FLOP.match(master)} - spare_flops
     plain_flops = [name for name, (master, _) in netlist.instances.items() if PLAIN_FLOP.match(master)]
     print(f"scan_chains: {len(netlist.instances)} instances, {len(scan_flops)} scan flops, "
-          f"{len(plain_flops)} flops without scan, {len(spare_flops)} spare flops left off the chains", flush=True)
+          f"{len(plain_flops)} flops without scan, {len(spare_flops) - len(used_spares)} spare flops left off the chains",
+          flush=True)
+    if used_spares or links:
+        print(f"scan_chains: {len(used_spares)} spare flops in use, {len(links)} threaded by the metal change", flush=True)
 
     # Trace every chain
     failed = bool(plain_flops) or not scan_flops
@@ -356,6 +420,51 @@ def main():
     if plain_flops:
         print(f"scan_chains: {len(plain_flops)} flops without scan, for example {plain_flops[0]}")
 
+    # Hold the spare flops on the chains to the patch's chain changes
+    # Each threaded spare must stand where the changes file puts it, with its
+    # scan enable on scan_en. Its chain is then longer than the stitching log
+    # says by its threaded spares, and as long as the changes file says.
+    threaded = Counter()
+    for chain, result in enumerate(results):
+        order = result["order"]
+        for index, (name, inverters) in enumerate(order):
+            if name not in spare_flops:
+                continue
+            before = order[index - 1][0] if index > 0 else f"scan_in[{chain}]"
+            after, after_inverters = order[index + 1] if index + 1 < len(order) else ("the chain's end", 0)
+            leaves = [netlist.pin_net(flop, "CLK") if flop in netlist.instances else "-" for flop in (before, name, after)]
+            print(f"chain {chain}: spare {name} at position {index + 1} between {before} and {after}, "
+                  f"{inverters + after_inverters} inverters in its links, clock {clock_port(netlist, name)}, "
+                  f"leaf {leaves[1]} (before {leaves[0]}, after {leaves[2]})")
+            if name not in links:
+                print(f"chain {chain}: spare {name} is on the chain but not in the chain changes")
+                failed = True
+                continue
+            threaded[chain] += 1
+            link = links[name]
+            if (chain, index + 1, before, after) != (link["chain"], link["position"], link["before"], link["after"]):
+                print(f"chain {chain}: spare {name} stands elsewhere in the chain changes, on chain {link['chain']} "
+                      f"at position {link['position']} between {link['before']} and {link['after']}")
+                failed = True
+            enable = scan_enable_port(netlist, name)
+            if enable != "scan_en":
+                print(f"chain {chain}: the scan enable of spare {name} comes from {enable or 'no port'}, not from scan_en")
+                failed = True
+    for name in sorted(set(links) - visited):
+        print(f"scan_chains: spare {name} of the chain changes is on no chain")
+        failed = True
+    if patched_lengths and set(patched_lengths) != set(range(CHAINS)):
+        print(f"scan_chains: the chain changes give the lengths of chains {sorted(patched_lengths)}, not of all {CHAINS}")
+        failed = True
+    for chain, length in sorted(patched_lengths.items()):
+        traced = results[chain]["flops"] if chain < CHAINS else "no"
+        if traced != length:
+            print(f"chain {chain}: {traced} flops traced, {length} in the chain changes")
+            failed = True
+    for name in sorted(used_spares - visited - set(links)):
+        print(f"scan_chains: spare {name} is in use (clock {clock_port(netlist, name)}) but on no chain")
+        failed = True
+
     # Compare with the stitching log
     if args.log:
         try:
@@ -364,11 +473,13 @@ def main():
             print(f"scan_chains: {error}")
             logged = {}
         for chain in range(CHAINS):
-            if logged.get(chain) != lengths[chain]:
-                print(f"chain {chain}: {lengths[chain]} flops traced, {logged.get(chain, 'none')} in the stitching log")
+            if chain not in logged or logged[chain] + threaded[chain] != lengths[chain]:
+                added = f" and {threaded[chain]} threaded spares" if threaded[chain] else ""
+                print(f"chain {chain}: {lengths[chain]} flops traced, {logged.get(chain, 'none')} in the stitching log{added}")
                 failed = True
         if len(logged) == CHAINS and not failed:
-            print(f"scan_chains: lengths agree with {args.log}")
+            added = f" and the {sum(threaded.values())} threaded spares" if threaded else ""
+            print(f"scan_chains: lengths agree with {args.log}{added}")
 
     # Write the bench's plusargs
     if args.plusargs and not failed:

@@ -47,7 +47,8 @@ def read_leakage(path):
 
 
 def cluster_of(name):
-    return name.split("_")[1]
+    parts = name.split("_")
+    return parts[1] if len(parts) > 1 else ""
 
 
 def unit_of(name):
@@ -84,6 +85,31 @@ def check_free(spare, pins, problems):
     return problems
 
 
+def read_used(path):
+    """The spares that a metal change took into use, one a line."""
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        fail(f"cannot read {path}: {error}")
+    used = {}
+    for number, line in enumerate(lines, 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = [field.strip() for field in line.split("\t")]
+        if number == 1 and fields[0] == "instance":
+            continue
+        if len(fields) != 5:
+            fail(f"{path} line {number} has {len(fields)} fields, not 5 (instance, master, cluster, function, distance)")
+        name, master, cluster, function, distance = fields
+        name = name.replace("\\", "")
+        if name in used:
+            fail(f"{path} names {name} twice")
+        used[name] = {"master": master, "cluster": cluster, "function": function, "distance": distance}
+    if not used:
+        fail(f"{path} names no spare")
+    return used
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--dir", required=True, help="folder of the report session's files")
@@ -93,6 +119,7 @@ def main():
     parser.add_argument("--bits", type=int, required=True)
     parser.add_argument("--limit", type=float, required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--used", help="table of the spares that a metal change took into use")
     args = parser.parse_args()
 
     # Read the database's spares and the placement record
@@ -105,6 +132,9 @@ def main():
     record = {row[0]: row for row in read_rows(args.record, 5)}
     leakage = read_leakage(f"{args.dir}/spare_power.json")
     print(f"spare report: {len(spares)} spares in the database, {len(record)} in the record")
+    used = read_used(args.used) if args.used else {}
+    if args.used:
+        print(f"spare report: {len(used)} spares in use by {args.used}")
 
     # Check that each spare is still free and as created
     problems = []
@@ -124,7 +154,22 @@ def main():
             problems.append(f"{name} has lost its dont_touch")
         if name not in leakage:
             problems.append(f"{name} has no leakage in the power report")
-        check_free(spare, spare["pins"], problems)
+
+        # Hold a used spare to its row of the table, and every other one free
+        if name in used:
+            if used[name]["master"] != spare["master"]:
+                problems.append(f"{name} is {spare['master']}, {args.used} says {used[name]['master']}")
+            if used[name]["cluster"] != cluster_of(name):
+                problems.append(f"{name} lies in cluster {cluster_of(name)}, {args.used} says {used[name]['cluster']}")
+            if not check_free(spare, spare["pins"], []):
+                problems.append(f"{name} is listed in {args.used} but still free")
+            continue
+        found = check_free(spare, spare["pins"], [])
+        if found and args.used:
+            problems.append(f"{name} is in use but not listed in {args.used}")
+        problems.extend(found)
+    for name in sorted(set(used) - set(spares)):
+        problems.append(f"{name} of {args.used} is not a spare of the database")
 
     # Measure the registers' distance to the nearest spare flip-flop
     flops = np.array([spare["centre"] for spare in spares.values() if spare["master"].startswith("SDF")])
@@ -145,6 +190,20 @@ def main():
     for unit in args.control_units + args.bit_units:
         if not by_control_unit[unit]:
             problems.append(f"no control register of {unit} found")
+
+    # Measure what a further metal change still has within reach
+    # The limit holds the spares as placed. Once some are used, the distance
+    # to the nearest flop still free is given beside it, without a limit.
+    free_reach = []
+    if used:
+        free_flops = np.array([spare["centre"] for name, spare in spares.items()
+                               if spare["master"].startswith("SDF") and name not in used])
+        if not len(free_flops):
+            fail("no spare flip-flop is left free")
+        for name, x, y in registers:
+            if name in control:
+                distance = float(np.min(np.abs(free_flops[:, 0] - x) + np.abs(free_flops[:, 1] - y)))
+                free_reach.append((distance, name))
 
     # Write the report
     lines = [f"Spare cells of {args.dir}", ""]
@@ -183,9 +242,25 @@ def main():
         control_text = f"{len(chosen):>8} {max(chosen):>7.1f} {np.mean(chosen):>7.1f}" if chosen else f"{0:>8} {'-':>7} {'-':>7}"
         lines.append(f"  {unit:<20} {len(every):>9} {max(every):>7.1f} {np.mean(every):>7.1f} {control_text}")
     lines.append("")
+    if used:
+        lines.append(f"Spares in use, from {args.used}")
+        lines.append(f"  {'Spare':<24} {'Master':<22} {'Cluster':<8} {'Distance':>9}  {'Function':<32} Connections")
+        for name, row in sorted(used.items()):
+            pins = spares[name]["pins"] if name in spares else []
+            nets = " ".join(re.sub(r"^\w+:([^=]+)=([^:]*).*$", r"\1=\2", pin) for pin in pins)
+            lines.append(f"  {name:<24} {row['master']:<22} {row['cluster']:<8} {row['distance']:>9}  {row['function']:<32} {nets}")
+        worst, worst_name = max(free_reach)
+        over = sum(1 for distance, _ in free_reach if distance > args.limit)
+        lines.append(f"  {len(spares) - len(used)} spares left free. Control registers to the nearest free spare flip-flop: "
+                     f"worst {worst:.1f} um ({worst_name}), {over} beyond {args.limit} um")
+        lines.append("")
     if problems:
         lines.append(f"spare report: FAIL, {len(problems)} problems")
         lines.extend(f"  {problem}" for problem in problems[:50])
+    elif used:
+        lines.append(f"spare report: PASS, {len(used)} spares in use as {args.used} lists them, "
+                     f"{len(spares) - len(used)} spares free, all {len(spares)} as fixed at placement, "
+                     f"{len(control)} control registers within {args.limit} um of a spare flip-flop as placed")
     else:
         lines.append(f"spare report: PASS, {len(spares)} spares free and as fixed at placement, "
                      f"{len(control)} control registers within {args.limit} um of a spare flip-flop")

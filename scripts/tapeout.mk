@@ -1,16 +1,26 @@
-# Tape-out database of revision A0
+# Tape-out database of each revision
 
 # A metal revision starts from the delivered level as it was taped out:
-# the final DEF and netlist of the leakage-recovery ECO. The statement of
+# the final DEF and netlist of the leakage-recovery ECO for revision A0, and
+# of the metal patch on it, puttyroot_a1, for revision A1. The statement of
 # work keeps routed databases and netlists out of the repository, so the
-# repository keeps their checksums in tapeout/A0.sha256, with the commit and
-# sign-off run that wrote them, and make writes the files themselves from a
-# build of that commit. The flow repeats exactly at its pinned thread count,
-# so tapeout-check proves that a build gives the taped-out files.
-TAPEOUT_REVISION := A0
+# repository keeps their checksums in tapeout/REVISION.sha256, with the
+# commit and sign-off run that wrote them, and make writes the files
+# themselves from a build of that commit. The flow repeats exactly at its
+# pinned thread count, so tapeout-check proves that a build gives the
+# taped-out files. TAPEOUT_REVISION chooses the revision, A0 by default
+# (make tapeout-check TAPEOUT_REVISION=A1).
+TAPEOUT_REVISION ?= A0
+tapeout_level_A0 := $(TOP)_eco
+tapeout_level_A1 := $(TOP)_a1
+tapeout_source_A0 := $(ECO_LAYOUT_DIR)
+tapeout_source_A1 := $(or $(A1_LAYOUT_DIR),$(or $(A1_DIR),build/$(TOP)_a1)/layout)
+TAPEOUT_LEVEL := $(tapeout_level_$(TAPEOUT_REVISION))
+TAPEOUT_SOURCE := $(tapeout_source_$(TAPEOUT_REVISION))
+$(if $(TAPEOUT_LEVEL),,$(error tapeout: no revision $(TAPEOUT_REVISION), only A0 and A1))
 TAPEOUT_DIR := build/tapeout/$(TAPEOUT_REVISION)
 TAPEOUT_MANIFEST := tapeout/$(TAPEOUT_REVISION).sha256
-TAPEOUT_FILES := $(TAPEOUT_DIR)/$(TOP)_eco.def.gz $(TAPEOUT_DIR)/$(TOP)_eco.v.gz
+TAPEOUT_FILES := $(TAPEOUT_DIR)/$(TAPEOUT_LEVEL).def.gz $(TAPEOUT_DIR)/$(TAPEOUT_LEVEL).v.gz
 
 .PHONY: tapeout tapeout-check tapeout-manifest
 
@@ -18,11 +28,11 @@ tapeout: $(TAPEOUT_FILES)
 	@echo "tapeout: revision $(TAPEOUT_REVISION) in $(TAPEOUT_DIR)"
 
 # Compress without a name or date, so that equal files give equal archives
-$(TAPEOUT_DIR)/$(TOP)_eco.def.gz: $(ECO_LAYOUT_DIR)/final.def
+$(TAPEOUT_DIR)/$(TAPEOUT_LEVEL).def.gz: $(TAPEOUT_SOURCE)/final.def
 	@mkdir -p $(@D)
 	gzip -n -9 -c $< > $@
 
-$(TAPEOUT_DIR)/$(TOP)_eco.v.gz: $(ECO_LAYOUT_DIR)/final.v
+$(TAPEOUT_DIR)/$(TAPEOUT_LEVEL).v.gz: $(TAPEOUT_SOURCE)/final.v
 	@mkdir -p $(@D)
 	gzip -n -9 -c $< > $@
 
@@ -35,9 +45,9 @@ tapeout-check: $(TAPEOUT_FILES)
 
 # Write the checksums after a recorded sign-off run, naming the run
 tapeout-manifest: $(TAPEOUT_FILES)
-	@test -n "$(TAPEOUT_RUN)" || { echo "tapeout: give TAPEOUT_RUN, the sign-off run of $(TOP)_eco"; exit 1; }
+	@test -n "$(TAPEOUT_RUN)" || { echo "tapeout: give TAPEOUT_RUN, the sign-off run of $(TAPEOUT_LEVEL)"; exit 1; }
 	@mkdir -p $(dir $(TAPEOUT_MANIFEST))
-	{ echo "# Revision $(TAPEOUT_REVISION) of $(TOP)_eco, written by make tapeout-manifest"; \
+	{ echo "# Revision $(TAPEOUT_REVISION) of $(TAPEOUT_LEVEL), written by make tapeout-manifest"; \
 	  echo "# from a build of commit $$(git rev-parse --short HEAD), sign-off run $(TAPEOUT_RUN)"; \
 	  cd $(TAPEOUT_DIR) && sha256sum $(notdir $(TAPEOUT_FILES)); } > $(TAPEOUT_MANIFEST)
 	cat $(TAPEOUT_MANIFEST)

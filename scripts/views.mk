@@ -2,7 +2,9 @@
 
 # Source layout
 # VIEWS_SOURCE names the layout folder whose final database, netlist and GDS
-# the views are taken from, by default that of the leakage-recovery ECO.
+# the views are taken from, by default that of the leakage-recovery ECO, and
+# VIEWS_DIR the folder they go to. Revision A1's views are written with both
+# set to its own folders (make a1-views).
 VIEWS_SOURCE ?= $(ECO_LAYOUT_DIR)
 VIEWS_DIR := build/$(TOP)_eco/views
 VIEW_CORNERS := ss tt ff
