@@ -25,3 +25,6 @@ SCAN_SHIFT = tools/scan_shift.sh
 
 # RTL benches that read internal signals
 RTL_BENCH = tools/rtl_bench.sh
+
+# Registers of the A1 synthesis netlist named after their spare flops
+SPARE_NAMES = python3 tools/name_spare_registers.py
