@@ -78,7 +78,7 @@ include tools/tools.mk
 # over a kept build folder then redoes only what changed. The stamps are
 # brought up to date while the Makefile is read, so make -n plans the same.
 STAMP_DIR := $(BUILD_DIR)/stamps
-STAMPED := $(sort $(RTL_FILES) design.json $(wildcard constraints/*.sdc flow/*.tcl scripts/*.py eco/*) tools/synth.tcl)
+STAMPED := $(sort $(RTL_FILES) design.json $(wildcard constraints/*.sdc flow/*.tcl scripts/*.py eco/*/*) tools/synth.tcl)
 stamp_changes := $(shell scripts/content_stamps.sh $(STAMP_DIR) $(STAMPED))
 $(if $(stamp_changes),$(info $(stamp_changes)))
 stamps = $(patsubst %,$(STAMP_DIR)/%.sha256,$(1))
@@ -209,15 +209,16 @@ picture: $(LAYOUT_DIR)/final.def flow/picture.tcl
 	@echo "picture: wrote $(LAYOUT_DIR)/layout.png, $$(stat -c %s $(LAYOUT_DIR)/layout.png) bytes"
 
 # Sign-off
-# Both levels are built to GDS and judged by the sign-off command, and the
-# project's own checks run on both final netlists. The views are built ahead
-# of the ECO's sign-off, which compares the committed ones with them. Every
-# step runs, each failure is noted, and the target fails at the end if any
-# step failed. Only the recursive make lines run under make -n, which keeps a
-# dry run from starting the sign-off command.
+# The three levels are built to GDS and judged by the sign-off command, and
+# the project's own checks run on every final netlist. The views are built
+# ahead of each level's sign-off that compares the committed ones with them.
+# Revision A1 follows A0's levels, because its patch starts from the ECO's
+# database. Every step runs, each failure is noted, and the target fails at
+# the end if any step failed. Only the recursive make lines run under make
+# -n, which keeps a dry run from starting the sign-off command.
 SIGNOFF_FAILURES := $(BUILD_DIR)/signoff_failures.txt
 
-# SIGNOFF_FLAGS passes --release or --record to both sign-off runs.
+# SIGNOFF_FLAGS passes --release or --record to every sign-off run.
 SIGNOFF_FLAGS ?=
 
 signoff:
@@ -247,13 +248,23 @@ signoff:
 	$(MAKE) spare-report SPARE_REPORT_DB=$(ECO_LAYOUT_DIR)/final.odb \
 	  || echo "spare-cell report of the ECO" >> $(SIGNOFF_FAILURES)
 	$(MAKE) tapeout-check || echo "tape-out database of revision $(TAPEOUT_REVISION)" >> $(SIGNOFF_FAILURES)
+	$(MAKE) a1 || echo "build of $(TOP)_a1" >> $(SIGNOFF_FAILURES)
+	$(MAKE) a1-views || echo "hand-off views of $(TOP)_a1" >> $(SIGNOFF_FAILURES)
+	signoff run signoff/$(TOP)_a1.toml $(SIGNOFF_FLAGS) || echo "sign-off of $(TOP)_a1" >> $(SIGNOFF_FAILURES)
+	$(MAKE) a1-checks || echo "own checks of $(TOP)_a1" >> $(SIGNOFF_FAILURES)
+	$(MAKE) a1-rtl-bench || echo "RTL benches of $(TOP)_a1" >> $(SIGNOFF_FAILURES)
+	$(MAKE) tapeout-check TAPEOUT_REVISION=A1 || echo "tape-out database of revision A1" >> $(SIGNOFF_FAILURES)
 	@if [ -s $(SIGNOFF_FAILURES) ]; then \
 	  echo "signoff: FAIL in $$(wc -l < $(SIGNOFF_FAILURES)) steps:"; sed 's/^/  /' $(SIGNOFF_FAILURES); exit 1; \
 	fi
 	@echo "signoff: every step passed"
 
 # Continuous integration
-ci: ci-bench rtl-bench ci-flow
+# The checks of A0 and of A1 write to folders of their own, so they run two
+# at a time, which keeps CI within its 20 minutes with A1's bench and early
+# check added.
+ci:
+	$(MAKE) -j2 ci-bench rtl-bench ci-flow ci-a1
 
 # The bench passes, so mutants and coverage run with it on every landing.
 ci-bench:
@@ -272,5 +283,6 @@ include scripts/maps.mk
 include scripts/hold.mk
 include scripts/spare.mk
 include scripts/tapeout.mk
+include scripts/a1.mk
 
 .DELETE_ON_ERROR:
