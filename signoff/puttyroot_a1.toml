@@ -104,22 +104,32 @@ committed = "views/a1/puttyroot_*.lib"
 built = "build/puttyroot_a1/views/puttyroot_*.lib"
 
 # The spare report must fail on A1 with a used spare that the patch's table
-# does not list
+# does not list. make needs the whole chain to the A1 database.
 [[fault]]
 name = "spare_used_a1"
 build = "make a1-spare-fault"
 command = "make a1-spare-report"
 says = "spare report: FAIL"
-needs = ["build/puttyroot_a1/layout/final.odb", "build/puttyroot/layout/spares/placed.tsv"]
+needs = [
+  "build/puttyroot/synth/synth.v", "build/puttyroot/layout/floorplan.odb",
+  "build/puttyroot/layout/place.def", "build/puttyroot/layout/cts.odb",
+  "build/puttyroot/layout/route.odb", "build/puttyroot/layout/eco.odb",
+  "build/puttyroot/layout/final.def", "build/puttyroot/layout/spares/placed.tsv",
+  "build/puttyroot_eco/layout/final.def", "build/puttyroot_eco/layout/final.odb",
+  "build/puttyroot_eco/layout/final.v", "build/puttyroot_a1/layout/final.def",
+  "build/puttyroot_a1/layout/final.odb", "build/puttyroot_a1/layout/final.v"
+]
 
 # The tape-out check of A1 must fail on a build whose DEF differs from it.
-# make needs the stage files of both A0 levels and A1's to see them current.
+# make needs the stage files of both A0 levels and A1's, and the block's
+# synthesis netlist, which this level does not read, to see them current.
 [[fault]]
 name = "tapeout_drift_a1"
 build = "python3 tests/faults/tapeout_drift_a1.py"
 command = "make tapeout-check TAPEOUT_REVISION=A1"
 says = "tapeout: FAIL, this build differs from revision A1"
 needs = [
+  "build/puttyroot/synth/synth.v",
   "build/puttyroot/layout/floorplan.odb", "build/puttyroot/layout/place.def",
   "build/puttyroot/layout/cts.odb", "build/puttyroot/layout/route.odb",
   "build/puttyroot/layout/eco.odb", "build/puttyroot/layout/final.def",

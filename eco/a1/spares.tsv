@@ -28,8 +28,9 @@ spare_c28_nor2x1_4	NOR2x1_ASAP7_75t_L	c28	read3_enable	4.72
 spare_c28_ao22x1_10	AO22x1_ASAP7_75t_L	c28	read3_select	4.21
 spare_c28_aoi21x1_7	AOI21x1_ASAP7_75t_L	c28	read3_next_n	3.81
 spare_c28_invx2_1	INVx2_ASAP7_75t_L	c28	read3_next	4.40
-spare_c06_xor2x1_11	XOR2x1_ASAP7_75t_L	c06	wdata3_path_1	4.35
-spare_c06_nor2x1_5	NOR2x1_ASAP7_75t_L	c06	wdata3_path_2	3.21
-spare_c06_nor2x1_4	NOR2x1_ASAP7_75t_L	c06	wdata3_path_3	3.27
+spare_c06_bufx8_12	BUFx8_ASAP7_75t_L	c06	wdata3_path_1	4.35
+spare_c06_xor2x1_11	XOR2x1_ASAP7_75t_L	c06	wdata3_path_2	4.35
+spare_c06_nor2x1_5	NOR2x1_ASAP7_75t_L	c06	wdata3_path_3	3.21
+spare_c06_nor2x1_4	NOR2x1_ASAP7_75t_L	c06	wdata3_path_4	3.27
 spare_c12_xor2x1_11	XOR2x1_ASAP7_75t_L	c12	wdata3_qn_path_1	8.23
 spare_c12_bufx8_12	BUFx8_ASAP7_75t_L	c12	wdata3_qn_path_2	7.26
