@@ -14,6 +14,21 @@ puttyroot,setup_slack_ns,0.065114
 puttyroot,synth_cells,56593
 puttyroot,timed_endpoints,30190
 puttyroot,wire_length_um,428238
+puttyroot_a1,bench_latency_cycles,1770
+puttyroot_a1,bench_throughput_mbyte_s,3805.8
+puttyroot_a1,cell_area_um2,9437.59
+puttyroot_a1,core_area_um2,25477.4
+puttyroot_a1,die_area_um2,26915.8
+puttyroot_a1,die_aspect,1.6025
+puttyroot_a1,excepted_endpoints,0
+puttyroot_a1,exceptions,2
+puttyroot_a1,hold_slack_ns,0.004547
+puttyroot_a1,period_ns,0.909
+puttyroot_a1,power_mw,44.0063
+puttyroot_a1,setup_slack_ns,0.023388
+puttyroot_a1,synth_cells,56949
+puttyroot_a1,timed_endpoints,30202
+puttyroot_a1,wire_length_um,428665
 puttyroot_eco,bench_latency_cycles,1770
 puttyroot_eco,bench_throughput_mbyte_s,3805.8
 puttyroot_eco,cell_area_um2,9437.59
