@@ -9,7 +9,9 @@ of record, and the bench run or flow check that must show the fix. Rows S1 to
 S5 came from the design work itself. The change of the RS decoder and of the
 decode schedule after the first RTL freeze was reviewed in the same way, by
 a reviewer given only the requirements and the changed specification, and
-its findings are rows T1 onward. The bench runs are named as in the
+its findings are rows T1 onward. The plan of revision A1, a change of
+function in metal only, was reviewed the same way, and its findings are
+rows A1-1 to A1-5. The bench runs are named as in the
 specification, section Verification, and every one of them passes on the
 RTL of commit fbbd761 and, in sign-off, on its synthesized and final
 netlists (run records signoff-06 and signoff-08).
@@ -279,6 +281,52 @@ netlists (run records signoff-06 and signoff-08).
      - None. The arbitration stays as a guard, as the older frame's
        priority on the search does.
      - Listed in the testbench notes, section Decode deadline bench
+   * - A1-1
+     - A cause defined on level1_failed_rows misses a level-1
+       miscorrection that the outer code found: the row passes level 1 with
+       a wrong correction, level1_failed_rows stays 0, and only
+       level2_rows or level3_rows shows the fix.
+     - Medium
+     - Recovered is defined on level2_rows and level3_rows, with
+       uncorrectable 0 (Puttyroot-ECC interface, section Registers).
+     - A1 bench, ``test=miscorrect``: a level-1 miscorrection found at
+       level 2 sets bit 3 with level1_failed_rows 0, on the A1 RTL and
+       the patched netlist
+   * - A1-2
+     - The new write-data port register misses FF hold without a delay in
+       its D path: its neighbours on ``s_axil_wdata[2:0]`` needed hold
+       buffers in A0, and the spares are LVT.
+     - Medium
+     - Spare buffers or inverter pairs in the D path of the new register,
+       as the patched database's FF timing asks.
+     - FF hold at that pin in both modes, sign-off's slack on
+       ``puttyroot_a1`` and the path report of the patch
+   * - A1-3
+     - A new flop on the gated clock leaf of another event (such as
+       LAST_STATUS's gate, which the trial took) is not clocked in the
+       cycles of a clear or an enable write, so it loses them.
+     - High
+     - Each new flop takes the clock leaf of the A0 register of its field
+       (``wdata[2:0]``, ``irq_status[2:0]``, ``irq_enable[2:0]``), with
+       its D logic written for that leaf's enable.
+     - A1 bench, ``test=registers``: clear and enable writes in cycles
+       with no status beat, on the patched netlist (sign-off's gatesim)
+   * - A1-4
+     - Threading a spare flop into a scan chain across gated trees adds
+       shift hold misses at FF.
+     - Medium
+     - Each used spare flop is threaded between two flops on its own clock
+       leaf, with a spare buffer in the link where shift hold at FF asks.
+     - Shift hold at FF at each link (path report of the patch, sign-off's
+       slack in shift mode) and the scan-shift simulation on the A1 final
+       netlist
+   * - A1-5
+     - The proof of a patched netlist stays undecided while a new flop has
+       no partner by name.
+     - High
+     - The A1 synthesis names each register that a spare flop takes over
+       after that spare instance, and the proof is given both resets.
+     - Sign-off's equiv and rtl on ``puttyroot_a1``
 
 Not taken
 ---------

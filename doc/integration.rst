@@ -153,10 +153,23 @@ Revision A0 is the tape-out base. Later revisions of the macro change the
 metal layers only: the outline, pins, cells and their places stay those of
 A0, so the chip's floorplan and the base layers need no change, and the
 LEF abstract changes only in its routing obstructions. Software tells the
-revisions apart by ID bits 7:0 (0x00 for A0, Puttyroot-ECC interface,
-section Registers). The macro holds 709 spare cells for such changes; they
-are not connected and draw only leakage (0.90 uW at TT). The A0 database is
-identified by the checksums in ``tapeout/A0.sha256``.
+revisions apart by ID bits 7:0 (0x00 for A0, 0x01 for A1, Puttyroot-ECC
+interface, section Registers). The macro holds 709 spare cells for such
+changes; those that a revision does not use are not connected and draw only
+leakage (0.90 uW at TT for all 709). The database of each revision is
+identified by the checksums in ``tapeout/A0.sha256`` and
+``tapeout/A1.sha256``.
+
+Revision A1 adds one interrupt cause, recovered (IRQ_STATUS and IRQ_ENABLE
+bit 3), for a frame that could be corrected only with the outer code. The
+chip's firmware should read ID once after reset, enable recovered only where
+bits 7:0 are 0x01 or more, and rewrite a page that raises it. On A0 the bit
+reads 0 and ignores writes, so the same firmware serves both revisions. A1
+changes no port, pin, budget or outline of the macro. Its views are written
+from the A1 database into ``views/a1/`` (section Hand-off views). The LEF
+abstract equals A0's, because it blocks M1 to M7 whole. In the Liberty
+views ``s_axil_wdata[3]`` gains its setup and hold arcs to ``axil_clk`` and
+the input capacitance of its new buffer (about 7 fF).
 
 What the chip must do
 ---------------------
@@ -177,10 +190,12 @@ What the chip must do
 Hand-off views
 --------------
 
-``make views`` builds the views from the leakage-recovered database and
-writes them to ``build/puttyroot_eco/views/``. The LEF and the three Liberty
-files are also committed under ``views/``, and the sign-off of the ECO level
-checks that they equal the ones just built.
+``make views`` builds the views of revision A0 from the leakage-recovered
+database and writes them to ``build/puttyroot_eco/views/``, and
+``make a1-views`` those of revision A1 from its patched database into
+``build/puttyroot_a1/views/``. The LEF and the three Liberty files are also
+committed, under ``views/`` for A0 and ``views/a1/`` for A1, and the
+sign-off of each level checks that they equal the ones just built.
 
 ========================  ===========================================================
 View                      Contents

@@ -113,9 +113,10 @@ return 0 with OKAY, and writes to one are ignored with OKAY.
 =======  =================  ======  ==========  ===================================================
 Offset   Name               Access  Reset       Fields
 =======  =================  ======  ==========  ===================================================
-0x00     ID                 RO      0x50520100  [31:8] block identifier and version, [7:0] revision
+0x00     ID                 RO      0x50520101  [31:8] block identifier and version, [7:0] revision
 0x04     CTRL               RW      0x00000006  [0] enable, [2:1] max_level (0 and 1 both mean 1)
-0x08     IRQ_STATUS         W1C     0           [0] done, [1] uncorrectable, [2] dropped
+0x08     IRQ_STATUS         W1C     0           [0] done, [1] uncorrectable, [2] dropped,
+                                                 [3] recovered
 0x0C     IRQ_ENABLE         RW      0           Same bits as IRQ_STATUS
 0x10     FRAMES_ACCEPTED    RC      0           Accepted frame starts
 0x14     FRAMES_DROPPED     RC      0           Rejected starts and aborted frames
@@ -134,12 +135,35 @@ Interrupt causes are set in the clk cycle of their event: done and
 uncorrectable when the status beat leaves ``m_axis``, dropped when a start is
 rejected or a frame is aborted. The counters change in the same cycles.
 
-ID bits 7:0 are the revision of the metal layers, 0x00 for revision A0. Each
-bit is set in the layout by a tie-high and a tie-low cell placed side by
-side, with the bit connected to one of them. A metal revision changes a bit
-by moving that connection to the other cell, so the base layers stay as they
-are. Bits 31:8 do not change in a metal revision, and the table gives the
-value of revision A0.
+Recovered marks a frame that could be corrected only with the outer code. It
+is set in the cycle in which a status beat leaves ``m_axis`` with
+uncorrectable (status bit 0) at 0 and level2_rows (bits 22:16) or
+level3_rows (bits 30:24) nonzero, which is the cycle that sets done. A row
+that failed level 1 and a level-1 miscorrection that the outer code found
+both count. A late or uncorrectable frame, a frame that level 1 corrected
+alone, and a dropped or aborted frame (which sends no status beat) do not
+set it. Such a page is close to the limit of the code, and firmware should
+rewrite it before it fails. Bit 3 follows every rule of bits 2:0: byte strobe
+0 applies to it, an event wins over a clear in its cycle, and each reset
+clears it.
+
+ID bits 7:0 are the revision of the metal layers. Each bit is set in the
+layout by a tie-high and a tie-low cell placed side by side, with the bit
+connected to one of them. A metal revision changes a bit by moving that
+connection to the other cell, so the base layers stay as they are. Bits 31:8
+do not change in a metal revision. The table gives revision A1:
+
+==========  ========  =========================================================
+Revision    ID        Differences
+==========  ========  =========================================================
+A0          50520100  The tape-out base. IRQ_STATUS and IRQ_ENABLE bit 3 read 0,
+                      and writes to them are ignored
+A1          50520101  IRQ_STATUS bit 3 (recovered) and IRQ_ENABLE bit 3
+==========  ========  =========================================================
+
+Software tells the revisions apart by ID bits 7:0 and enables recovered only
+on A1 or later. On A0 the cause is never set, and the same firmware runs
+unchanged.
 
 Requests that meet
 ------------------
@@ -147,8 +171,8 @@ Requests that meet
 =====================================================  ================================================
 Case                                                   Outcome
 =====================================================  ================================================
-A write of 1 to an IRQ_STATUS bit in the cycle its     The bit stays 1: the new event is kept
-event sets it
+A write of 1 to an IRQ_STATUS bit (any of bits 3:0)    The bit stays 1: the new event is kept
+in the cycle its event sets it
 A counter clear in the cycle the counter increments    The counter holds the increment alone: the clear
                                                        acts first
 A CTRL write while frames are in flight                Frames in flight keep the max_level sampled at

@@ -949,7 +949,8 @@ fails unless every spare is free (each input on its cluster's tie net, which
 reaches nothing else, each output open, dont_touch kept) and at the master
 and place recorded at placement, and every control register lies within
 15 um of a spare flip-flop (10 um planned, and legalization moves a cell a
-few um). ``make signoff`` runs it on both levels.
+few um). ``make signoff`` runs it on all three levels, and on revision A1 it also
+names each used spare from the patch's table (``make a1-checks``).
 
 Revision field
 ~~~~~~~~~~~~~~
@@ -995,16 +996,121 @@ metal-01 moved bit 0 so on the A0 database and routed it at once. Each metal rev
 (A1 reads 0x01, A2 reads 0x02), and flips exactly the bits that differ from
 the revision before it.
 
-The RTL of a metal revision changes only ``BLOCK_ID[7:0]``, to the new
-value, as a patch in ``eco/`` together with the testbench's expected ID.
-Equivalence checking is to prove the revision's netlist equal to that RTL,
-and the testbench checks the new value on every read of ID. In the trial of
-run record metal-01 no proof of a patched netlist finished (each ended
-undecided, with the registers unpaired), so that proof is still open. The revised RTL is
+The RTL of a metal revision changes ``BLOCK_ID[7:0]`` to the new value, as
+a patch in ``eco/`` together with the testbench's expected ID (section
+Revision A1). Equivalence checking proves the revision's netlist equal to
+that RTL, and the testbench checks the new value on every read of ID. The revised RTL is
 synthesized for the proof alone and is never laid out, because a change of
 one constant gives a different netlist throughout the block. A new
 base-layer revision is synthesized and laid out from its own RTL, with its
 value in ``BLOCK_ID``.
+
+Revision A1
+~~~~~~~~~~~
+
+Revision A1 adds the interrupt cause recovered (IRQ_STATUS and IRQ_ENABLE
+bit 3) for a frame that could be corrected only with the outer code, and
+reads 0x01 in the revision field, so ID reads 0x50520101 (Puttyroot-ECC
+interface, section Registers). Nothing else of the function changes. The
+change is made in the metal layers alone, from the spare cells of the A0
+database of ``puttyroot_eco``, and is signed off as the level
+``puttyroot_a1``. The A0 sources and layout scripts stay as they are, so
+that a build still gives the A0 database exactly (``make tapeout-check``).
+
+The RTL, model and testbench of A1 are patches in ``eco/a1/`` that make
+applies to copies under ``build/puttyroot_a1/src``. In the RTL, each new
+next state is a combinational function of registers that A0 already has:
+the status word's source registers and ``status_sent`` for the event, the
+register file's word decode and the slave's request registers for the
+writes and reads. The patch can therefore build the same functions from
+spare gates, and a proof that pairs the registers one to one needs no
+invariant. The A1 RTL is synthesized with the block's synthesis script for
+the proof alone. It is never laid out.
+
+The metal patch (``flow/a1_patch.tcl``) starts from the A0 database and
+stops unless the DEF written from it gives the checksum in
+``tapeout/A0.sha256``, so the A0 net names that it uses are A0's. It reads
+its cells from ``eco/a1/spares.tsv``, which gives each used spare with its
+master, cluster, function and distance to what it serves, and then only
+changes connections:
+
+- The 14 leaves of recovered are the next states of LAST_STATUS bits 16 to
+  22 and 24 to 30. Synthesis merged the status word's slot mux into them, so
+  A0 has no net of the status word itself, and each of these nets has one
+  load. A tree of 12 two-input gates of alternating polarity ORs them, and
+  an AOI21 and an OAI21 add the status beat (``status_sent``) and
+  uncorrectable 0 (from LAST_STATUS bit 0's next state).
+- IRQ_STATUS bit 3 takes the clear select and the reset term that bits 2:0
+  use, IRQ_ENABLE bit 3 their write enable, and the write-data bit comes
+  from the new slave register ``wdata[3]``.
+- The read data ORs bit 3 of both words into the next state of
+  ``reply_rdata[3]``, which A0 computes as 0 in those two words, and
+  ``irq`` takes an AND2 ahead of the NOR2 that combined bits 2:0.
+- ``s_axil_wdata[3]``, unread in A0, reaches the new write-data register
+  through a BUFx8, which sign-off's electrical check asks for at a port,
+  then an XOR2 used as a buffer and two NOR2 used as inverters, for hold
+  at FF (Puttyroot-ECC design review, row A1-2).
+- The revision bit 0 net moves from ``u_low`` to ``u_high`` of its pair.
+
+Each new register takes the clock leaf of the A0 register of its field
+(``wdata[2:0]`` on ``axil_clk``, ``irq_status[2:0]`` and ``irq_enable[2:0]``
+on ``clk``). A0 gives these registers no clock gate, so the new D logic
+holds the enable and the reset as the old does. A leaf gated by another
+event, such as LAST_STATUS's, would lose clears and enable writes (Puttyroot-ECC
+design review, row A1-3). Each new register holds its RTL value with the
+same polarity, because the proof pairs registers one to one, and each is
+threaded into the scan chain between two flops of its own leaf: scan enable
+from a branch of ``scan_en``, scan input from the flop before, and its
+output on to the next flop's scan input.
+
+=============================  =====================  ===================  ================
+Register                       Spare flop             Clock leaf           Scan chain
+=============================  =====================  ===================  ================
+``u_axil_slave.wdata[3]``      spare_c06_sdfhx1_14    axil_clk, leaf 4     5, flop 27
+``u_ecc_regs.irq_status[3]``   spare_c02_sdfhx1_13    clk, leaf 104        5, flop 321
+``u_ecc_regs.irq_enable[3]``   spare_c12_sdfhx1_14    clk, leaf 94         5, flop 332
+=============================  =====================  ===================  ================
+
+A scan flop passes its scan input on inverted, so each new flop inverts the
+bits shifted through it once more: chain 5 grows from 862 to 865 flops, and
+its ``scan_out`` is inverted against A0. The scan-shift simulation takes
+the new positions and polarities from the patch's list of chain changes.
+
+The patch uses 35 spares of 7 control clusters: 3 SDFHx1, 8 NOR2x1,
+4 NAND2x1, 4 AO22x1, 4 AOI21x1, 3 OAI21x1, 2 AND2x2, 2 XOR2x1, 2 INVx2,
+2 BUFx8 and 1 AOI22x1. No tie-high spare is used, because a tie-high cell has
+no connection in A0 and the frozen check counts a newly connected one as an
+added cell. A gate whose input is held at 1 takes one net on both inputs
+instead. The flops stand 4.4 to 8.4 um from their fields' registers, and 33
+of the 35 cells within the plan's 10 um of what they serve. Two gates stand
+at 11.2 and 12.6 um, because the clusters nearer to the register file had
+no free gate of that kind left: a change of this size takes most of the
+logic of the clusters around the register file, and the next revision's
+plan should give the register file more gates (section Spare cells).
+
+The router routes only the changed nets: the incremental global route is
+opened, the connections are made, the wires of every touched net are
+removed, and the global and detailed routes are closed, with antenna
+bridging and no diode. The router moved no wire of a net that the patch did
+not touch, so the held wires needed no other treatment. dont_touch is
+cleared on the used spares, their tie nets and the revision net and set
+again after routing. The script stops on any router marker or on any cell
+added, removed, resized or moved.
+
+Equivalence pairs the spare flops with their RTL registers by name. After
+synthesis, a step of ``make a1-synth`` gives each register that a spare
+flop takes over the spare's instance name, in the netlist and in the
+register record that synthesis writes beside it. Without the name in that
+record the project's equivalence check of a patched netlist stays
+undecided, as in the trial of run record metal-01 (Puttyroot-ECC design
+review, row A1-5, and run record metal-a1).
+
+In run signoff-a1-01 the A1 level passed every check of sign-off: frozen
+(0 cells added, removed, resized or moved, 77 nets rerouted, the three new
+sinks allowed), equiv and rtl, the A1 bench on the RTL and both netlists,
+setup +23.4 ps at SS and hold +4.5 ps at FF as on A0, leakage 0.799 mW at
+TT and 44.01 mW at the workload (A0: 0.799 and 44.00), and 0.81% of static
+IR drop. The slack of each new path is in run record metal-a1.
 
 Clock trees
 ~~~~~~~~~~~
@@ -1229,6 +1335,137 @@ cutoff_tb       Each cut-off case of section Decode deadline, by moving a frame'
 hazard_tb       No data bank word is changed other than by the writer or by the masked
                 write-back of the operation that read it
 ==============  ===========================================================================
+
+Checks of revision A1
+~~~~~~~~~~~~~~~~~~~~~
+
+Revision A1 is checked by the A0 testbench and model with the patches in
+``eco/a1/`` (``tb.patch`` and ``model.patch``), which make applies to copies
+under ``build/``, so that ``tb/`` and ``model/`` still check A0. The patched
+model adds ``sets_recovered(status)``, which is 1 when a status beat has
+uncorrectable (bit 0) at 0 and level2_rows or level3_rows nonzero. The
+bench's shadow of IRQ_STATUS sets bit 3 with it, in the cycle of the status
+beat that sets done, and its shadows of both interrupt registers are 4 bits
+wide. The bench expects ID 0x50520101. Every other expectation of A0 is
+unchanged, and the bench keeps its twelve runs.
+
+Each case below is sent as a frame, or a group of frames, with no other
+frame in flight. The bench then reads IRQ_STATUS and compares bit 3 with the
+value that the case is built for, and also with the model's status beats, so
+that a fault of the model fails the case too. A set bit is cleared again with
+a write of 1, in a cycle with no status beat, and the bench reads the
+register back, so each case sees only its own frames.
+
+==================  =====  ==================================================================
+Run                 Bit 3  Case
+==================  =====  ==================================================================
+test=level2         set    A frame with 8 rows corrected at level 2
+test=level3         set    A frame with 4 rows corrected at level 3 and level2_rows 0
+test=miscorrect     set    A row that level 1 miscorrects, found and corrected at level 2
+                           (level1_failed_rows 0, level2_rows 1)
+test=miscorrect     set    Frames whose columns list different rows at level 2
+test=clean          clear  Clean frames at max_level 3, 2, 1 and 0
+test=level1         clear  Frames that level 1 corrected, then rows that fail level 1 at
+                           max_level 1
+test=level2         clear  The frame of 8 level-2 rows with CTRL max_level 1 (uncorrectable,
+                           failed_level 1)
+test=uncorrectable  clear  Uncorrectable frames at levels 1 to 3, one with level3_rows 3
+test=miscorrect     clear  Uncorrectable frames with level2_rows 8 and level3_rows 2
+cutoff_tb           clear  Late frames with level2_rows up to 5 and level3_rows up to 1
+test=registers      clear  Dropped starts
+==================  =====  ==================================================================
+
+The registers run also checks bit 3 as a register, with a frame of one row
+corrected at level 2 and with a rejected start beside it:
+
+- A write of 0x8 with byte strobe 0 off (``wstrb`` 0x0 and 0xE) leaves the
+  bit set, a write of 0x7 clears the other causes and leaves it, and a write
+  of 0x8 clears it. IRQ_ENABLE bit 3 is written with strobe 0 and ignored
+  without it. Each of these writes is made in a cycle with no status beat.
+- ``irq`` is read after each write: high with bit 3 set and enabled alone,
+  low with bit 3 set and only bits 2:0 enabled, high with dropped and
+  recovered both set and either or both enabled, and low once recovered is
+  cleared while only it is enabled.
+- A write of 0x9 (done and recovered) is swept across the status beat of a
+  recovered frame, one frame for each offset, with its handshake from 4
+  cycles before to 3 cycles after the edge that sends the beat. The cycle in
+  which the register file performs a write is not seen at the ports, so the
+  sweep cannot name the offset at which the write and the beat meet.
+  Instead, both bits must switch once from kept to cleared, at the same
+  offset, because the beat sets both in the same cycle. Writes up to offset 0
+  left both bits set.
+
+In test=reset_core a recovered frame sets bit 3 of IRQ_STATUS, with
+IRQ_ENABLE at 0xF, before ``rst_n`` comes in mid-traffic, and both bits read
+0 after it. In the second pass these are the first reads presented after the
+reset ends. In test=reset_axil bit 3 of both registers is set when ``axil_rst_n``
+comes, and the first accesses after it read both bits still set, because
+this reset leaves the core's registers as they are. The sweep of
+``axil_rst_n`` across an IRQ_ENABLE write now toggles bit 3 with bits 2 and
+0, and test=reset_both draws bit 3 of the random register contents before
+both resets clear it.
+
+Late frames cannot be made at the ports, because every frame meets the
+deadline, so that case is checked by the decode deadline bench
+(``cutoff_tb``, also patched), which moves a frame's age. Its check of the
+registers after each status beat now reads bit 3 and clears it, and states
+each late frame with rows decoded at levels 2 and 3: 5 frames in the runs
+rs_wait, rs_run, listed and undo. That bench reads the RTL's internal
+signals, so this case is checked on the RTL only and not on the netlists.
+The data bank hazard bench and the decode schedule bench instantiate the
+port-level bench and take its A1 checks with no patch of their own. The
+four-state bench and the scan shift bench read neither ID nor the interrupt
+registers, and are unchanged.
+
+Sign-off's gate-level check runs the same twelve runs on the A1 synthesis
+netlist and on the patched final netlist, from random starts and from all
+ones, so the clear and enable cases and the sweep also hold on gates (run
+signoff-a1-01).
+
+Checks of A1 seen to fail
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The patched bench was run on the A0 RTL, and on a scratch copy of the A1
+register file in which a plusarg selects one wrong bit 3 at a time. With no
+fault the copy passed all twelve runs. Every run failed on the A0 RTL (ID),
+and each fault failed the runs below:
+
+================================================================  ===========================================
+Fault                                                             Runs that failed
+================================================================  ===========================================
+A0 RTL (ID 0x50520100, no bit 3)                                  all twelve; bit 3 checks in level2, level3,
+                                                                  miscorrect, registers, reset_core,
+                                                                  reset_axil
+Recovered from level1_failed_rows, uncorrectable 0                miscorrect (level1_failed_rows 0 case)
+Recovered without the uncorrectable term                          miscorrect, uncorrectable; cutoff_tb
+Every corrected frame (done and not uncorrectable)                clean, level1, registers, uncorrectable
+level1_failed_rows nonzero, uncorrectable ignored                 level1, level2 (max_level 1 case),
+                                                                  miscorrect, registers, uncorrectable
+level2_rows alone                                                 level3 (level2_rows 0 case)
+Also set by a rejected start                                      registers, reset_core, reset_both
+A clear wins over the event for bit 3                             registers (sweep: bit 3 cleared at offset
+                                                                  0, done kept)
+Byte strobe ignored for an IRQ_STATUS clear of bit 3              registers
+W1C clear of bit 3 lost                                           level2, level3, miscorrect, registers
+Bit 3 of both registers not reset by ``rst_n``                    reset_core, reset_axil, reset_both
+IRQ_ENABLE bit 3 never written                                    registers, reset_core, reset_axil
+IRQ_ENABLE bit 3 written without strobe 0                         registers
+``irq`` from bits 2:0 only                                        registers
+================================================================  ===========================================
+
+Run time of the A1 bench
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The cases are folded into the runs that A0 already had. The frames sent
+alone and the sweep lengthen test=registers from 15,074 to 28,648 cycles,
+test=miscorrect from 28,416 to 29,680, test=reset_core from 11,274 to 13,642
+and test=level2 from 7,204 to 10,740, against the bench's watchdog of 40,000
+cycles. In run signoff-a1-01 the twelve runs took 3.0 s of Verilator
+time together (``rtl_simulation_s``), and the bench, gatesim on both
+netlists, coverage and mutants passed: lines 97.98%, branches 97.13%,
+mutants 29 of 30 and 19 of 20 in control logic, with the two survivors of
+A0 (the AXI4-Lite slave's response state and the RS decoder's phase). The draw of mutants did not fall on the new logic of bit 3, which
+the faults above stand in for.
 
 RTL freeze
 ----------

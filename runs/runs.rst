@@ -23,7 +23,10 @@ RTL of fbbd761, the core sized at 48% utilization, the clock script of
 cts-10) on 8 threads. Runs place-22 to eco-05 are revision A0, made with ``make final`` from
 commit 90cab6b (the RTL with the revision field, spares, the outline held at
 release 1.3's core) on 8 threads; their cell counts include the 709 spares.
-The hold variants h0 to run 5 of ``hold-01.rst`` were made
+Run signoff-a1-01 is revision A1, the metal patch of ``make a1`` from
+commit 0a4007b on the A0 database of ``puttyroot_eco`` (signoff-eco-04),
+and is not a layout of its
+own, so it has no row in the table below. The hold variants h0 to run 5 of ``hold-01.rst`` were made
 from commits 1f5c6a1 to 9c8e585 in scratch builds on 8 threads, and their
 figures are in that record, not in the table below.
 
@@ -148,4 +151,7 @@ Record                                 Decision
 ``release-1.4.rst``                    ``make signoff`` with the release bars from a clean checkout of
                                        release 1.4 (revision A0) with an empty build folder and the
                                        lock check: SIGNOFF PASS for both levels
+``metal-a1.rst``                       Revision A1 in metal only on the A0 database: the proof
+                                       method for a patched netlist, the patch with 35 spares, its
+                                       new paths, and SIGNOFF PASS of ``puttyroot_a1`` (signoff-a1-01)
 =====================================  ==========================================================

@@ -1,74 +1,84 @@
 # Puttyroot-ECC
 
-**Release 1.4, revision A0, the tape-out base, is commit 0d52355.** Its
-figures come from `make signoff SIGNOFF_FLAGS=--release` from a clean
-checkout of that commit with an empty build folder, beside the specification's limits, so that
-sign-off's lock check applied (run record release-1.4), and from the whole
-sign-off runs signoff-10 (`puttyroot`) and signoff-eco-04 (`puttyroot_eco`)
-that recorded them and whose records that run compared (run record
-spares-01). The block's layout is that of commit 90cab6b and the ECO's of
-commit da92923; the commits after them change only the ECO's leakage goal,
-records, views and documents, and those after 0d52355 only documents and
-run records.
+**Release 1.5 is revision A1: a change of function made in metal only on
+the tape-out database of revision A0.** Its figures come from
+`make signoff SIGNOFF_FLAGS=--release` from a clean checkout of the release
+commit with an empty build folder, beside the specification's limits, so
+that sign-off's lock check applied (run record release-1.5), and from the
+whole sign-off run signoff-a1-01 (`puttyroot_a1`, commit ed8937d) that
+recorded A1's figures (run record metal-a1). The A0 levels are those of
+release 1.4 (signoff-10 and signoff-eco-04, layouts of commits 90cab6b and
+da92923), rebuilt exactly.
 
-## What changed since release 1.3, and why
+## What changed since release 1.4, and why
 
-Release 1.3 (commit ef2bd64, run record release-1.3) signed off both levels,
-but a block that goes to tape-out must also carry what a later metal-only
-revision needs, and 1.3 had none of it. A change of function found after
-tape-out would have needed every mask again. Release 1.4 designs that in as
-revision A0, the tape-out base, with the function and the targets of 1.3
-held.
+Release 1.4 (commit 0d52355, run record release-1.4) was revision A0, the
+tape-out base, with spare cells and a metal-programmable revision field,
+and its trial showed that a metal patch passes sign-off's frozen check. But
+no metal revision had been signed off, no proof of a patched netlist had
+finished, and no used spare was scanned. Firmware also asked for a new
+interrupt cause. Release 1.5 makes that change as revision A1, in metal
+only, and signs it off as a third level.
 
-- **Spare cells.** 709 LVT spares in 38 control clusters of 17 cells
-  (inverters, NAND2, NOR2, AND2, AOI21, OAI21, AOI22, AO22, XOR2, a BUFx8,
-  two SDFHx1 flip-flops and a tie-high) and 7 datapath clusters of 9, each
-  cluster's inputs on its own tie-low cell and its outputs open. They are
-  planned from the placed registers and created after global placement:
-  every register of the frame sequencer, the register file, the AXI4-Lite
-  slave and the control of the corrector and the RS decoder lies within
-  10.9 um of a spare flip-flop (15 um allowed), the datapath arrays get few,
-  and none stands in the SRAM channels or the Chien array's hot tiles.
-  dont_touch and fixed placement keep them through the clock tree, routing
-  and the leakage recovery. The plan and its reasons are in the
-  specification, section Spare cells.
-- **`make spare-report`** lists the spares by master and cluster with area
-  and leakage at TT, and the distance from each unit's registers to the
-  nearest spare flip-flop, and fails unless every spare is free and where
-  placement fixed it. `make signoff` runs it on both levels, and a planted
-  used spare fails it.
-- **A metal-programmable revision field.** ID still reads 0x50520100, and
-  its bits 7:0 come from a tie-high and a tie-low cell a bit
-  (`rtl/metal_revision.sv`), placed side by side, so that a metal revision
-  moves a bit's net to the other cell (interface, section Registers).
-- **The tape-out database kept.** The statement of work keeps routed
-  databases and netlists out of the repository, so `tapeout/A0.sha256`
-  keeps the checksums of the A0 DEF and netlist of `puttyroot_eco`, with the
-  commit and run that wrote them; `make tapeout` writes the compressed files
-  from a build, and `make tapeout-check`, which `make signoff` runs, fails
-  unless a build gives exactly those files.
-- **A trial metal change** on the A0 database (run record metal-01): one
-  status bit inverted through a spare flip-flop and two spare gates, and
-  the revision set to 0x01, routed in metal only and judged by sign-off's
-  frozen check with the base layers kept.
-- **The outline is held** at release 1.3's core for every revision, since
-  the revision field's cells would have widened it by one site.
+- **Recovered, IRQ_STATUS and IRQ_ENABLE bit 3.** Set when a status beat
+  leaves with uncorrectable 0 and level2_rows or level3_rows nonzero: a
+  frame that only the outer code could correct, close to the code's limit,
+  whose page should be rewritten. ID reads 0x50520101. Nothing else of the
+  function changes (interface, section Registers; integration notes,
+  section Revisions and spares).
+- **Made in metal only.** `flow/a1_patch.tcl` starts from the A0 database
+  of `puttyroot_eco`, checked against `tapeout/A0.sha256`, and connects 35
+  of the 709 spares that `eco/a1/spares.tsv` lists, in 7 control clusters:
+  3 SDFHx1, 8 NOR2, 4 NAND2, 4 AO22, 4 AOI21, 3 OAI21, 2 AND2, 2 XOR2,
+  2 INVx2, 2 BUFx8 and 1 AOI22, 0.9 to 12.6 um from what they serve. The
+  revision bit moves to its tie-high cell. Only the 43 touched A0 nets and
+  the 35 new ones are rerouted. Sign-off's frozen check: 0 cells added,
+  removed, resized or moved, base layers, placement, pins and outline kept,
+  the three new clock sinks allowed.
+- **The new registers on their fields' clock leaves and in scan.** Each new
+  flop takes the clock leaf of the A0 register of its field, with its D
+  logic written for that leaf, and is threaded into scan chain 5 between
+  two flops of the same leaf (chain 5: 865 flops, `scan_out` inverted
+  against A0). The write-data bit gets a buffer at its pin and spare gates
+  for hold at FF.
+- **A proof of a patched netlist.** The trial's undecided proofs came from
+  the spare flop having no partner by name in synthesis's register record.
+  The A1 synthesis now names each register that a spare flop takes over
+  after that spare, and sign-off's equiv and rtl, and the project's
+  equivalence check, prove the patched netlist against the A1 RTL.
+- **A1's sources are patches.** `eco/a1/` holds the RTL, bench and model
+  changes, which make applies to copies under `build/puttyroot_a1/src`, so
+  `rtl/`, `tb/` and `model/` stay at A0 and `make tapeout-check` still
+  proves that a build gives the A0 database. The bench's directed checks of
+  bit 3 (design review, rows A1-1 to A1-5) are folded into its twelve runs.
+- **Three levels.** `make signoff` builds and signs off `puttyroot`,
+  `puttyroot_eco` and `puttyroot_a1`, runs the own checks on all three final
+  databases (on A1 with the threaded flops and a spare report that names
+  each used spare from the patch's table), and checks the tape-out files of
+  both revisions (`tapeout/A0.sha256`, `tapeout/A1.sha256`). CI adds A1's
+  lock, design and bench checks and the early check of its synthesis
+  netlist.
 
-| Figure (sign-off, TT power) | 1.3 block | A0 block | 1.3 ECO level | A0 ECO level |
-|---|---|---|---|---|
-| Placed cells, spares apart | 61,756 | 61,246 | 61,756 | 61,246 |
-| Spare cells | none | 709 (92.9 um2) | none | 709 |
-| Cell area, spares apart | 9,378.4 um2 | 9,344.7 um2 | 9,378.4 um2 | 9,344.7 um2 |
-| Leakage at TT | 0.859 mW | 0.859 mW | 0.798 mW | 0.799 mW |
-| Workload power at TT | 44.68 mW | 44.56 mW | 44.10 mW | 44.00 mW |
-| Hold buffers | 819 | 1,043 | 819 | 1,043 |
-| Hot tiles (`make congestion-map`) | 62 | 75 | 62 | 75 |
-| Setup at SS / hold at FF | +75.5 / +3.2 ps | +65.1 / +2.3 ps | +15.7 / +4.7 ps | +23.4 / +4.5 ps |
+| Figure (sign-off, TT power) | A0, `puttyroot_eco` (signoff-eco-04) | A1, `puttyroot_a1` (signoff-a1-01) |
+|---|---|---|
+| Cells added, removed, resized, moved | | 0, 0, 0, 0 |
+| Nets rerouted (sign-off's count) | | 77 |
+| Spares used | none | 35 of 709 |
+| Setup at SS / hold at FF, both modes | +23.4 / +4.5 ps | +23.4 / +4.5 ps |
+| Leakage at TT | 0.799 mW | 0.799 mW (goal: within 1%, 0.807) |
+| Workload power at TT | 44.00 mW | 44.01 mW |
+| Static IR drop | 0.81% | 0.81% |
+| Clock slew, worst of SS, TT, FF | 52.7 ps | 52.7 ps (10,734 pins) |
+| Port registers from the mean arrival at SS | 8.5 ps | 8.5 ps |
+| Hold buffers | 1,043 | 1,043 |
+| RVT / SLVT share | 86.0% / 0.4% | 86.0% / 0.4% |
+| Throughput, latency | 3,805.8 MB/s, 1,770 cycles | 3,805.8 MB/s, 1,770 cycles |
 
-The spares leak 0.90 uW at TT and the revision ties nothing measurable.
-The hold buffers (1,043, against the limit of 2,250) and the hot tiles rose
-with a synthesis netlist that the revision field changed throughout and a
-placement that the spares perturb (run record spares-01).
+The new paths keep their slack: the write-data pin path 606 ps of setup
+against its 1.0 ns input budget and 26.5 ps of FF hold, the status event
+into the new flop 559 ps and 69 ps, the read data and `irq` paths 56 ps or
+more, and each threaded scan link 24 to 35 ps of shift hold at FF (run
+record metal-a1).
 
 ## The block
 
@@ -78,8 +88,9 @@ down the frame's syndromes. It takes a 4 KB frame as 592 beats of 64 bits,
 corrects up to 4, 6 or 8 errors a row at three levels, and sends 512 data
 beats and a status beat 1,770 cycles after the first input beat. It is one
 flat ASAP7 macro, `puttyroot`, for 1,100 MHz at the slow corner, with four
-256x64 data banks and two 128x64 syndrome RAMs, delivered as its
-leakage-recovered level, `puttyroot_eco`.
+256x64 data banks and two 128x64 syndrome RAMs. Revision A0 is its
+leakage-recovered level, `puttyroot_eco`, and revision A1, `puttyroot_a1`,
+is a metal-only patch of that database.
 
 ![Routed layout of puttyroot](doc/layout.png)
 
@@ -91,12 +102,21 @@ on the east. The spare cells and the revision field's tie cells are drawn in
 magenta. Power straps and signal wires are hidden. The leakage-recovered
 level has the same placement and wires.
 
-**Status: signed off.** Both levels end SIGNOFF PASS with the release bars
-and the lock check applied, from a clean checkout with an empty build
-folder, each with its record compared, and every own check passes, the RTL
-benches, the clock reports and the hold-buffer reports of both levels among
-them, the spare-cell reports and the tape-out check among them (run record
-release-1.4). `signoff/pending` is empty.
+![Revision A1 with the used spares](doc/layout_a1.png)
+
+Revision A1 (run signoff-a1-01, commit ed8937d) has the same placement: the
+35 spares that its patch uses are drawn in cyan, the free ones in magenta,
+in the clusters around the register file and the AXI4-Lite slave at the
+middle of the south edge.
+
+**Status: signed off.** All three levels, `puttyroot`, `puttyroot_eco`
+(revision A0) and `puttyroot_a1` (revision A1), end SIGNOFF PASS with the
+release bars and the lock check applied, from a clean checkout with an
+empty build folder, each with its record compared, and every own check
+passes: the RTL benches of both revisions, the four-state and scan-shift
+checks, clock, hold-buffer and spare-cell reports of every final database,
+and the tape-out checks of A0 and A1 (run record release-1.5).
+`signoff/pending` is empty.
 
 ![Track use of the routed layout](doc/congestion_map.png)
 
@@ -110,12 +130,16 @@ same layout (specification, section Floorplan).
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Sign-off verdict, block | SIGNOFF PASS, release bars | PASS, 29 checks (30 with the lock check) | signoff-10, release-1.4 |
-| Sign-off verdict, ECO level | SIGNOFF PASS, release bars | PASS, 31 checks (32 with the lock check) | signoff-eco-04, release-1.4 |
+| Sign-off verdict, ECO level (A0) | SIGNOFF PASS, release bars | PASS, 31 checks (32 with the lock check) | signoff-eco-04, release-1.5 |
+| Sign-off verdict, revision A1 | SIGNOFF PASS, release bars | PASS, 31 checks (32 with the lock check) | signoff-a1-01, release-1.5 |
+| Revision A1 in metal only | no cell added, removed, resized or moved; base layers kept | 0, 0, 0, 0; 77 nets rerouted; frozen check PASS | signoff-a1-01 |
+| Revision A1's function | equiv and rtl pass against the A1 RTL | both PASS (112 of 21,522 rtl points on random runs, as on A0) | signoff-a1-01 |
+| Revision A1's leakage | within 1% of A0's ECO level (0.807 mW) | 0.799 mW | signoff-a1-01 |
 | clk at SS, both modes, extracted | 909 ps, no negative slack | +65.1 ps block, +23.4 ps after the ECO | signoff-10, signoff-eco-04 |
 | Hold at FF, both modes | no negative slack | +2.3 ps block, +4.5 ps after the ECO | signoff-10, signoff-eco-04 |
-| Hold buffers | at most 2,250 in the block | 1,043 (205 scan-in, 823 functional D, 11 SRAM, 4 other), both levels | `make hold-report`, spares-01 |
-| Spare cells | 1 to 2% of the cells, every control register near a spare flip-flop | 709 (1.2%), control registers within 10.9 um (limit 15), every spare free | `make spare-report`, spares-01 |
-| Tape-out database | a build gives the A0 files | equal to `tapeout/A0.sha256` | `make tapeout-check`, release-1.4 |
+| Hold buffers | at most 2,250 in the block | 1,043 (205 scan-in, 823 functional D, 11 SRAM, 4 other), all three levels | `make hold-report`, spares-01 |
+| Spare cells | 1 to 2% of the cells, every control register near a spare flip-flop | 709 (1.2%), control registers within 10.9 um (limit 15); free on A0, 35 in use on A1 as listed | `make spare-report`, `make a1-checks`, spares-01, metal-a1 |
+| Tape-out database | a build gives the files of each revision | equal to `tapeout/A0.sha256` and `tapeout/A1.sha256` | `make tapeout-check`, release-1.5 |
 | Throughput | at least 3,800 MB/s | 3,805.8 MB/s | signoff-10, `test=workload` |
 | Frame latency, equal for every frame | at most 1,780 cycles | 1,770 cycles | signoff-10, `test=workload` |
 | Decode deadline | no frame late | bound 1,567 against 1,620, last level-3 pass measured at 1,194; no late frame in any run | specification, section Schedule; schedule-01; every bench run |
@@ -126,7 +150,7 @@ same layout (specification, section Floorplan).
 | Utilization | 48% at the floorplan, within half a point | 48.01% at the floorplan (the spares come later), 51.3% routed | place-22 (`make check-floorplan`), signoff-10 |
 | Routing | no overflow, no marker | none, none; 75 hot tiles | signoff-10, `make congestion-map` |
 | Static IR drop | 2% a rail, SRAMs at 2 mW | 0.82% block, 0.81% after the ECO | signoff-10, signoff-eco-04 |
-| Clock slew, every clock-tree pin | 60 ps at SS, TT and FF, both modes | 52.7 ps at SS, 45.7 at TT, 42.3 at FF, both levels | `make clock-report`, spares-01 |
+| Clock slew, every clock-tree pin | 60 ps at SS, TT and FF, both modes | 52.7 ps at SS, 45.7 at TT, 42.3 at FF, all three levels | `make clock-report`, spares-01 |
 | Clock at SS | port registers within 30 ps of the mean | port registers within 8.4 ps of the mean (8.5 after the ECO) | `make clock-report`, spares-01 |
 | Power at the workload, TT | | 44.6 mW block, 44.00 mW after the ECO | signoff-10, signoff-eco-04 |
 | Leakage at TT | not above the block's after the ECO | 0.859 mW before, 0.799 mW after | signoff-10, signoff-eco-04 |
@@ -151,37 +175,64 @@ the outline at 48% utilization and its floorplan check; the congestion and
 unit maps in the flow; the hold buffers, from 4,507 to 819 by their causes
 in release 1.3, with the hold-buffer report in the flow; the spare cells of
 revision A0 with their report, the metal-programmable revision field, the
-kept checksums of the A0 database with the check that a build repeats them,
-and a trial metal change judged by sign-off's frozen check; the clock slew at every clock-tree pin, corner and
-mode; the whole flow to GDS and the whole sign-off of both levels; the
-leakage-recovery ECO; the hand-off views (`make views`); the floorplan, scan
+kept checksums of the A0 database with the check that a build repeats them;
+revision A1 made in metal only from the spares, with its new flops on their
+fields' clock leaves and in scan, its function proved against the A1 RTL,
+its own checks and tape-out checksums, and the method that decides a proof
+of a patched netlist (design review A1-1 to A1-5); the clock slew at every
+clock-tree pin, corner and mode; the whole flow to GDS and the whole
+sign-off of all three levels; the leakage-recovery ECO; the hand-off views
+of both revisions (`make views`, `make a1-views`); the floorplan, scan
 shift, four-state, Vt-mix, clock and slack checks. The RTL is frozen at
-commit fbbd761 but for the revision field (commit f3893c6). `signoff/pending`
-is empty.
+commit fbbd761 but for the revision field (commit f3893c6); revision A1's
+changes are the patches in `eco/a1/`. `signoff/pending` is empty.
 
 Open, as weaknesses rather than failed checks:
 - The A0 DEF and netlist themselves are not in the repository, which the
   statement of work keeps free of routed databases and netlists: only their
   checksums are, and a metal revision starts from a build of
-  commit 0d52355, which `make tapeout-check` has shown equal. If the tools
+  commit 0d52355, which `make tapeout-check` has shown equal. The same holds
+  for the A1 files and `tapeout/A1.sha256`. If the tools
   installed then no longer repeat the flow exactly, the files must come from
   the release run's build folder, which is kept outside the repository.
 - The hold buffers rose from 819 to 1,043 and the hot tiles from 62 to 75
   (peak 90.4% on M7 in the Chien array) with the A0 netlist and the spares;
   11 buffers sit again on a syndrome RAM's write data. Hold at FF is +2.3 ps
   on the block. No cause was chased (run record spares-01).
-- The trial metal change (run record metal-01) passed sign-off's frozen,
-  slack, routing, DRC and structure checks, but no equivalence proof of a
-  patched netlist finished: each ended undecided with the registers
-  unpaired. A metal revision therefore has no proof of its function yet,
-  and sign-off's equiv and rtl checks were not run on the patch.
-- The spare flip-flops hang on no clock tree and no scan chain. A patch
-  wires a spare flop's clock to a leaf net of its clock, and a used spare
-  flop is not scan-tested unless the patch also threads it into a chain. The
-  scan-chain checks tell spare flops by their names (`spare_*`).
-- The locked testbench expects ID 0x50520100, so a metal revision needs a
-  testbench change with its new value, and the A0 testbench cannot see a
-  revision bit stuck at 0.
+- Revision A1 took 35 spares, most of the logic of the clusters around the
+  register file (c02, c12 and c15 keep few gates), and two of its gates
+  stand 11.2 and 12.6 um from what they serve, beyond the plan's 10 um. A
+  later revision near the register file will reach further, and the next
+  base revision's spare plan should give that unit more gates (specification,
+  section Revision A1).
+- The patch script names A0 nets as synthesis named them. That is safe only
+  on the A0 database, which the script checks by its checksum before it
+  changes anything.
+- Sign-off's DRC deck runs on a sample of 55 of the die's 273 windows, of
+  which at most one covers patch cells. The router and sign-off's routing
+  check found no violation, but the deck has not judged most of the patch.
+- Bit 3 of a late frame is checked on the RTL only, by the decode deadline
+  bench, since no port can make a frame late. The mutant draw did not fall
+  on bit 3's logic; directed faults stand in (specification, section Checks
+  of A1 seen to fail).
+- `axil_rst_n` leaves IRQ_STATUS and IRQ_ENABLE bit 3 as it leaves bits 2:0,
+  since that reset keeps the core's registers; the bench checks that. Only
+  `rst_n` clears them.
+- The proofs hold `scan_en` at 0, so the threaded scan links rest on the
+  scan-shift simulation and the shift timing. Chain 5 is now the longest,
+  865 flops against 856 to 862, and its `scan_out` is inverted against A0.
+  The scan check reads the patch's chain changes from the lines that the
+  patch script writes, so a change of their wording needs the same change
+  in `scripts/scan_chains.py` (an unreadable line fails the check).
+- Free spare flip-flops hang on no clock tree and no scan chain. A patch
+  wires a spare flop's clock to a leaf of its field's clock and threads it
+  into a chain, as A1 does. The scan-chain checks tell free spare flops by
+  their names (`spare_*`).
+- CI runs its four targets two at a time to stay within 20 minutes with
+  A1's bench and early check; one at a time it took 17.4 minutes on a quiet
+  machine.
+- The locked testbench is A0's and expects ID 0x50520100. A1's bench is a
+  patch of it, so each later revision needs its own patch.
 - The routing stage's trim of the clock-balance buffers tries three
   threshold voltages for each kept buffer, so its time grows as 3 to the
   number of buffers; one scratch layout with ten such buffers did not end
@@ -228,15 +279,17 @@ one runs.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off's lock, design, bench, coverage and mutants checks, the RTL benches, then synthesis, placement, equivalence, `signoff --early` and the floorplan check |
+| `make ci` | The test command: sign-off's lock, design, bench, coverage and mutants checks, the RTL benches, then synthesis, placement, equivalence, `signoff --early` and the floorplan check; for revision A1 the lock, design and bench checks and `signoff --early` on its synthesis netlist |
 | `make place` | Synthesis, floorplan, power grid, placement and scan stitching |
 | `make final` | Every stage of `puttyroot` to its final database and GDS |
 | `make leakage-eco` | The leakage-recovery ECO on the closed database, to its own GDS |
 | `make views` | Hand-off views: GDS, LEF, SS, TT and FF Liberty, netlist, SPEF and SDC |
-| `make signoff` | Both levels to GDS, both whole sign-off runs and the project's own checks; `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make signoff` | All three levels to GDS, their whole sign-off runs and the project's own checks; `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make a1` | Revision A1: the patched copies of the RTL, bench and model, the A1 synthesis with the spare flops' names, and the metal patch on the A0 database to its GDS |
+| `make a1-checks`, `make a1-rtl-bench`, `make a1-equivalence`, `make a1-views`, `make a1-picture` | On revision A1: four-state, scan shift with the threaded flops, clock, hold, Vt mix and spare reports; the RTL benches; equivalence of the patched netlist; hand-off views; the layout picture with the used spares in cyan |
 | `make rtl-bench` | The RTL benches that read internal signals: `make schedule-bench`, `make cutoff-bench` and `make hazard-bench` |
 | `make spare-report` | The spare cells of the final database (or of `SPARE_REPORT_DB`) by master and cluster with area and leakage at TT, each unit's distance to the nearest spare flip-flop, and a check that every spare is free and where placement fixed it |
-| `make tapeout`, `make tapeout-check` | The compressed A0 DEF and netlist of `puttyroot_eco` from a build, and their comparison with `tapeout/A0.sha256` |
+| `make tapeout`, `make tapeout-check` | The compressed DEF and netlist of a revision from a build (`TAPEOUT_REVISION=A0`, `puttyroot_eco`, by default, or `A1`, `puttyroot_a1`), and their comparison with `tapeout/A0.sha256` or `tapeout/A1.sha256` |
 | `make hold-report` | The hold buffers of the final database (or of `HOLD_REPORT_DB`) by endpoint class, by the mode and corner that needs them, with area and leakage at TT |
 | `make congestion-map`, `make unit-map` | Track use by 2.7 um tile and layer with the count of hot tiles, and the cells by unit with their centroids and spans, of the final layout or of the DEF that `MAP_DEF` names, each as a text report and a picture |
 | `make xcheck`, `make scan-shift-final`, `make vt-mix-eco`, `make slack-report`, `make clock-report`, `make check-floorplan` | Four-state reset check, scan shift through every chain, Vt mix, worst endpoints by unit, clock slew at every clock-tree pin by corner and mode, utilization at the floorplan |
@@ -254,10 +307,11 @@ checkout over a kept build folder redoes only what changed. CI runs
 | `tb/` | The testbench, the RTL benches and the own check benches |
 | `tapeout/` | Checksums of each taped-out revision's database |
 | `tests/` | Directed error patterns with their generators' output, and the planted faults of the own checks |
+| `eco/` | The changes of revision A1 as patches of the RTL, bench and model, and the table of the spares that its metal patch uses |
 | `constraints/` | One SDC for each mode |
-| `flow/` | The layout scripts, by stage, the ECO and the views |
-| `views/` | The committed LEF abstract and SS, TT and FF Liberty, written by `make views` |
+| `flow/` | The layout scripts, by stage, the ECO, revision A1's metal patch and the views |
+| `views/` | The committed LEF abstract and SS, TT and FF Liberty of A0, written by `make views`, and of A1 in `views/a1/` |
 | `tools/` | Everything that names the synthesis, layout, simulation and equivalence tools |
 | `scripts/` | The project's own checks and make includes |
-| `signoff/` | Sign-off configurations of both levels, the specification's limits and the pending list |
+| `signoff/` | Sign-off configurations of the three levels, the specification's limits and the pending list |
 | `runs/` | The table of runs and a record of each run that decided something |
