@@ -254,11 +254,27 @@ any start to irq                      367.5     62.7     62.7        390.5 / 55.
 scan links, shift mode                > 4,819   n/a      24.1-34.5   n/a
 ====================================  ========  =======  ==========  ===========================
 
+In shift mode every functional path above has 2,788 ps of setup or more at
+SS (200 MHz), and its hold at FF is the same as in functional mode.
+
 The write-data flop's clock arrives 0.1 ps after the mean of the 64 other
 AXI4-Lite port registers at SS (limit 30 ps). The slew at the BUFx8 after the
 pin is 61.8 ps at SS after 75 um of wire, since the unread pin stands at
 the east end of the south edge and cannot move in metal. ``reply_rdata[3]``
 loses 52 ps of setup to the gates added at its D and keeps 56.1 ps.
+
+Views
+-----
+
+``make a1-views`` wrote the hand-off views of A1 from this database, and
+``make a1-views-copy`` put the LEF and the three Liberty files into
+``views/a1/`` (commit 0a4007b), which signoff-a1-01's rebuilt check
+compared with the views it found built. The LEF equals A0's, because it
+blocks M1 to M7 whole. In the Liberty views ``s_axil_wdata[3]`` gains its
+setup and hold arcs and the input capacitance of its buffer (about 7 fF).
+The view script's own timing, on the layout tool's extraction, read setup
+at SS and hold at FF of +15.0 ps and +5.2 ps in functional mode and
++2,106.6 ps and +5.2 ps in shift mode.
 
 What was not checked
 --------------------
