@@ -151,6 +151,9 @@ Record                                 Decision
 ``release-1.4.rst``                    ``make signoff`` with the release bars from a clean checkout of
                                        release 1.4 (revision A0) with an empty build folder and the
                                        lock check: SIGNOFF PASS for both levels
+``release-1.5.rst``                    ``make signoff`` with the release bars from a clean checkout of
+                                       release 1.5 (revision A1) with an empty build folder and the
+                                       lock check: SIGNOFF PASS for all three levels
 ``metal-a1.rst``                       Revision A1 in metal only on the A0 database: the proof
                                        method for a patched netlist, the patch with 35 spares, its
                                        new paths, and SIGNOFF PASS of ``puttyroot_a1`` (signoff-a1-01)

@@ -1,14 +1,16 @@
 # Puttyroot-ECC
 
-**Release 1.5 is revision A1: a change of function made in metal only on
-the tape-out database of revision A0.** Its figures come from
+**Release 1.5, revision A1, is commit 5e6d6b3: a change of function made
+in metal only on the tape-out database of revision A0.** Its figures come from
 `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of the release
 commit with an empty build folder, beside the specification's limits, so
 that sign-off's lock check applied (run record release-1.5), and from the
 whole sign-off run signoff-a1-01 (`puttyroot_a1`, commit ed8937d) that
 recorded A1's figures (run record metal-a1). The A0 levels are those of
 release 1.4 (signoff-10 and signoff-eco-04, layouts of commits 90cab6b and
-da92923), rebuilt exactly.
+da92923), rebuilt exactly. The commits after 5e6d6b3 change only run records
+and documents. CI (`.ci/run`, empty `HOME` and build folder) passed in
+8 minutes.
 
 ## What changed since release 1.4, and why
 
