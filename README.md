@@ -131,7 +131,7 @@ same layout (specification, section Floorplan).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off verdict, block | SIGNOFF PASS, release bars | PASS, 29 checks (30 with the lock check) | signoff-10, release-1.4 |
+| Sign-off verdict, block | SIGNOFF PASS, release bars | PASS, 29 checks (30 with the lock check) | signoff-10, release-1.5 |
 | Sign-off verdict, ECO level (A0) | SIGNOFF PASS, release bars | PASS, 31 checks (32 with the lock check) | signoff-eco-04, release-1.5 |
 | Sign-off verdict, revision A1 | SIGNOFF PASS, release bars | PASS, 31 checks (32 with the lock check) | signoff-a1-01, release-1.5 |
 | Revision A1 in metal only | no cell added, removed, resized or moved; base layers kept | 0, 0, 0, 0; 77 nets rerouted; frozen check PASS | signoff-a1-01 |
