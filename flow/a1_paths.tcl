@@ -28,7 +28,12 @@ read_spef $spef
 
 # Read the mode's constraints on the built tree
 set ::clock_tree_built 1
-read_sdc [expr {$mode eq "func" ? "constraints/func.sdc" : "constraints/shift.sdc"}]
+# Take the mode's constraints from FUNC_SDC or SHIFT_SDC, by default the block's own
+set sdc constraints/$mode.sdc
+if {[info exists ::env([string toupper $mode]_SDC)]} {
+  set sdc $::env([string toupper $mode]_SDC)
+}
+read_sdc $sdc
 set_propagated_clock [all_clocks]
 
 # Find the timing pin of a database instance, whose name escapes brackets

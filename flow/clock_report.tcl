@@ -39,7 +39,12 @@ puts "clock report: $database, $mode mode at the $corner corner"
 
 # Read the mode's constraints on the built tree
 set ::clock_tree_built 1
-read_sdc [dict get {func constraints/func.sdc shift constraints/shift.sdc} $mode]
+# Take the mode's constraints from FUNC_SDC or SHIFT_SDC, by default the block's own
+set sdc constraints/$mode.sdc
+if {[info exists ::env([string toupper $mode]_SDC)]} {
+  set sdc $::env([string toupper $mode]_SDC)
+}
+read_sdc $sdc
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 

@@ -26,7 +26,11 @@ set block [ord::get_db_block]
 # Both databases share the wires, which a change of threshold voltage keeps.
 read_spef $layout_dir/start.spef
 set ::clock_tree_built 1
-set sdc [dict get {func constraints/func.sdc shift constraints/shift.sdc} $mode]
+# Take the mode's constraints from FUNC_SDC or SHIFT_SDC, by default the block's own
+set sdc constraints/$mode.sdc
+if {[info exists ::env([string toupper $mode]_SDC)]} {
+  set sdc $::env([string toupper $mode]_SDC)
+}
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 

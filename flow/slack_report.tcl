@@ -30,7 +30,12 @@ read_spef $spef
 # constraints are read, so they are read on the extracted tree. Read before
 # the SPEF, a port's hold at FF came out 4.6 ps worse than sign-off's.
 set ::clock_tree_built 1
-read_sdc [expr {$mode eq "func" ? "constraints/func.sdc" : "constraints/shift.sdc"}]
+# Take the mode's constraints from FUNC_SDC or SHIFT_SDC, by default the block's own
+set sdc constraints/$mode.sdc
+if {[info exists ::env([string toupper $mode]_SDC)]} {
+  set sdc $::env([string toupper $mode]_SDC)
+}
+read_sdc $sdc
 set_propagated_clock [all_clocks]
 
 # Name the unit of an instance or pin

@@ -21,11 +21,16 @@ file delete $spef
 
 # Read the mode's constraints on the built tree
 set ::clock_tree_built 1
-read_constraints constraints/$mode.sdc
+# Take the mode's constraints from FUNC_SDC or SHIFT_SDC, by default the block's own
+set sdc constraints/$mode.sdc
+if {[info exists ::env([string toupper $mode]_SDC)]} {
+  set sdc $::env([string toupper $mode]_SDC)
+}
+read_constraints $sdc
 set_propagated_clock [all_clocks]
 foreach {check delay corner} {setup max slow hold min fast} {
-  puts [format "views: %s %s worst slack %.1f ps at the %s corner, from constraints/%s.sdc" $mode $check \
-    [sta::time_sta_ui [sta::worst_slack_cmd $delay]] $corner $mode]
+  puts [format "views: %s %s worst slack %.1f ps at the %s corner, from %s" $mode $check \
+    [sta::time_sta_ui [sta::worst_slack_cmd $delay]] $corner $sdc]
 }
 
 # Write them resolved
@@ -44,7 +49,7 @@ regsub -all -line {^# generated-by:.*\n} $text {} text
 regsub -all { -library \S+} $text {} text
 set channel [open $output w]
 puts $channel "# Puttyroot $mode mode constraints"
-puts $channel "# Written by make views (flow/views_sdc.tcl) from constraints/$mode.sdc on the final layout."
+puts $channel "# Written by make views (flow/views_sdc.tcl) from $sdc on the final layout."
 puts -nonewline $channel $text
 close $channel
 if {[regexp -line {^\s*source\s} $text]} {

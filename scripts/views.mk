@@ -40,7 +40,7 @@ $(VIEWS_DIR)/$(TOP).lef: $(VIEWS_SOURCE)/final.odb $(call stamps,flow/views_abst
 	VIEWS_DB=$< VIEWS_DIR=$(VIEWS_DIR) $(PNR) flow/views_abstract.tcl 2>&1 | tee $(VIEWS_DIR)/abstract.log
 
 # Constraints of each mode, resolved
-$(VIEWS_DIR)/$(TOP)_%.sdc: $(VIEWS_SOURCE)/final.odb $(call stamps,constraints/%.sdc flow/views_sdc.tcl $(FLOW_COMMON))
+$(VIEWS_DIR)/$(TOP)_%.sdc: $(VIEWS_SOURCE)/final.odb $(call stamps,$(FUNC_SDC) $(SHIFT_SDC) flow/views_sdc.tcl $(FLOW_COMMON))
 	@mkdir -p $(@D)
 	VIEWS_DB=$< VIEWS_DIR=$(VIEWS_DIR) VIEWS_MODE=$* $(PNR) flow/views_sdc.tcl 2>&1 | tee $(VIEWS_DIR)/constraints_$*.log
 
