@@ -7,8 +7,9 @@ set core_aspect 1.6
 # The outline is held at release 1.3's core (die 207.684 x 129.600 um), since
 # the chip's floorplan reserves it for every revision. The floorplan sizes
 # the core from the utilization when this is empty, and stops if the held
-# core misses 48% by more than 0.05 points.
+# core misses 48% by more than the window.
 set core_size {203.364 125.280}
+set core_utilization_window 0.05
 set core_margin 2.16
 set site_name asap7sc7p5t
 set syndrome_column_at 0.20
@@ -25,6 +26,9 @@ set tap_distance 25
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
 set pin_spacing_tracks 3
+# An abstract whose pin shapes are copied, by default none, in which case
+# the pins are placed by edge and follow the scan chains
+set pin_abstract {}
 
 # Power grid
 set rail_width 0.018
@@ -99,4 +103,10 @@ foreach flavour {L SL R} {
   foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
     lappend fill_cells ${cell}_ASAP7_75t_$flavour
   }
+}
+
+# Settings of a speed grade
+# A grade's layout reads its own settings file after this one.
+if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} {
+  source $::env(GRADE_SETTINGS)
 }

@@ -48,7 +48,7 @@ if {[llength $data_banks] != 4 || [llength $syndrome_rams] != 2} {
 # Size the core
 # Cells, taps and macros fill core_utilization of the core. The taps follow
 # the rows and the macro cuts, so the core is laid out, its taps are counted,
-# and it is laid out again until the share is within 0.05 points.
+# and it is laid out again until the share is within the window.
 foreach lib [[ord::get_db] getLibs] {
   set site [$lib findSite $site_name]
   if {$site ne "NULL"} {
@@ -134,11 +134,11 @@ for {set round 1} {$round <= 4} {incr round} {
   set utilization [expr {100.0 * ($cell_area + $macro_area + $tap_area) / ($core_width * $core_height)}]
   puts [format "floorplan: round %d, core %.0f um2 in %d rows, taps %.1f um2, utilization %.2f%%" \
     $round [expr {$core_width * $core_height}] $rows $tap_area $utilization]
-  if {abs($utilization - $core_utilization) <= 0.05} {
+  if {abs($utilization - $core_utilization) <= $core_utilization_window} {
     break
   }
 }
-if {abs($utilization - $core_utilization) > 0.05} {
+if {abs($utilization - $core_utilization) > $core_utilization_window} {
   error "floorplan: utilization $utilization% does not settle at $core_utilization%"
 }
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl

@@ -9,6 +9,8 @@ import numpy as np
 
 BIN = 10.8
 GRID = 2.16
+# A site below a macro stands this far under its lower edge at least
+MACRO_CLEARANCE = 2.0
 
 
 def fail(message):
@@ -112,7 +114,13 @@ def main():
     columns, rows = array.shape
     site_column = np.clip(((site_x - core[0]) / BIN).astype(int), 0, columns - 1)
     site_row = np.clip(((site_y - core[1]) / BIN).astype(int), 0, rows - 1)
-    # A register that no other site reaches may take a site in the array
+    # A register that no other site reaches may take a site in the array,
+    # and one that none of those reaches a site below a macro, clear of the
+    # channels beside it, whose strips reach down to the macro's lower edge
+    below = np.ones(site_x.shape, bool)
+    for x0, y0, x1, y1 in macros:
+        below &= ~((site_x > x0 - args.keepout) & (site_x < x1 + args.keepout) & (site_y > y0 - MACRO_CLEARANCE))
+    below_x, below_y = site_x[below], site_y[below]
     near_x, near_y = site_x[allowed], site_y[allowed]
     allowed &= ~array[site_column, site_row]
     site_x, site_y = site_x[allowed], site_y[allowed]
@@ -135,9 +143,17 @@ def main():
             gain = reach.sum(axis=1)
             best = int(np.argmax(gain))
             x, y = near_x[best], near_y[best]
+            where = "in the array's bins"
+            if gain[best] == 0:
+                reach = (np.abs(below_x[:, None] - left[None, :, 0])
+                         + np.abs(below_y[:, None] - left[None, :, 1])) <= args.reach
+                gain = reach.sum(axis=1)
+                best = int(np.argmax(gain))
+                x, y = below_x[best], below_y[best]
+                where = "below a macro"
             if gain[best] == 0:
                 fail(f"control register at {left[0, 0]:.1f} {left[0, 1]:.1f} lies beyond {args.reach} um of every site")
-            print(f"spare plan: a cluster at {x:.1f} {y:.1f} in the array's bins reaches {int(gain[best])} control registers")
+            print(f"spare plan: a cluster at {x:.1f} {y:.1f} {where} reaches {int(gain[best])} control registers")
         clusters.append(("control", x, y))
         distance = np.abs(points[:, 0] - x) + np.abs(points[:, 1] - y)
         uncovered &= distance > args.reach
