@@ -44,10 +44,11 @@ failed=0
 for line in "${lines[@]}"; do
   read -r name args <<< "$line"
   log=$work/$name.log
-  echo "rtl_bench: $top run $name ($args), log in $log"
+  echo "rtl_bench: $top run $name ($args${RTL_BENCH_ARGS:+ $RTL_BENCH_ARGS}), log in $log"
+  # RTL_BENCH_ARGS adds plusargs to every run, such as a clock period
   # shellcheck disable=SC2086
   ${SIM_TOOL:-poppy} sim --timescale 1ns/1ps --threads 4 --build-threads 4 \
-    "$@" --top "$top" --seed 1 $args > "$log" 2>&1
+    "$@" --top "$top" --seed 1 $args ${RTL_BENCH_ARGS:-} > "$log" 2>&1
   status=$?
   verdict=$(grep -E '^BENCH (PASS|FAIL)$' "$log" | tail -n 1)
   if [ "$status" -eq 0 ] && [ "$verdict" = "BENCH PASS" ] && ! grep -qx 'BENCH FAIL' "$log"; then
