@@ -10,6 +10,7 @@ THREADS := 8
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
+export FUNC_SDC SHIFT_SDC
 
 # Kit
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -67,6 +68,8 @@ export TIE_HI_CELL := TIEHIx1_ASAP7_75t_L
 export SIGNOFF_SDC_DIR := /opt/signoff
 
 export TOP THREADS
+# A speed grade names its own layout settings (scripts/grade.mk)
+export GRADE_SETTINGS ?=
 export RTL_FILES := $(RTL_FILES)
 export SDC_FILE := $(FUNC_SDC)
 
@@ -78,7 +81,7 @@ include tools/tools.mk
 # over a kept build folder then redoes only what changed. The stamps are
 # brought up to date while the Makefile is read, so make -n plans the same.
 STAMP_DIR := $(BUILD_DIR)/stamps
-STAMPED := $(sort $(RTL_FILES) design.json $(wildcard constraints/*.sdc flow/*.tcl scripts/*.py eco/*/*) tools/synth.tcl)
+STAMPED := $(sort $(RTL_FILES) design.json $(wildcard constraints/*.sdc constraints/*/*.sdc flow/*.tcl scripts/*.py eco/*/*) tools/synth.tcl)
 stamp_changes := $(shell scripts/content_stamps.sh $(STAMP_DIR) $(STAMPED))
 $(if $(stamp_changes),$(info $(stamp_changes)))
 stamps = $(patsubst %,$(STAMP_DIR)/%.sha256,$(1))
@@ -209,11 +212,12 @@ picture: $(LAYOUT_DIR)/final.def flow/picture.tcl
 	@echo "picture: wrote $(LAYOUT_DIR)/layout.png, $$(stat -c %s $(LAYOUT_DIR)/layout.png) bytes"
 
 # Sign-off
-# The three levels are built to GDS and judged by the sign-off command, and
+# The five levels are built to GDS and judged by the sign-off command, and
 # the project's own checks run on every final netlist. The views are built
 # ahead of each level's sign-off that compares the committed ones with them.
 # Revision A1 follows A0's levels, because its patch starts from the ECO's
-# database. Every step runs, each failure is noted, and the target fails at
+# database, and the 1,200 MHz grade comes last, because its block is held
+# to A0's outline and pins. Every step runs, each failure is noted, and the target fails at
 # the end if any step failed. Only the recursive make lines run under make
 # -n, which keeps a dry run from starting the sign-off command.
 SIGNOFF_FAILURES := $(BUILD_DIR)/signoff_failures.txt
@@ -254,17 +258,23 @@ signoff:
 	$(MAKE) a1-checks || echo "own checks of $(TOP)_a1" >> $(SIGNOFF_FAILURES)
 	$(MAKE) a1-rtl-bench || echo "RTL benches of $(TOP)_a1" >> $(SIGNOFF_FAILURES)
 	$(MAKE) tapeout-check TAPEOUT_REVISION=A1 || echo "tape-out database of revision A1" >> $(SIGNOFF_FAILURES)
+	$(MAKE) grade || echo "build of $(TOP)_1200" >> $(SIGNOFF_FAILURES)
+	signoff run signoff/$(TOP)_1200.toml $(SIGNOFF_FLAGS) || echo "sign-off of $(TOP)_1200" >> $(SIGNOFF_FAILURES)
+	$(MAKE) grade-views || echo "leakage-recovery ECO and hand-off views of $(TOP)_1200" >> $(SIGNOFF_FAILURES)
+	signoff run signoff/$(TOP)_1200_eco.toml $(SIGNOFF_FLAGS) || echo "sign-off of $(TOP)_1200_eco" >> $(SIGNOFF_FAILURES)
+	$(MAKE) grade-checks || echo "own checks of $(TOP)_1200" >> $(SIGNOFF_FAILURES)
+	$(MAKE) grade-eco-checks || echo "own checks of $(TOP)_1200_eco" >> $(SIGNOFF_FAILURES)
+	$(MAKE) grade-rtl-bench || echo "RTL benches of $(TOP)_1200" >> $(SIGNOFF_FAILURES)
 	@if [ -s $(SIGNOFF_FAILURES) ]; then \
 	  echo "signoff: FAIL in $$(wc -l < $(SIGNOFF_FAILURES)) steps:"; sed 's/^/  /' $(SIGNOFF_FAILURES); exit 1; \
 	fi
 	@echo "signoff: every step passed"
 
 # Continuous integration
-# The checks of A0 and of A1 write to folders of their own, so they run two
-# at a time, which keeps CI within its 20 minutes with A1's bench and early
-# check added.
+# The checks of A0, A1 and the grade write to folders of their own, so they
+# run two at a time, which keeps CI within its 20 minutes.
 ci:
-	$(MAKE) -j2 ci-bench rtl-bench ci-flow ci-a1
+	$(MAKE) -j2 ci-bench rtl-bench ci-flow ci-a1 ci-grade
 
 # The bench passes, so mutants and coverage run with it on every landing.
 ci-bench:
@@ -284,5 +294,6 @@ include scripts/hold.mk
 include scripts/spare.mk
 include scripts/tapeout.mk
 include scripts/a1.mk
+include scripts/grade.mk
 
 .DELETE_ON_ERROR:

@@ -11,7 +11,10 @@ decode schedule after the first RTL freeze was reviewed in the same way, by
 a reviewer given only the requirements and the changed specification, and
 its findings are rows T1 onward. The plan of revision A1, a change of
 function in metal only, was reviewed the same way, and its findings are
-rows A1-1 to A1-5. The bench runs are named as in the
+rows A1-1 to A1-5. The plan of the 1,200 MHz speed grade was reviewed in
+the same way, against the A0 floorplan, pin, clock-tree and leakage
+scripts, the constraints and the bench, and its findings are rows G1 to G5.
+The bench runs are named as in the
 specification, section Verification, and every one of them passes on the
 RTL of commit fbbd761 and, in sign-off, on its synthesized and final
 netlists (run records signoff-06 and signoff-08).
@@ -327,6 +330,63 @@ netlists (run records signoff-06 and signoff-08).
      - The A1 synthesis names each register that a spare flop takes over
        after that spare instance, and the proof is given both resets.
      - Sign-off's equiv and rtl on ``puttyroot_a1``
+   * - G1
+     - The floorplan holds A0's core and stops when utilization misses 48%
+       by more than 0.05 points. A0 sits at 48.01%, so a netlist
+       synthesized at 833 ps, with the near-critical paths upsized, has no
+       passing outcome.
+     - High
+     - The grade has its own floorplan window of 0.5 points
+       (``flow/grade_1200.tcl``) and keeps A0's synthesis settings, so its
+       cell area stays within about 127 um2 of A0's. Timing is closed after
+       placement by sizing and threshold voltage.
+     - Floorplan log of ``puttyroot_1200`` and ``make check-floorplan`` on
+       its placed DEF (48% within 0.5 points)
+   * - G2
+     - The pin placer runs again after scan stitching, from the new
+       netlist's cells, so the grade's pins would leave A0's positions and
+       ``s_axil_wdata[3]`` would join the AXI4-Lite group.
+     - High
+     - The floorplan copies every pin of the grade from A0's abstract
+       (``views/puttyroot.lef``), by name, at A0's position, layer and
+       shape, and the pin placer does not run.
+     - The grade's built LEF equals A0's (sign-off's rebuilt check of
+       ``puttyroot_1200_eco``), the frozen check of outline, pins, pin
+       order and ports against A0's final DEF, and the
+       ``s_axil_wdata[3]`` pin path against its 1,000 ps budget and FF
+       hold
+   * - G3
+     - The syndrome RAMs' address pins need about 32 ps more at 833 ps.
+       Clocking the RAMs later would need hold buffers on every input
+       against the 50 ps hold time at FF.
+     - Medium
+     - The SRAM clocks keep their tap three levels above the leaf buffers.
+       The address and write paths close on the driving side.
+     - Setup at SS and hold at FF on ``u_syn_ram*`` address and write pins
+       (slack report of both grade levels), and the hold-buffer report's
+       SRAM rows no more than A0's 11
+   * - G4
+     - The clock, hold, leakage, slack, A1 path and view scripts read
+       ``constraints/func.sdc`` by a fixed path, so the grade's leakage
+       recovery would be judged at 909 ps and its hand-off SDC would state
+       909 ps.
+     - High
+     - Each script takes the mode's SDC from ``FUNC_SDC`` or ``SHIFT_SDC``,
+       by default the block's own file, and the grade has its own SDC for
+       each mode under ``constraints/1200/``.
+     - ``make tapeout-check`` for A0 and A1 and their rebuilt views pass,
+       and the grade's leakage report and views SDC state 833 ps
+   * - G5
+     - Sign-off passes the bench the period of the design file's first
+       clock. A1's design file keeps 0.909 ns, so the grade's bench,
+       workload, power and IR analysis would run at 1,100 MHz.
+     - High
+     - ``make grade-design`` writes the grade's design file with clk at
+       0.833 ns and axil_clk at 1.666 ns. The grade's throughput goal is
+       4,150 MB/s.
+     - Sign-off's bench log prints a clk period of 0.833 ns, the
+       throughput reads about 4,153 MB/s, and the power check runs on that
+       workload
 
 Not taken
 ---------
