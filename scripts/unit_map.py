@@ -247,15 +247,18 @@ def main():
         f"nets of up to {LARGEST_NET} cells in {rounds} rounds, and {units.count(UNLABELLED)} got no vote.",
         "Positions are cell centres in um, spans run from the 10th to the 90th percentile.",
         "",
-        "Unit                 Cells  Area (um2)  Centroid x  Centroid y  Span x         Span y",
+        "Unit                 Cells  Area (um2)  Centroid x  Centroid y  Span x         Span y          SLVT    RVT",
     ]
+    flavours = [inst.getMaster().getName().rsplit("_", 1)[-1] for inst in cells]
     for unit, count in sorted(Counter(units).items(), key=lambda item: (-item[1], item[0])):
         members = np.array([number for number, name in enumerate(units) if name == unit])
         x, y = centres[members, 0] / scale, centres[members, 1] / scale
         x_low, x_high = np.percentile(x, [10, 90])
         y_low, y_high = np.percentile(y, [10, 90])
+        slvt = 100.0 * sum(flavours[number] == "SL" for number in members) / count
+        rvt = 100.0 * sum(flavours[number] == "R" for number in members) / count
         lines.append(f"{unit:19}  {count:5}  {areas[members].sum():10.1f}  {x.mean():10.1f}  {y.mean():10.1f}  "
-                     f"{x_low:5.1f}-{x_high:5.1f}    {y_low:5.1f}-{y_high:5.1f}")
+                     f"{x_low:5.1f}-{x_high:5.1f}    {y_low:5.1f}-{y_high:5.1f}  {slvt:5.1f}% {rvt:5.1f}%")
 
     # Key of the picture
     lines += ["", f"Picture {args.picture}: north up, each {BIN} um square in the colour of the unit",
