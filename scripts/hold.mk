@@ -8,6 +8,9 @@
 HOLD_REPORT_DB ?= $(LAYOUT_DIR)/final.odb
 HOLD_REPORT_DIR ?= $(dir $(HOLD_REPORT_DB))hold
 HOLD_REPORT_LOGS ?= $(LAYOUT_DIR)/cts.log $(LAYOUT_DIR)/route.log $(LAYOUT_DIR)/eco.log
+# Limits: at most 2,250 hold buffers, and on the SRAM inputs no more than
+# revision A0's 11
+HOLD_REPORT_LIMITS ?= --max-buffers 2250 --max-sram 11
 
 .PHONY: hold-report
 
@@ -20,4 +23,4 @@ hold-report: $(HOLD_REPORT_DB)
 	  done; \
 	done
 	python3 scripts/hold_report.py --dir $(HOLD_REPORT_DIR) --database $< \
-	  --logs $(HOLD_REPORT_LOGS) --report $(HOLD_REPORT_DIR)/hold_report.txt
+	  --logs $(HOLD_REPORT_LOGS) --report $(HOLD_REPORT_DIR)/hold_report.txt $(HOLD_REPORT_LIMITS)

@@ -103,6 +103,8 @@ def main():
     parser.add_argument("--database", required=True)
     parser.add_argument("--logs", nargs="+", required=True, help="stage logs whose hold repair put in the buffers")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--max-buffers", type=int, help="most hold buffers allowed")
+    parser.add_argument("--max-sram", type=int, help="most hold buffers allowed on SRAM inputs")
     args = parser.parse_args()
 
     sessions = {s: read_session(f"{args.dir}/hold_{s[0]}_{s[1]}.tsv") for s in SESSIONS}
@@ -190,10 +192,15 @@ def main():
         out.append(f"{untimed} hold buffers delay only endpoints that no sign-off mode times (column untimed):")
         out.append("the layout flow times scan_en from its port, which both modes hold constant.")
         out.append("")
-    verdict = "PASS" if len(names) == expected else "FAIL"
     reasons = []
     if len(names) != expected:
         reasons.append(f"{len(names)} hold buffers counted, {expected} put in by the repair")
+    if args.max_buffers is not None and len(names) > args.max_buffers:
+        reasons.append(f"{len(names)} hold buffers, over {args.max_buffers}")
+    sram = by_class["sram"]["count"] if "sram" in by_class else 0
+    if args.max_sram is not None and sram > args.max_sram:
+        reasons.append(f"{sram} hold buffers on SRAM inputs, over {args.max_sram}")
+    verdict = "FAIL" if reasons else "PASS"
     out.append(f"hold report: {verdict}" + (": " + "; ".join(reasons) if reasons else f", {len(names)} hold buffers"))
     text = "\n".join(out) + "\n"
     open(args.report, "w").write(text)
