@@ -69,12 +69,15 @@ $(GRADE_DESIGN): $(A1_DESIGN) $(call stamps,$(GRADE_FUNC_SDC))
 	python3 -c '$(GRADE_DESIGN_SCRIPT)' $< $@ $(GRADE_CLOCK_NS) $(GRADE_BUS_CLOCK_NS) $(GRADE_FUNC_SDC)
 
 # Own checks of both grade levels
-# The same checks as A0's, on the grade's folders and constraints.
+# The same checks as A0's, on the grade's folders and constraints. The Vt
+# mix is counted on the synthesis, placed and final netlists, and the unit
+# maps give the SLVT and RVT shares of each unit, placed and final.
 grade-checks: grade
 	@failed=0; \
-	for target in check-floorplan xcheck xcheck-final scan-shift-final vt-mix-final clock-report slack-report \
-	    congestion-map unit-map hold-report spare-report; do \
-	  $(GRADE_MAKE) $$target || { echo "grade-checks: $$target FAIL"; failed=$$((failed + 1)); }; \
+	for target in check-floorplan xcheck xcheck-final scan-shift-final vt-mix vt-mix-final clock-report slack-report \
+	    congestion-map unit-map "unit-map MAP_DEF=$(GRADE_DIR)/layout/place.def MAP_DIR=$(GRADE_DIR)/layout/maps_place" \
+	    hold-report spare-report grade-paths; do \
+	  eval $(GRADE_MAKE) $$target || { echo "grade-checks: $$target FAIL"; failed=$$((failed + 1)); }; \
 	done; \
 	if [ $$failed -ne 0 ]; then echo "grade-checks: FAIL in $$failed targets"; exit 1; fi; \
 	echo "grade-checks: every check passed"
@@ -86,11 +89,30 @@ grade-eco-checks: grade-eco
 	    "hold-report HOLD_REPORT_DB=$(GRADE_ECO_DIR)/layout/final.odb HOLD_REPORT_LOGS='$(GRADE_DIR)/layout/cts.log \
 	      $(GRADE_DIR)/layout/route.log $(GRADE_DIR)/layout/eco.log $(GRADE_ECO_DIR)/layout/leakage_recovery.log'" \
 	    "spare-report SPARE_REPORT_DB=$(GRADE_ECO_DIR)/layout/final.odb" \
+	    "congestion-map unit-map MAP_DEF=$(GRADE_ECO_DIR)/layout/final.def" \
+	    "grade-paths GRADE_PATHS_DB=$(GRADE_ECO_DIR)/layout/final.odb" \
 	    "slack-report SLACK_REPORT_DB=$(GRADE_ECO_DIR)/layout/final.odb SLACK_REPORT_DIR=$(GRADE_ECO_DIR)/layout"; do \
 	  eval $(GRADE_MAKE) $$target || { echo "grade-eco-checks: $$target FAIL"; failed=$$((failed + 1)); }; \
 	done; \
 	if [ $$failed -ne 0 ]; then echo "grade-eco-checks: FAIL in $$failed targets"; exit 1; fi; \
 	echo "grade-eco-checks: every check passed"
+
+# Path classes of the plan, setup at SS and hold at FF in functional mode
+# GRADE_PATHS_DB names the database, by default the grade's block, and
+# GRADE_PATHS_SDC its constraints, so that A0's can be read alike.
+GRADE_PATHS_DB ?= $(GRADE_DIR)/layout/final.odb
+GRADE_PATHS_SDC ?= $(GRADE_FUNC_SDC)
+GRADE_PATHS_DIR ?= $(dir $(GRADE_PATHS_DB))paths
+
+.PHONY: grade-paths
+
+grade-paths: $(GRADE_PATHS_DB)
+	@rm -rf $(GRADE_PATHS_DIR) && mkdir -p $(GRADE_PATHS_DIR)
+	for corner in slow fast; do \
+	  FUNC_SDC=$(GRADE_PATHS_SDC) REPORT_DB=$< REPORT_MODE=func REPORT_CORNER=$$corner \
+	    REPORT_OUT=$(GRADE_PATHS_DIR)/paths_$$corner.log $(PNR) flow/grade_paths.tcl 2>&1 \
+	    | tee $(GRADE_PATHS_DIR)/paths_$$corner.log || exit 1; \
+	done
 
 # RTL benches at the grade's period
 grade-rtl-bench: a1-src
