@@ -80,6 +80,18 @@ set channel [open $out_dir/spare_power.json w]
 puts $channel $json
 close $channel
 
+# Count the standard cells, taps, fill and decaps left out
+set cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[string match CORE* [$master getType]] && ![regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+    incr cells
+  }
+}
+set channel [open $out_dir/cells.txt w]
+puts $channel $cells
+close $channel
+
 # Write the place of every register
 set channel [open $out_dir/registers.tsv w]
 foreach inst [$block getInsts] {

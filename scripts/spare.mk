@@ -7,6 +7,8 @@
 SPARE_REPORT_DB ?= $(LAYOUT_DIR)/final.odb
 SPARE_REPORT_DIR ?= $(dir $(SPARE_REPORT_DB))spares_final
 SPARE_RECORD := $(LAYOUT_DIR)/spares/placed.tsv
+# The spares must make 1 to 2% of the standard cells
+SPARE_SHARE := 1 2
 spare_setting = $(shell sed -n 's/^set $(1) //p' flow/config.tcl | tr -d '{}')
 
 .PHONY: spare-report spare-fault
@@ -19,7 +21,7 @@ spare-report: $(SPARE_REPORT_DB)
 	  --control-units $(call spare_setting,spare_control_units) \
 	  --bit-units $(call spare_setting,spare_bit_units) \
 	  --bits $(call spare_setting,spare_control_bits) --limit $(call spare_setting,spare_reach_limit) \
-	  --report $(SPARE_REPORT_DIR)/spare_report.txt
+	  --share $(SPARE_SHARE) --report $(SPARE_REPORT_DIR)/spare_report.txt
 
 # Plant a used spare in a copy of the project, for the sign-off faults check
 spare-fault:

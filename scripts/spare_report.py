@@ -120,6 +120,8 @@ def main():
     parser.add_argument("--limit", type=float, required=True)
     parser.add_argument("--report", required=True)
     parser.add_argument("--used", help="table of the spares that a metal change took into use")
+    parser.add_argument("--share", nargs=2, type=float, metavar=("LOW", "HIGH"),
+                        help="range of the spares' share of the standard cells, in percent")
     args = parser.parse_args()
 
     # Read the database's spares and the placement record
@@ -138,6 +140,16 @@ def main():
 
     # Check that each spare is still free and as created
     problems = []
+    share = None
+    if args.share:
+        try:
+            cells = int(open(f"{args.dir}/cells.txt").read())
+        except (OSError, ValueError):
+            fail(f"no cell count in {args.dir}/cells.txt")
+        share = 100.0 * len(spares) / cells
+        if not args.share[0] <= share <= args.share[1]:
+            problems.append(f"{len(spares)} spares are {share:.2f}% of {cells} standard cells, "
+                            f"outside {args.share[0]:g} to {args.share[1]:g}%")
     for name in sorted(set(record) - set(spares)):
         problems.append(f"{name} is in the record but not in the database")
     for name in sorted(set(spares) - set(record)):
@@ -226,6 +238,8 @@ def main():
     total_area = sum(entry[1] for entry in by_master.values())
     total_leakage = sum(entry[2] for entry in by_master.values())
     lines.append(f"  {'Total':<24} {len(spares):>6} {total_area:>9.3f} {total_leakage * 1e9:>14.3f}")
+    if share is not None:
+        lines.append(f"  The spares are {share:.2f}% of the standard cells, limits {args.share[0]:g} to {args.share[1]:g}%.")
     lines.append("")
     lines.append(f"  {'Cluster':<8} {'Kind':<9} {'Cells':>6} {'Flops':>6} {'Area um2':>9} {'Leakage TT nW':>14} {'Centre um':>16}")
     for cluster, (count, area, power, flop_count, places) in sorted(by_cluster.items()):
