@@ -64,6 +64,12 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "log
 layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V0", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8", "V9"]
 reason = "Only threshold voltages change, by a swap between footprint twins, so ports, pin shapes and order, outline, placement, the clock tree and every wire stay. A swap counts as a resize, which logic allows. netlist and base_layers are left out, because each swap changes a cell's master and its implant layers."
 
+# Leakage at TT must not rise above the grade's block figure, 0.863 mW
+# (0.8629) in its whole sign-off run signoff-1200-01.
+[[goal]]
+figure = "leakage_power_mw"
+max = 0.863
+
 # Hand-off views, committed and compared with the ones just built. The
 # grade's abstract must equal revision A0's, since the grade takes A0's
 # place in the chip.
@@ -78,3 +84,11 @@ built = "build/puttyroot_1200_eco/views/puttyroot.lef"
 [[rebuilt]]
 committed = "views/1200/puttyroot_*.lib"
 built = "build/puttyroot_1200_eco/views/puttyroot_*.lib"
+
+# The Vt mix check must fail on a grade ECO database short of RVT
+[[fault]]
+name = "rvt_shortfall_1200"
+build = "python3 tests/faults/rvt_shortfall.py build/puttyroot_1200_eco/layout/final.def"
+command = "python3 scripts/vt_mix.py --min-rvt 35 --max-slvt 25 build/puttyroot_1200_eco/layout/final.def"
+says = "vt_mix: FAIL, RVT is"
+needs = ["build/puttyroot_1200_eco/layout/final.def"]

@@ -2,13 +2,15 @@
 # Too little RVT
 # This is a deliberate test bug for the Vt mix check of the leakage-recovery
 # ECO: RVT cells of its final DEF are given their LVT masters until RVT is
-# 30% of the cells, under the 35% floor.
+# 30% of the cells, under the 35% floor. The DEF is the ECO level's of A0
+# unless another is given.
 
 import re
+import sys
 
 from netlist_edit import guard, read, write
 
-DEF = "build/puttyroot_eco/layout/final.def"
+DEF = sys.argv[1] if len(sys.argv) > 1 else "build/puttyroot_eco/layout/final.def"
 SHARE = 0.30
 
 guard()
