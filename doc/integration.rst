@@ -4,9 +4,10 @@ Puttyroot-ECC integration notes
 ``puttyroot`` is a flat ASAP7 hard macro of 207.684 x 129.600 um, as its LEF
 abstract gives it (``views/puttyroot.lef``), with 256 pins. It decodes the
 frames of one flash channel at 1,100 MHz and has six SRAM macros inside,
-along its north edge. The figures below come from the leakage-recovered
-database, the block's hand-off level, of run record leakage-03.
-These notes give what the chip needs to place, clock, power and test it. Its
+along its north edge. A speed grade for 1,200 MHz has the same abstract and
+takes the same place in the chip (section The 1,200 MHz grade). The figures
+below come from the leakage-recovered database, the block's hand-off level,
+of revision A0 unless the grade is named. These notes give what the chip needs to place, clock, power and test it. Its
 ports, registers and resets are specified in Puttyroot-ECC interface, and
 its design in Puttyroot-ECC specification.
 
@@ -115,22 +116,29 @@ Power
 The supply pins are ``VDD`` and ``VSS``, on M7 straps that run north to south
 across the whole block. Connect your grid to every strap.
 
-==================================================  ==================  ==========================
-Figure                                              Value               Run
-==================================================  ==================  ==========================
-Power at the workload, TT, 0.7 V                    44.3 mW             signoff-eco-02
-Of it, the six SRAMs (Liberty and 2 mW each)        30.7 mW             signoff-eco-02
-Leakage at TT, before and after leakage recovery    0.862 and 0.798 mW  signoff-08, signoff-eco-02
-Of it, the SRAMs' Liberty leakage                   0.773 mW            signoff-eco-02
-Static IR drop inside the block, worst rail         5.0 mV, 0.71%       signoff-eco-02
-==================================================  ==================  ==========================
+=============================================  ====================  ====================
+Figure                                         A0 and A1             1,200 MHz grade
+=============================================  ====================  ====================
+Power at the workload, TT, 0.7 V               44.0 mW               47.0 mW
+Of it, the six SRAMs (Liberty and 2 mW each)   30.7 mW               32.3 mW
+Leakage at TT, before and after the recovery   0.859 and 0.799 mW    0.863 and 0.803 mW
+Of it, the SRAMs' Liberty leakage              0.773 mW              0.773 mW
+Static IR drop inside the block, worst rail    5.7 mV, 0.81%         5.2 mV, 0.74%
+=============================================  ====================  ====================
+
+The figures of A0 and A1 come from runs signoff-10, signoff-eco-04 and
+signoff-a1-01, and those of the grade from signoff-1200-01 and
+signoff-1200-eco-01, each on its leakage-recovered level.
 
 The workload is the bench run ``test=workload``: the worst correctable
 frames back to back, one every 1,184 cycles. The drop is counted from the M7
-pins with ideal supplies there, so the block uses 0.71% of the 2% (14 mV)
-that the specification allows a rail, and your grid down to those pins has
-the remaining 1.29% (9 mV). The SRAMs have a typical Liberty view only, so
-their power and the IR drop that it causes are estimates.
+pins with ideal supplies there. The block's share of the 2% (14 mV) that the
+specification allows a rail is fixed at 1.0% (7 mV), and your grid down to
+those pins has the other 1.0% (7 mV). Every level of the block stays within
+its share: revision A0 reads 0.81% (signoff-eco-04), A1 0.81%
+(signoff-a1-01) and the 1,200 MHz grade 0.74% (signoff-1200-eco-01). The
+SRAMs have a typical Liberty view only, so their power and the IR drop that
+it causes are estimates.
 
 Scan
 ----
@@ -171,6 +179,47 @@ abstract equals A0's, because it blocks M1 to M7 whole. In the Liberty
 views ``s_axil_wdata[3]`` gains its setup and hold arcs to ``axil_clk`` and
 the input capacitance of its new buffer (about 7 fF).
 
+The 1,200 MHz grade
+-------------------
+
+The grade is revision A1's function in a layout of its own, closed at
+1,200 MHz. It carries 4,153 MB/s a channel at the same frame period of
+1,184 cycles and the same latency of 1,770 cycles. Its abstract equals A0's
+(``views/1200/puttyroot.lef`` and ``views/puttyroot.lef`` are the same
+file), with the same outline, every pin at the same position, layer and
+order, and the same M7 straps, so it drops into A0's place in the chip with
+no change to the floorplan or the routing to it. Only its timing views and
+its inside differ.
+
+==========  ====================  ============================================================
+Port        Frequency             Requirement
+==========  ====================  ============================================================
+clk         1,200 MHz (833 ps)    From the chip's clock generator
+axil_clk    600 MHz (1,666 ps)    clk divided by two, with rising edges aligned to clk
+==========  ====================  ============================================================
+
+The 40 ps bound between the clock ports, the port budgets outside the block
+(360 ps in on ``s_axis``, 450 ps out on ``m_axis``, 1,000 ps each way on
+AXI4-Lite and ``irq``), the drivers and loads are those of section Port
+budgets. Resets and scan ports have 40% of their clock's period, 333 ps on
+clk and 666 ps on axil_clk, and 2,000 ps in scan shift. The reset lengths
+in cycles are A0's. The grade's clock insertion delays, as the clock report
+reads them with the BUFx8 driver of the constraints on each port, are:
+
+======  ====================  =======================
+Corner  clk (ps)              axil_clk (ps)
+======  ====================  =======================
+SS      230.3 to 298.7        269.2 to 270.0
+TT      169.4 to 216.3        198.1 to 198.8
+FF      134.7 to 170.8        158.1 to 158.8
+======  ====================  =======================
+
+Balance your tree to the grade's Liberty views (``views/1200/``), which give
+the same delays without the port driver. The grade's power and IR drop are
+in section Power. It reads ID 0x50520101, as A1 does, so the chip must
+record which grade it holds. ``make grade-views`` writes all of its views
+into ``build/puttyroot_1200_eco/views/``.
+
 What the chip must do
 ---------------------
 
@@ -185,17 +234,21 @@ What the chip must do
 - Meet the port budgets above, send each frame's 592 beats back to back, at
   least 1,184 cycles apart, and take every output beat.
 - Hold ``scan_en`` low in functional mode.
-- Feed ``VDD`` and ``VSS`` on every M7 strap, within 1.29% of drop to them.
+- Feed ``VDD`` and ``VSS`` on every M7 strap, within 1.0% of drop to them.
 
 Hand-off views
 --------------
 
 ``make views`` builds the views of revision A0 from the leakage-recovered
-database and writes them to ``build/puttyroot_eco/views/``, and
+database and writes them to ``build/puttyroot_eco/views/``,
 ``make a1-views`` those of revision A1 from its patched database into
-``build/puttyroot_a1/views/``. The LEF and the three Liberty files are also
-committed, under ``views/`` for A0 and ``views/a1/`` for A1, and the
-sign-off of each level checks that they equal the ones just built.
+``build/puttyroot_a1/views/``, and ``make grade-views`` those of the
+1,200 MHz grade from its leakage-recovered database into
+``build/puttyroot_1200_eco/views/``. The LEF and the three Liberty files are
+also committed, under ``views/`` for A0, ``views/a1/`` for A1 and
+``views/1200/`` for the grade, and the sign-off of each level checks that
+they equal the ones just built. The grade's sign-off also checks that its
+LEF equals A0's.
 
 ========================  ===========================================================
 View                      Contents

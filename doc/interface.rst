@@ -165,6 +165,11 @@ Software tells the revisions apart by ID bits 7:0 and enables recovered only
 on A1 or later. On A0 the cause is never set, and the same firmware runs
 unchanged.
 
+The 1,200 MHz speed grade is a layout of its own with revision A1's
+function. It behaves as A1 at every port and register, cycle for cycle, and
+reads ID 0x50520101. The ID does not tell a grade from another, so the chip
+must record which grade it holds, for example in its own ID register.
+
 Requests that meet
 ------------------
 

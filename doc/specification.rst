@@ -13,7 +13,9 @@ slow corner (SS, 0.63 V, 100 C). It takes a frame as 592 beats of 64 bits,
 corrects it in a buffer that holds two frames, and sends 512 data beats and a
 status beat a fixed 1,770 cycles after the frame's first beat. A frame may
 start every 1,184 cycles, which gives 4,096 bytes x 1,100 MHz / 1,184 =
-3,805 MB/s of data.
+3,805 MB/s of data. A speed grade of revision A1 runs at 1,200 MHz in a
+layout of its own with the same outline and pins, and carries 4,153 MB/s
+(section Speed grade 1,200 MHz).
 
 The ports, registers, status beat and resets are specified in Puttyroot-ECC
 interface, and the units and the signals between them in Puttyroot-ECC
@@ -1173,8 +1175,9 @@ clock buffers (section Clock trees) stand in the rows under the banks, near
 the mouths of the pin channels, where the rows are cut short, and read the
 most drop on their rails. In revision A0 the block reads 0.82% (5.71 mV on
 ``VSS`` at the same buffer of ``u_data_bank2``) and the ECO level 0.81%
-(signoff-10 and signoff-eco-04). That is under half of the limit, which leaves the chip's own share of the drop to the levels above
-the block.
+(signoff-10 and signoff-eco-04). The block's share of the limit is fixed
+at 1.0%, and the chip's grid has the other 1.0% (section Speed grade
+1,200 MHz, Power and IR drop).
 
 Timing
 ~~~~~~
@@ -1251,6 +1254,176 @@ Ports                            Clock       Outside       Left inside the block
 The minimum delays are 0. In scan shift every port has 40% of the 5.0 ns
 period outside. The input registers stand by the west pins and the output
 registers by the east pins, so the stream paths inside the block are short.
+
+Speed grade 1,200 MHz
+---------------------
+
+The 1,200 MHz grade serves a controller with faster flash channels. It is
+revision A1's function (ID 0x50520101, IRQ bit 3 recovered) in a layout of
+its own, closed at 833 ps at SS. The frame period stays 1,184 cycles and the
+latency 1,770 cycles, so one channel carries 4,096 bytes x 1,200 MHz /
+1,184 = 4,153 MB/s, and a frame leaves 1.47 us after its first beat. The
+grade drops into revision A0's place in the chip: it has A0's outline, pins,
+macro placement and power grid, and its LEF abstract is A0's. Two levels are
+signed off, ``puttyroot_1200`` (the block flow) and ``puttyroot_1200_eco``
+(its leakage recovery), beside A0's and A1's.
+
+How the grade is built
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make grade`` runs the block's flow again with the grade's inputs and into
+``build/puttyroot_1200``:
+
+- the RTL copies of revision A1 (``rtl/`` with the RTL patch of
+  ``eco/a1/``), synthesized by the block's synthesis script and settings
+  against ``constraints/1200/func.sdc``. A1's step that names registers
+  after spare flops is not used, because the grade's flow places spares of
+  its own (``spare_*``),
+- the grade's constraints for each mode, ``constraints/1200/func.sdc`` and
+  ``constraints/1200/shift.sdc``,
+- the grade's layout settings, ``flow/grade_1200.tcl``, which
+  ``flow/config.tcl`` reads last when ``GRADE_SETTINGS`` names it.
+
+``make grade-eco`` runs the leakage recovery on the grade's closed database
+into ``build/puttyroot_1200_eco``, and ``make grade-views`` writes its
+hand-off views. ``make grade-design`` writes the grade's design file, A1's
+with clk at 0.833 ns and axil_clk at 1.666 ns, so that sign-off runs the
+bench, the workload, power and IR drop at the grade's periods. No RTL change
+was needed, and none is planned.
+
+The scripts that read an SDC (clock, hold, leakage, slack and path reports,
+and the views) take it from ``FUNC_SDC`` and ``SHIFT_SDC``, by default
+``constraints/func.sdc`` and ``constraints/shift.sdc``. A0 and A1 are built
+from the same files as before, and ``make tapeout-check`` shows both
+revisions' databases unchanged.
+
+Floorplan and pins
+~~~~~~~~~~~~~~~~~~
+
+The grade keeps A0's core of 203.364 x 125.280 um, its macro places and its
+grid. Synthesized at 833 ps with A0's settings, the grade's netlist has
+11,558.3 um2 of cells against A0's 11,542.0 um2 (0.14% more), and cells,
+taps and macros fill 48.07% of the core at the floorplan. The grade's
+settings widen the floorplan's window to 0.5 points, which holds about
+127 um2 of cell area either way. A0 keeps its window of 0.05 points.
+Timing is closed after placement by sizing and threshold voltage, which the
+floorplan figure does not count.
+
+The floorplan copies every pin from A0's abstract (``views/puttyroot.lef``),
+by name, with its position, layer and shape, and the pin placer does not
+run, neither at the floorplan nor after scan stitching. The pins are placed
+as fixed. ``s_axil_wdata[3]``, which A0 leaves unread, stays at the east end
+of the south edge (x = 206.06 um), about 75 um from the AXI4-Lite group, and
+its path to the slave's write-data register has 491.8 ps of setup slack at
+SS against its 1,000 ps budget and 12.2 ps of hold slack at FF.
+
+The spare plan of A0 keeps clusters out of a band of 10 um around every
+macro. In the grade's placement, four sequencer registers stood under the
+lower syndrome RAM, beyond 10 um of every allowed site, and the plan
+stopped. A register that no other site reaches may now take a site below a
+macro, clear of the channels beside it, whose strips reach down to the
+macro's lower edge. The grade has 36 control and 10 datapath clusters, 702
+spares, 1.12% of its cells.
+
+Clocks and budgets
+~~~~~~~~~~~~~~~~~~
+
+clk runs at 833 ps and axil_clk at 1,666 ps, divided from clk with rising
+edges aligned, and both at 5.0 ns in scan shift. Uncertainty, the 40 ps
+between the clock ports, the derates and the port budgets outside the block
+are A0's:
+
+===============================  ==========  ============  ===========================================
+Ports                            Clock       Outside       Left inside the block
+===============================  ==========  ============  ===========================================
+``s_axis_*``                     clk         360 ps in     833 - 360 - 30 = 443 ps, pin to register
+``m_axis_*``                     clk         450 ps out    833 - 450 - 30 = 353 ps, register to pin
+``s_axil_*`` inputs              axil_clk    1,000 ps in   1,666 - 1,000 - 30 = 636 ps
+``s_axil_*`` outputs, ``irq``    axil_clk    1,000 ps out  636 ps
+``rst_n``, ``scan_*``            clk         40%, 333.2 ps 470 ps
+``axil_rst_n``                   axil_clk    40%, 666.4 ps 970 ps
+===============================  ==========  ============  ===========================================
+
+At SS the 833 ps period leaves 833 - 30 - 70 - 25 = 708 ps for logic and
+wires before derating, and 674 ps after the 5% late derate. The clock tree
+is built by the block's script. The SRAM clocks keep their tap three levels
+above the leaf buffers: clocking a syndrome RAM later to close its address
+pins would need hold buffers on every input at FF (Puttyroot-ECC design
+review, row G3). Its address and write paths close on the driving side.
+
+Closure
+~~~~~~~
+
+The grade closed on its first layout. Synthesis met 833 ps by its own
+estimate with 1 ps to spare, and the layout tool's timer read setup on
+clk at +9.4 ps after placement, +26.7 ps after the tree, +12.3 ps on global
+routes and +30.4 ps after the routing ECO, with no overflow and no router
+marker. Sign-off reads +37.5 ps of setup at SS and +0.3 ps of hold at FF
+(run record grade-1200).
+
+The path classes that the plan expected to miss were read on the routed
+block of A0 at 909 ps and on the grade's at 833 ps (``make grade-paths``,
+setup at SS on extracted wires):
+
+=========================  ====================  ======================
+Class                      A0 block at 909 ps    Grade block at 833 ps
+=========================  ====================  ======================
+Statistics counters        +58.2 ps              +46.1 ps
+Syndrome RAM inputs        +88.5 ps              +47.3 ps
+Data bank inputs           +104.7 ps             +49.6 ps
+Sequencer slot counters    +78.9 ps              +30.9 ps
+Read data bit 3            +227.0 ps             +238.0 ps
+BM solver                  +218.6 ps             +140.3 ps
+Chien search               +59.9 ps              +39.8 ps
+RS decoder                 +77.8 ps              +41.7 ps
+=========================  ====================  ======================
+
+Synthesis at 833 ps and the flow's repair closed each class by sizing on
+the driving side and by SLVT where a path asked for it, without clock skew,
+useful skew at the SRAMs or an RTL change. The SLVT share is 3.0% of the
+cells after synthesis and 1.1% on the routed block, at most 6.0% in any unit
+(the register file), and the unit maps give the share of each unit at
+placement and on the final layout.
+
+Threshold voltages and leakage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The leakage recovery (``make grade-eco``) runs the block's script on the
+grade's closed database and judges it at 833 ps with the grade's
+constraints (Puttyroot-ECC design review, row G4). It keeps 15 ps of setup
+and 5 ps of hold in hand in its own session, and its report then reads each
+mode at SS and FF in sessions of one corner. It moves 50,159 of the 59,736
+logic cells that may change to RVT, so that RVT is 80.7% and SLVT 0.6% of
+all 62,441 cells, and leakage at TT falls from 0.863 to 0.803 mW, of which
+the SRAMs' views give 0.773 mW. After the ECO, sign-off reads +17.4 ps of
+setup at SS and +4.2 ps of hold at FF in both modes (run record
+grade-1200). The RVT share is lower than A0's 86.0%, because a shorter
+period leaves fewer paths the slack that an RVT cell costs: the Chien
+search keeps 68.8% RVT and the RS decoder 82.1% (``leakage_recovery.rpt``).
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+Workload power at TT is 47.6 mW on the grade's block and 47.0 mW after the
+ECO, against 44.6 and 44.0 mW for A0. Of it, the six SRAMs take 32.3 mW in
+their Liberty view and the 2 mW each that the specification adds. The
+static IR drop is 0.74% on both grade levels, at the clock buffers of the
+data banks as in A0.
+
+The block's share of the 2% that the specification allows a rail is fixed
+at 1.0% (7 mV at TT's 0.7 V), counted from the M7 pins with ideal supplies
+there, and the chip's grid down to those pins has the other 1.0%. Every
+level meets it:
+
+=====================  ==========  ==============================
+Level                  IR drop     Run
+=====================  ==========  ==============================
+``puttyroot``          0.82%       signoff-10
+``puttyroot_eco``      0.81%       signoff-eco-04
+``puttyroot_a1``       0.81%       signoff-a1-01
+``puttyroot_1200``     0.74%       signoff-1200-01
+``puttyroot_1200_eco`` 0.74%       signoff-1200-eco-01
+=====================  ==========  ==============================
 
 Verification
 ------------
@@ -1466,6 +1639,37 @@ netlists, coverage and mutants passed: lines 97.98%, branches 97.13%,
 mutants 29 of 30 and 19 of 20 in control logic, with the two survivors of
 A0 (the AXI4-Lite slave's response state and the RS decoder's phase). The draw of mutants did not fall on the new logic of bit 3, which
 the faults above stand in for.
+
+Checks of the speed grade
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade runs A1's bench and model, whose copies make writes for revision
+A1, at the grade's period: the grade's design file gives clk 0.833 ns, and
+sign-off's bench log prints it (Puttyroot-ECC design review, row G5). The
+workload run then reads 4,153 MB/s and 1,770 cycles, and the power and IR
+checks use its activity. ``make grade-rtl-bench`` runs the three RTL benches
+on the A1 copies with ``+period_ns=0.833``. The cut-off bench reads the
+period, and the schedule and hazard benches count cycles and are unchanged
+by it.
+
+``make grade-checks`` and ``make grade-eco-checks`` run A0's own checks on
+both grade levels, with the grade's constraints: the floorplan check, the
+four-state check of the RTL, synthesis and final netlists, the scan shift
+through every chain, the Vt mix of the synthesis, placed and final
+netlists, clock slew at every clock-tree pin at SS, TT and FF in both
+modes, the port registers' clock arrival, the slack report, the congestion
+and unit maps (with the SLVT and RVT share of each unit), the hold-buffer
+report and the spare report. Three limits are new to the reports and apply
+to every level: the hold-buffer report fails over 2,250 buffers or over A0's
+11 on the SRAM inputs, the spare report fails unless the spares are 1 to 2%
+of the standard cells, and ``make grade-paths`` fails when a class of the
+plan's paths has no timed endpoint or a negative slack. Each was seen
+failing on a bad input (run record grade-1200).
+
+The grade's abstract is compared with A0's committed one by sign-off's
+rebuilt check, and sign-off's frozen check holds the grade's outline, pins,
+pin order and ports to A0's final DEF of ``puttyroot_eco``. The leakage
+recovery level is frozen against the grade's block, as A0's is.
 
 RTL freeze
 ----------

@@ -28,7 +28,10 @@ commit 0a4007b on the A0 database of ``puttyroot_eco`` (signoff-eco-04),
 and is not a layout of its
 own, so it has no row in the table below. The hold variants h0 to run 5 of ``hold-01.rst`` were made
 from commits 1f5c6a1 to 9c8e585 in scratch builds on 8 threads, and their
-figures are in that record, not in the table below.
+figures are in that record, not in the table below. Runs place-23 to eco-06
+are the 1,200 MHz grade, made with ``make grade`` from commit 57eae59 (the A1
+RTL, synthesized at 833 ps, in A0's outline and pins) on 8 threads, with the
+grade's constraints, so their slack is at 833 ps.
 
 Slack is setup at SS and hold at FF, in the functional constraints with
 ``scan_en`` left open as the flow reads them. It is measured on estimated
@@ -82,6 +85,10 @@ place-22  W = 64, A0, spares           placement         15.5     215.3         
 cts-12    place-22                     clock tree        31.3     123.5         0       -56.6     none      none  9,336.1    60,935
 route-11  cts-12                       detailed routing  58.3     107.6         0       -8.8      0         0     9,437.7    61,956
 eco-05    route-11                     routing ECO       58.3     84.8          0       2.4       0         0     9,437.6    61,955
+place-23  1,200 MHz grade, A1 RTL      placement         9.4      182.2         0       -40.9     none      none  9,065.3    60,325
+cts-13    place-23                     clock tree        26.7     121.2         0       -57.0     none      none  9,322.9    61,363
+route-12  cts-13                       detailed routing  27.1     103.9         0       -1.8      0         0     9,452.3    62,442
+eco-06    route-12                     routing ECO       30.4     87.7          0       0.4       0         0     9,452.1    62,441
 ========  ===========================  ================  =======  ============  ======  ========  ========  ====  =========  ============
 
 Slacks and TNS are in ps, cell area in um2. W is CHIEN_WIDTH. TNS is the
@@ -157,4 +164,9 @@ Record                                 Decision
 ``metal-a1.rst``                       Revision A1 in metal only on the A0 database: the proof
                                        method for a patched netlist, the patch with 35 spares, its
                                        new paths, and SIGNOFF PASS of ``puttyroot_a1`` (signoff-a1-01)
+``grade-1200.rst``                     The 1,200 MHz grade: the spare plan's fault in its first
+                                       placement, closure on the first layout, the plan's path
+                                       classes against A0, and SIGNOFF PASS of ``puttyroot_1200``
+                                       and ``puttyroot_1200_eco`` (signoff-1200-01,
+                                       signoff-1200-eco-01)
 =====================================  ==========================================================
