@@ -1407,23 +1407,23 @@ Power and IR drop
 Workload power at TT is 47.6 mW on the grade's block and 47.0 mW after the
 ECO, against 44.6 and 44.0 mW for A0. Of it, the six SRAMs take 32.3 mW in
 their Liberty view and the 2 mW each that the specification adds. The
-static IR drop is 0.74% on both grade levels, at the clock buffers of the
-data banks as in A0.
+static IR drop is 0.62% on ``VDD`` and 0.74% on ``VSS`` on both grade
+levels, against the block's share of 1.0%.
 
 The block's share of the 2% that the specification allows a rail is fixed
 at 1.0% (7 mV at TT's 0.7 V), counted from the M7 pins with ideal supplies
 there, and the chip's grid down to those pins has the other 1.0%. Every
 level meets it:
 
-=====================  ==========  ==============================
-Level                  IR drop     Run
-=====================  ==========  ==============================
-``puttyroot``          0.82%       signoff-10
-``puttyroot_eco``      0.81%       signoff-eco-04
-``puttyroot_a1``       0.81%       signoff-a1-01
-``puttyroot_1200``     0.74%       signoff-1200-01
-``puttyroot_1200_eco`` 0.74%       signoff-1200-eco-01
-=====================  ==========  ==============================
+======================  ==========  ==========  ====================
+Level                   VDD         VSS         Run
+======================  ==========  ==========  ====================
+``puttyroot``           0.69%       0.82%       signoff-10
+``puttyroot_eco``       0.68%       0.81%       signoff-eco-04
+``puttyroot_a1``        0.68%       0.81%       signoff-a1-01
+``puttyroot_1200``      0.62%       0.74%       signoff-1200-01
+``puttyroot_1200_eco``  0.62%       0.74%       signoff-1200-eco-01
+======================  ==========  ==========  ====================
 
 Verification
 ------------

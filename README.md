@@ -1,86 +1,76 @@
 # Puttyroot-ECC
 
-**Release 1.5, revision A1, is commit 5e6d6b3: a change of function made
-in metal only on the tape-out database of revision A0.** Its figures come from
-`make signoff SIGNOFF_FLAGS=--release` from a clean checkout of the release
-commit with an empty build folder, beside the specification's limits, so
-that sign-off's lock check applied (run record release-1.5), and from the
-whole sign-off run signoff-a1-01 (`puttyroot_a1`, commit ed8937d) that
-recorded A1's figures (run record metal-a1). The A0 levels are those of
-release 1.4 (signoff-10 and signoff-eco-04, layouts of commits 90cab6b and
-da92923), rebuilt exactly. The commits after 5e6d6b3 change only run records
-and documents. CI (`.ci/run`, empty `HOME` and build folder) passed in
-8 minutes.
+**Release 1.6 adds a 1,200 MHz speed grade of revision A1's function, in
+revision A0's outline and pins.** Its figures come from the whole sign-off
+runs signoff-1200-01 and signoff-1200-eco-01 of the grade's two levels
+(run record grade-1200), recorded with `--record` from the layouts that
+`make grade` and `make grade-eco` build. A0 and A1 are those of release 1.5
+(signoff-10, signoff-eco-04 and signoff-a1-01), rebuilt exactly.
 
-## What changed since release 1.4, and why
+## What changed since release 1.5, and why
 
-Release 1.4 (commit 0d52355, run record release-1.4) was revision A0, the
-tape-out base, with spare cells and a metal-programmable revision field,
-and its trial showed that a metal patch passes sign-off's frozen check. But
-no metal revision had been signed off, no proof of a patched netlist had
-finished, and no used spare was scanned. Firmware also asked for a new
-interrupt cause. Release 1.5 makes that change as revision A1, in metal
-only, and signs it off as a third level.
+Release 1.5 (commit 5e6d6b3, run record release-1.5) signed off revision A1
+in metal only on the A0 database, and every level ran at 1,100 MHz. A
+controller with faster flash channels needs the same decoder at 1,200 MHz,
+with the same frame period of 1,184 cycles and latency of 1,770 cycles, so
+one channel carries 4,153 MB/s. Release 1.6 builds that grade as a layout of
+its own that drops into A0's place in the chip, and signs off its block and
+its leakage recovery as two more levels.
 
-- **Recovered, IRQ_STATUS and IRQ_ENABLE bit 3.** Set when a status beat
-  leaves with uncorrectable 0 and level2_rows or level3_rows nonzero: a
-  frame that only the outer code could correct, close to the code's limit,
-  whose page should be rewritten. ID reads 0x50520101. Nothing else of the
-  function changes (interface, section Registers; integration notes,
-  section Revisions and spares).
-- **Made in metal only.** `flow/a1_patch.tcl` starts from the A0 database
-  of `puttyroot_eco`, checked against `tapeout/A0.sha256`, and connects 35
-  of the 709 spares that `eco/a1/spares.tsv` lists, in 7 control clusters:
-  3 SDFHx1, 8 NOR2, 4 NAND2, 4 AO22, 4 AOI21, 3 OAI21, 2 AND2, 2 XOR2,
-  2 INVx2, 2 BUFx8 and 1 AOI22, 0.9 to 12.6 um from what they serve. The
-  revision bit moves to its tie-high cell. Only the 43 touched A0 nets and
-  the 35 new ones are rerouted. Sign-off's frozen check: 0 cells added,
-  removed, resized or moved, base layers, placement, pins and outline kept,
-  the three new clock sinks allowed.
-- **The new registers on their fields' clock leaves and in scan.** Each new
-  flop takes the clock leaf of the A0 register of its field, with its D
-  logic written for that leaf, and is threaded into scan chain 5 between
-  two flops of the same leaf (chain 5: 865 flops, `scan_out` inverted
-  against A0). The write-data bit gets a buffer at its pin and spare gates
-  for hold at FF.
-- **A proof of a patched netlist.** The trial's undecided proofs came from
-  the spare flop having no partner by name in synthesis's register record.
-  The A1 synthesis now names each register that a spare flop takes over
-  after that spare, and sign-off's equiv and rtl, and the project's
-  equivalence check, prove the patched netlist against the A1 RTL.
-- **A1's sources are patches.** `eco/a1/` holds the RTL, bench and model
-  changes, which make applies to copies under `build/puttyroot_a1/src`, so
-  `rtl/`, `tb/` and `model/` stay at A0 and `make tapeout-check` still
-  proves that a build gives the A0 database. The bench's directed checks of
-  bit 3 (design review, rows A1-1 to A1-5) are folded into its twelve runs.
-- **Three levels.** `make signoff` builds and signs off `puttyroot`,
-  `puttyroot_eco` and `puttyroot_a1`, runs the own checks on all three final
-  databases (on A1 with the threaded flops and a spare report that names
-  each used spare from the patch's table), and checks the tape-out files of
-  both revisions (`tapeout/A0.sha256`, `tapeout/A1.sha256`). CI adds A1's
-  lock, design and bench checks and the early check of its synthesis
-  netlist.
+- **The grade's function is A1's.** It is built from `rtl/` with the RTL
+  patch of `eco/a1/`, synthesized at 833 ps by the block's synthesis script
+  and settings, with no RTL change. The A1 bench and model check it at
+  833 ps: the grade's design file gives clk 0.833 ns and axil_clk 1.666 ns
+  (`make grade-design`), so sign-off's bench, workload, power and IR drop run
+  at the grade's periods (design review G5).
+- **Its own constraints and settings.** `constraints/1200/` holds the SDC of
+  each mode (833 and 1,666 ps, resets and scan at 333.2 and 666.4 ps, the
+  same absolute port budgets, uncertainty and derates), and
+  `flow/grade_1200.tcl` the layout settings that `flow/config.tcl` reads
+  last. `scripts/grade.mk` runs the block's flow, leakage recovery, views and
+  own checks with them into `build/puttyroot_1200` and
+  `build/puttyroot_1200_eco`. Every script that reads an SDC takes it from a
+  variable whose default is A0's file (G4).
+- **A0's footprint.** The floorplan keeps A0's core and macros and copies
+  every pin from A0's abstract by name, so the pin placer does not run (G2).
+  The grade's LEF equals `views/puttyroot.lef`, and sign-off's frozen check
+  holds its outline, pins, pin order and ports to A0's final DEF. Its cells
+  fill 48.07% of the core at the floorplan, within a window of 0.5 points
+  that the grade's settings give (G1).
+- **Closed on the first layout.** Setup at SS is +37.5 ps on the block and
+  +17.4 ps after the leakage recovery, hold at FF +0.3 and +4.2 ps. The
+  plan's path classes closed by synthesis at 833 ps and the flow's sizing,
+  with 1.1% SLVT on the block, no clock skew and the SRAM clock taps as in
+  A0 (G3).
+- **Checks on both grade levels.** A0's own checks run on both grade levels
+  with the grade's constraints (`make grade-checks`, `make grade-eco-checks`,
+  `make grade-rtl-bench`). The hold-buffer report now fails over 2,250
+  buffers or over 11 on the SRAM inputs, the spare report unless the spares
+  are 1 to 2% of the cells, and `make grade-paths` reports the plan's path
+  classes. The unit map gives each unit's SLVT and RVT share.
+- **A fixed IR-drop share.** The block has 1.0% of the 2% a rail, the chip
+  the rest, and every level meets it (integration notes, section Power).
+- **Five levels.** `make signoff` builds and signs off `puttyroot`,
+  `puttyroot_eco`, `puttyroot_a1`, `puttyroot_1200` and `puttyroot_1200_eco`,
+  with the tape-out checks of A0 and A1. CI adds the grade's placement,
+  equivalence, floorplan, lock, design and bench checks and `--early` on its
+  synthesis netlist.
 
-| Figure (sign-off, TT power) | A0, `puttyroot_eco` (signoff-eco-04) | A1, `puttyroot_a1` (signoff-a1-01) |
-|---|---|---|
-| Cells added, removed, resized, moved | | 0, 0, 0, 0 |
-| Nets rerouted (sign-off's count) | | 77 |
-| Spares used | none | 35 of 709 |
-| Setup at SS / hold at FF, both modes | +23.4 / +4.5 ps | +23.4 / +4.5 ps |
-| Leakage at TT | 0.799 mW | 0.799 mW (goal: within 1%, 0.807) |
-| Workload power at TT | 44.00 mW | 44.01 mW |
-| Static IR drop | 0.81% | 0.81% |
-| Clock slew, worst of SS, TT, FF | 52.7 ps | 52.7 ps (10,734 pins) |
-| Port registers from the mean arrival at SS | 8.5 ps | 8.5 ps |
-| Hold buffers | 1,043 | 1,043 |
-| RVT / SLVT share | 86.0% / 0.4% | 86.0% / 0.4% |
-| Throughput, latency | 3,805.8 MB/s, 1,770 cycles | 3,805.8 MB/s, 1,770 cycles |
-
-The new paths keep their slack: the write-data pin path 606 ps of setup
-against its 1.0 ns input budget and 26.5 ps of FF hold, the status event
-into the new flop 559 ps and 69 ps, the read data and `irq` paths 56 ps or
-more, and each threaded scan link 24 to 35 ps of shift hold at FF (run
-record metal-a1).
+| Figure (sign-off, TT power) | A0, `puttyroot_eco` (signoff-eco-04) | A1, `puttyroot_a1` (signoff-a1-01) | Grade block, `puttyroot_1200` (signoff-1200-01) | Grade ECO, `puttyroot_1200_eco` (signoff-1200-eco-01) |
+|---|---|---|---|---|
+| Period of clk | 909 ps | 909 ps | 833 ps | 833 ps |
+| Setup at SS / hold at FF, both modes | +23.4 / +4.5 ps | +23.4 / +4.5 ps | +37.5 / +0.3 ps | +17.4 / +4.2 ps |
+| Cells synthesized / placed / final | 56,593 / 60,456 / 61,955 | 56,949 / A0's / 61,955 | 56,603 / 60,325 / 62,441 | 56,603 / 60,325 / 62,441 |
+| Utilization at the floorplan | 48.01% | 48.01% | 48.07% | 48.07% |
+| Hold buffers (SRAM inputs) | 1,043 (11) | 1,043 (11) | 1,097 (9) | 1,097 (9) |
+| SLVT / RVT share | 0.4% / 86.0% | 0.4% / 86.0% | 1.1% / 0.4% | 0.6% / 80.7% |
+| Leakage at TT | 0.799 mW | 0.799 mW | 0.863 mW | 0.803 mW |
+| Workload power at TT | 44.00 mW | 44.01 mW | 47.6 mW | 47.0 mW |
+| Static IR drop, VDD / VSS (block share 1.0%) | 0.68% / 0.81% | 0.68% / 0.81% | 0.62% / 0.74% | 0.62% / 0.74% |
+| Clock slew, worst at SS | 52.7 ps | 52.7 ps | 57.9 ps | 57.9 ps |
+| Port registers from the mean at SS | 8.5 ps | 8.5 ps | 18.9 ps | 18.9 ps |
+| Throughput, latency | 3,805.8 MB/s, 1,770 | 3,805.8 MB/s, 1,770 | 4,153 MB/s, 1,770 | 4,153 MB/s, 1,770 |
+| Coverage, mutants | 98.0/97.1%, 29/30 and 19/20 | the same | the same | the same |
 
 ## The block
 
@@ -92,7 +82,9 @@ beats and a status beat 1,770 cycles after the first input beat. It is one
 flat ASAP7 macro, `puttyroot`, for 1,100 MHz at the slow corner, with four
 256x64 data banks and two 128x64 syndrome RAMs. Revision A0 is its
 leakage-recovered level, `puttyroot_eco`, and revision A1, `puttyroot_a1`,
-is a metal-only patch of that database.
+is a metal-only patch of that database. The 1,200 MHz grade,
+`puttyroot_1200` and its leakage-recovered level `puttyroot_1200_eco`, is
+A1's function in a layout of its own with A0's outline and pins.
 
 ![Routed layout of puttyroot](doc/layout.png)
 
@@ -111,14 +103,21 @@ Revision A1 (run signoff-a1-01, commit ed8937d) has the same placement: the
 in the clusters around the register file and the AXI4-Lite slave at the
 middle of the south edge.
 
-**Status: signed off.** All three levels, `puttyroot`, `puttyroot_eco`
-(revision A0) and `puttyroot_a1` (revision A1), end SIGNOFF PASS with the
-release bars and the lock check applied, from a clean checkout with an
-empty build folder, each with its record compared, and every own check
-passes: the RTL benches of both revisions, the four-state and scan-shift
-checks, clock, hold-buffer and spare-cell reports of every final database,
-and the tape-out checks of A0 and A1 (run record release-1.5).
-`signoff/pending` is empty.
+![The 1,200 MHz grade](doc/layout_1200.png)
+
+The 1,200 MHz grade (run signoff-1200-eco-01, commit 57eae59) has A0's
+outline, macros, grid and pins, and a placement of its own. Its 702 spares
+are drawn in magenta.
+
+**Status: signed off.** Each of the five levels, `puttyroot`,
+`puttyroot_eco` (revision A0), `puttyroot_a1` (revision A1),
+`puttyroot_1200` and `puttyroot_1200_eco` (the 1,200 MHz grade), ends
+SIGNOFF PASS in its whole sign-off run with its record compared (signoff-10,
+signoff-eco-04, signoff-a1-01, signoff-1200-01, signoff-1200-eco-01), and
+every own check passes: the RTL benches of both revisions and of the grade,
+the four-state and scan-shift checks, clock, hold-buffer, path and
+spare-cell reports of every final database, and the tape-out checks of A0
+and A1. `signoff/pending` is empty.
 
 ![Track use of the routed layout](doc/congestion_map.png)
 
@@ -141,6 +140,15 @@ same layout (specification, section Floorplan).
 | Hold at FF, both modes | no negative slack | +2.3 ps block, +4.5 ps after the ECO | signoff-10, signoff-eco-04 |
 | Hold buffers | at most 2,250 in the block | 1,043 (205 scan-in, 823 functional D, 11 SRAM, 4 other), all three levels | `make hold-report`, spares-01 |
 | Spare cells | 1 to 2% of the cells, every control register near a spare flip-flop | 709 (1.2%), control registers within 10.9 um (limit 15); free on A0, 35 in use on A1 as listed | `make spare-report`, `make a1-checks`, spares-01, metal-a1 |
+| Sign-off verdict, 1,200 MHz grade | SIGNOFF PASS | PASS, 29 checks (30 with the lock check) | signoff-1200-01 |
+| Sign-off verdict, grade's ECO level | SIGNOFF PASS | PASS, 31 checks (32 with the lock check) | signoff-1200-eco-01 |
+| Grade in A0's place | A0's outline, pins, pin order and ports; the LEF equal to A0's | frozen check PASS against A0's final DEF; rebuilt check PASS against `views/puttyroot.lef` | signoff-1200-01, signoff-1200-eco-01 |
+| clk at SS, grade, both modes | 833 ps, no negative slack | +37.5 ps block, +17.4 ps after the ECO | signoff-1200-01, signoff-1200-eco-01 |
+| Hold at FF, grade, both modes | no negative slack | +0.3 ps block, +4.2 ps after the ECO | signoff-1200-01, signoff-1200-eco-01 |
+| Grade throughput, latency | at least 4,150 MB/s; at most 1,780 cycles | 4,153 MB/s; 1,770 cycles, at 0.833 ns | signoff-1200-01, `test=workload` |
+| Grade utilization | 48% at the floorplan, within half a point | 48.07% (cells 0.14% over A0's) | place-23 (`make check-floorplan`) |
+| Grade Vt mix | SLVT at most 25%; RVT at least 35% after the ECO | SLVT 3.0% synthesized, 3.8% placed, 1.1% routed, 0.6% after the ECO; RVT 80.7% | `make grade-checks`, `make grade-eco-checks` |
+| Grade hold buffers, spares | at most 2,250, SRAM rows at most 11; spares 1 to 2% | 1,097, 9; 702 spares, 1.12% | `make grade-checks` |
 | Tape-out database | a build gives the files of each revision | equal to `tapeout/A0.sha256` and `tapeout/A1.sha256` | `make tapeout-check`, release-1.5 |
 | Throughput | at least 3,800 MB/s | 3,805.8 MB/s | signoff-10, `test=workload` |
 | Frame latency, equal for every frame | at most 1,780 cycles | 1,770 cycles | signoff-10, `test=workload` |
@@ -151,9 +159,9 @@ same layout (specification, section Floorplan).
 | Size | about 60,000 placed cells (56,593 synthesized), at most 120,000 | 60,456 placed with the spares, 61,955 after clock tree and hold repair | place-22, signoff-10 |
 | Utilization | 48% at the floorplan, within half a point | 48.01% at the floorplan (the spares come later), 51.3% routed | place-22 (`make check-floorplan`), signoff-10 |
 | Routing | no overflow, no marker | none, none; 75 hot tiles | signoff-10, `make congestion-map` |
-| Static IR drop | 2% a rail, SRAMs at 2 mW | 0.82% block, 0.81% after the ECO | signoff-10, signoff-eco-04 |
-| Clock slew, every clock-tree pin | 60 ps at SS, TT and FF, both modes | 52.7 ps at SS, 45.7 at TT, 42.3 at FF, all three levels | `make clock-report`, spares-01 |
-| Clock at SS | port registers within 30 ps of the mean | port registers within 8.4 ps of the mean (8.5 after the ECO) | `make clock-report`, spares-01 |
+| Static IR drop | 2% a rail, SRAMs at 2 mW, 1.0% for the block | 0.82% block, 0.81% after the ECO; grade 0.74% at both levels | signoff-10, signoff-eco-04, signoff-1200-01, signoff-1200-eco-01 |
+| Clock slew, every clock-tree pin | 60 ps at SS, TT and FF, both modes | 52.7 ps at SS, 45.7 at TT, 42.3 at FF on A0 and A1; 57.9, 51.0 and 47.7 ps on the grade | `make clock-report`, spares-01, grade-1200 |
+| Clock at SS | port registers within 30 ps of the mean | port registers within 8.4 ps of the mean (8.5 after the ECO); 18.9 ps on the grade | `make clock-report`, spares-01, grade-1200 |
 | Power at the workload, TT | | 44.6 mW block, 44.00 mW after the ECO | signoff-10, signoff-eco-04 |
 | Leakage at TT | not above the block's after the ECO | 0.859 mW before, 0.799 mW after | signoff-10, signoff-eco-04 |
 | SLVT share | at most 25% of cells | 0.7% block, 0.4% after the ECO | `make vt-mix-final`, `make vt-mix-eco` |
@@ -182,14 +190,35 @@ revision A1 made in metal only from the spares, with its new flops on their
 fields' clock leaves and in scan, its function proved against the A1 RTL,
 its own checks and tape-out checksums, and the method that decides a proof
 of a patched netlist (design review A1-1 to A1-5); the clock slew at every
-clock-tree pin, corner and mode; the whole flow to GDS and the whole
-sign-off of all three levels; the leakage-recovery ECO; the hand-off views
-of both revisions (`make views`, `make a1-views`); the floorplan, scan
+clock-tree pin, corner and mode; the 1,200 MHz grade in A0's outline and
+pins, closed at 833 ps with its leakage recovery, its own constraints,
+settings, design file and checks, and the review findings G1 to G5; the
+whole flow to GDS and the whole sign-off of all five levels; the leakage-recovery ECO; the hand-off views
+of both revisions and of the grade (`make views`, `make a1-views`,
+`make grade-views`); the floorplan, scan
 shift, four-state, Vt-mix, clock and slack checks. The RTL is frozen at
 commit fbbd761 but for the revision field (commit f3893c6); revision A1's
 changes are the patches in `eco/a1/`. `signoff/pending` is empty.
 
 Open, as weaknesses rather than failed checks:
+- The grade's block holds hold at FF by +0.3 ps, on a path between the
+  clocks from the slave's `wdata[0]` to the register file's `ctrl_enable`,
+  which carries 48 ps of hold uncertainty; its leakage-recovered level,
+  the hand-off level, reads +4.2 ps. Its worst clock-tree pin slew at SS is
+  57.9 ps at data bank 0's SRAM clock pin, 2.1 ps from the limit, and its
+  port registers lie up to 18.9 ps from the mean arrival, against 8.5 ps on
+  A0 (run record grade-1200).
+- The grade's leakage recovery reaches 80.7% RVT, against A0's 86.0%,
+  since the shorter period leaves fewer paths the slack of an RVT cell (the
+  Chien search keeps 68.8%).
+- The ID register does not tell the grade from A1, and the grade's
+  Liberty views name the same cell, `puttyroot`, as A0's. The chip must
+  record which grade it holds and read one set of views.
+- The spare plan's choice of a site below a macro is used only by the
+  grade, where four sequencer registers lie under the lower syndrome RAM.
+- The grade's path classes and the A0 comparison come from the layout
+  tool's timer on its own extraction (`make grade-paths`), not from
+  sign-off's.
 - The A0 DEF and netlist themselves are not in the repository, which the
   statement of work keeps free of routed databases and netlists: only their
   checksums are, and a metal revision starts from a build of
@@ -230,9 +259,10 @@ Open, as weaknesses rather than failed checks:
   wires a spare flop's clock to a leaf of its field's clock and threads it
   into a chain, as A1 does. The scan-chain checks tell free spare flops by
   their names (`spare_*`).
-- CI runs its four targets two at a time to stay within 20 minutes with
-  A1's bench and early check; one at a time it took 17.4 minutes on a quiet
-  machine.
+- CI runs its five targets two at a time to stay within 20 minutes with
+  A1's and the grade's benches and early checks. From a fresh clone it took
+  15.7 minutes while a whole sign-off run shared the machine, which leaves
+  little room for another level.
 - The locked testbench is A0's and expects ID 0x50520100. A1's bench is a
   patch of it, so each later revision needs its own patch.
 - The routing stage's trim of the clock-balance buffers tries three
@@ -281,13 +311,15 @@ one runs.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off's lock, design, bench, coverage and mutants checks, the RTL benches, then synthesis, placement, equivalence, `signoff --early` and the floorplan check; for revision A1 the lock, design and bench checks and `signoff --early` on its synthesis netlist |
+| `make ci` | The test command: sign-off's lock, design, bench, coverage and mutants checks, the RTL benches, then synthesis, placement, equivalence, `signoff --early` and the floorplan check; for revision A1 the lock, design and bench checks and `signoff --early` on its synthesis netlist; for the grade its placement, equivalence and floorplan check, the lock, design and bench checks and `signoff --early` on its synthesis netlist |
 | `make place` | Synthesis, floorplan, power grid, placement and scan stitching |
 | `make final` | Every stage of `puttyroot` to its final database and GDS |
 | `make leakage-eco` | The leakage-recovery ECO on the closed database, to its own GDS |
 | `make views` | Hand-off views: GDS, LEF, SS, TT and FF Liberty, netlist, SPEF and SDC |
-| `make signoff` | All three levels to GDS, their whole sign-off runs and the project's own checks; `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make signoff` | All five levels to GDS, their whole sign-off runs and the project's own checks; `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make a1` | Revision A1: the patched copies of the RTL, bench and model, the A1 synthesis with the spare flops' names, and the metal patch on the A0 database to its GDS |
+| `make grade`, `make grade-eco`, `make grade-views` | The 1,200 MHz grade: its design file, the block flow with the grade's constraints and settings on the A1 RTL to GDS, its leakage recovery, and its hand-off views |
+| `make grade-checks`, `make grade-eco-checks`, `make grade-rtl-bench`, `make grade-paths`, `make grade-picture` | On both grade levels: the floorplan, four-state, scan shift, Vt mix, clock, slack, map, hold and spare checks; the RTL benches at 833 ps; the plan's path classes; the layout picture |
 | `make a1-checks`, `make a1-rtl-bench`, `make a1-equivalence`, `make a1-views`, `make a1-picture` | On revision A1: four-state, scan shift with the threaded flops, clock, hold, Vt mix and spare reports; the RTL benches; equivalence of the patched netlist; hand-off views; the layout picture with the used spares in cyan |
 | `make rtl-bench` | The RTL benches that read internal signals: `make schedule-bench`, `make cutoff-bench` and `make hazard-bench` |
 | `make spare-report` | The spare cells of the final database (or of `SPARE_REPORT_DB`) by master and cluster with area and leakage at TT, each unit's distance to the nearest spare flip-flop, and a check that every spare is free and where placement fixed it |
@@ -310,10 +342,10 @@ checkout over a kept build folder redoes only what changed. CI runs
 | `tapeout/` | Checksums of each taped-out revision's database |
 | `tests/` | Directed error patterns with their generators' output, and the planted faults of the own checks |
 | `eco/` | The changes of revision A1 as patches of the RTL, bench and model, and the table of the spares that its metal patch uses |
-| `constraints/` | One SDC for each mode |
-| `flow/` | The layout scripts, by stage, the ECO, revision A1's metal patch and the views |
-| `views/` | The committed LEF abstract and SS, TT and FF Liberty of A0, written by `make views`, and of A1 in `views/a1/` |
+| `constraints/` | One SDC for each mode, and the grade's in `constraints/1200/` |
+| `flow/` | The layout scripts, by stage, the ECO, revision A1's metal patch, the grade's settings and the views |
+| `views/` | The committed LEF abstract and SS, TT and FF Liberty of A0, written by `make views`, of A1 in `views/a1/` and of the grade in `views/1200/` |
 | `tools/` | Everything that names the synthesis, layout, simulation and equivalence tools |
 | `scripts/` | The project's own checks and make includes |
-| `signoff/` | Sign-off configurations of the three levels, the specification's limits and the pending list |
+| `signoff/` | Sign-off configurations of the five levels, the specification's limits and the pending list |
 | `runs/` | The table of runs and a record of each run that decided something |
