@@ -71,29 +71,34 @@ $(GRADE_DESIGN): $(A1_DESIGN) $(call stamps,$(GRADE_FUNC_SDC))
 # Own checks of both grade levels
 # The same checks as A0's, on the grade's folders and constraints. The Vt
 # mix is counted on the synthesis, placed and final netlists, and the unit
-# maps give the SLVT and RVT shares of each unit, placed and final.
+# maps give the SLVT and RVT shares of each unit, placed and final. Each
+# entry of a list is a target with its variables, split into words by the
+# shell, so no value in a list may hold a space; the hold report's list of
+# logs is passed on a line of its own.
 grade-checks: grade
 	@failed=0; \
-	for target in check-floorplan xcheck xcheck-final scan-shift-final vt-mix vt-mix-final clock-report slack-report \
+	for args in check-floorplan xcheck xcheck-final scan-shift-final vt-mix vt-mix-final clock-report slack-report \
 	    congestion-map unit-map "unit-map MAP_DEF=$(GRADE_DIR)/layout/place.def MAP_DIR=$(GRADE_DIR)/layout/maps_place" \
 	    hold-report spare-report grade-paths; do \
-	  eval $(GRADE_MAKE) $$target || { echo "grade-checks: $$target FAIL"; failed=$$((failed + 1)); }; \
+	  $(GRADE_MAKE) $$args || { echo "grade-checks: $$args FAIL"; failed=$$((failed + 1)); }; \
 	done; \
 	if [ $$failed -ne 0 ]; then echo "grade-checks: FAIL in $$failed targets"; exit 1; fi; \
 	echo "grade-checks: every check passed"
 
 grade-eco-checks: grade-eco
 	@failed=0; \
-	for target in "xcheck-final scan-shift-final FINAL_LAYOUT_DIR=$(GRADE_ECO_DIR)/layout" vt-mix-eco \
+	for args in "xcheck-final scan-shift-final FINAL_LAYOUT_DIR=$(GRADE_ECO_DIR)/layout" vt-mix-eco \
 	    "clock-report CLOCK_REPORT_DB=$(GRADE_ECO_DIR)/layout/final.def CLOCK_REPORT_DIR=$(GRADE_ECO_DIR)/layout" \
-	    "hold-report HOLD_REPORT_DB=$(GRADE_ECO_DIR)/layout/final.odb HOLD_REPORT_LOGS='$(GRADE_DIR)/layout/cts.log \
-	      $(GRADE_DIR)/layout/route.log $(GRADE_DIR)/layout/eco.log $(GRADE_ECO_DIR)/layout/leakage_recovery.log'" \
 	    "spare-report SPARE_REPORT_DB=$(GRADE_ECO_DIR)/layout/final.odb" \
 	    "congestion-map unit-map MAP_DEF=$(GRADE_ECO_DIR)/layout/final.def" \
 	    "grade-paths GRADE_PATHS_DB=$(GRADE_ECO_DIR)/layout/final.odb" \
 	    "slack-report SLACK_REPORT_DB=$(GRADE_ECO_DIR)/layout/final.odb SLACK_REPORT_DIR=$(GRADE_ECO_DIR)/layout"; do \
-	  eval $(GRADE_MAKE) $$target || { echo "grade-eco-checks: $$target FAIL"; failed=$$((failed + 1)); }; \
+	  $(GRADE_MAKE) $$args || { echo "grade-eco-checks: $$args FAIL"; failed=$$((failed + 1)); }; \
 	done; \
+	$(GRADE_MAKE) hold-report HOLD_REPORT_DB=$(GRADE_ECO_DIR)/layout/final.odb \
+	  HOLD_REPORT_LOGS="$(GRADE_DIR)/layout/cts.log $(GRADE_DIR)/layout/route.log $(GRADE_DIR)/layout/eco.log \
+	  $(GRADE_ECO_DIR)/layout/leakage_recovery.log" \
+	  || { echo "grade-eco-checks: hold-report FAIL"; failed=$$((failed + 1)); }; \
 	if [ $$failed -ne 0 ]; then echo "grade-eco-checks: FAIL in $$failed targets"; exit 1; fi; \
 	echo "grade-eco-checks: every check passed"
 
