@@ -164,6 +164,10 @@ Record                                 Decision
 ``metal-a1.rst``                       Revision A1 in metal only on the A0 database: the proof
                                        method for a patched netlist, the patch with 35 spares, its
                                        new paths, and SIGNOFF PASS of ``puttyroot_a1`` (signoff-a1-01)
+``release-1.6.rst``                    ``make signoff`` with the release bars from a clean checkout of
+                                       release 1.6 with an empty build folder and the lock check:
+                                       SIGNOFF PASS for all five levels, after a first run whose
+                                       grade check targets split their file lists
 ``grade-1200.rst``                     The 1,200 MHz grade: the spare plan's fault in its first
                                        placement, closure on the first layout, the plan's path
                                        classes against A0, and SIGNOFF PASS of ``puttyroot_1200``

@@ -1,11 +1,15 @@
 # Puttyroot-ECC
 
-**Release 1.6 adds a 1,200 MHz speed grade of revision A1's function, in
-revision A0's outline and pins.** Its figures come from the whole sign-off
-runs signoff-1200-01 and signoff-1200-eco-01 of the grade's two levels
-(run record grade-1200), recorded with `--record` from the layouts that
-`make grade` and `make grade-eco` build. A0 and A1 are those of release 1.5
-(signoff-10, signoff-eco-04 and signoff-a1-01), rebuilt exactly.
+**Release 1.6 is commit 0f61c87: a 1,200 MHz speed grade of revision A1's
+function, in revision A0's outline and pins.** Its figures come from
+`make signoff SIGNOFF_FLAGS=--release` from a clean checkout of the release
+commit with an empty build folder, beside the specification's limits, so
+that sign-off's lock check applied (run record release-1.6), and from the
+whole sign-off runs signoff-1200-01 and signoff-1200-eco-01 that recorded
+the grade's figures (run record grade-1200). A0 and A1 are those of release
+1.5 (signoff-10, signoff-eco-04 and signoff-a1-01), rebuilt exactly. The
+commits after 0f61c87 change only run records and documents. CI
+(`.ci/run`, empty `HOME` and build folder) passed in 15.7 minutes.
 
 ## What changed since release 1.5, and why
 
@@ -109,12 +113,12 @@ The 1,200 MHz grade (run signoff-1200-eco-01, commit 57eae59) has A0's
 outline, macros, grid and pins, and a placement of its own. Its 702 spares
 are drawn in magenta.
 
-**Status: signed off.** Each of the five levels, `puttyroot`,
-`puttyroot_eco` (revision A0), `puttyroot_a1` (revision A1),
-`puttyroot_1200` and `puttyroot_1200_eco` (the 1,200 MHz grade), ends
-SIGNOFF PASS in its whole sign-off run with its record compared (signoff-10,
-signoff-eco-04, signoff-a1-01, signoff-1200-01, signoff-1200-eco-01), and
-every own check passes: the RTL benches of both revisions and of the grade,
+**Status: signed off.** All five levels, `puttyroot`, `puttyroot_eco`
+(revision A0), `puttyroot_a1` (revision A1), `puttyroot_1200` and
+`puttyroot_1200_eco` (the 1,200 MHz grade), end SIGNOFF PASS with the
+release bars and the lock check applied, from a clean checkout with an
+empty build folder, each with its record compared (run record release-1.6),
+and every own check passes: the RTL benches of both revisions and of the grade,
 the four-state and scan-shift checks, clock, hold-buffer, path and
 spare-cell reports of every final database, and the tape-out checks of A0
 and A1. `signoff/pending` is empty.
@@ -130,9 +134,9 @@ same layout (specification, section Floorplan).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off verdict, block | SIGNOFF PASS, release bars | PASS, 29 checks (30 with the lock check) | signoff-10, release-1.5 |
-| Sign-off verdict, ECO level (A0) | SIGNOFF PASS, release bars | PASS, 31 checks (32 with the lock check) | signoff-eco-04, release-1.5 |
-| Sign-off verdict, revision A1 | SIGNOFF PASS, release bars | PASS, 31 checks (32 with the lock check) | signoff-a1-01, release-1.5 |
+| Sign-off verdict, block | SIGNOFF PASS, release bars | PASS, 29 checks (30 with the lock check) | signoff-10, release-1.6 |
+| Sign-off verdict, ECO level (A0) | SIGNOFF PASS, release bars | PASS, 31 checks (32 with the lock check) | signoff-eco-04, release-1.6 |
+| Sign-off verdict, revision A1 | SIGNOFF PASS, release bars | PASS, 31 checks (32 with the lock check) | signoff-a1-01, release-1.6 |
 | Revision A1 in metal only | no cell added, removed, resized or moved; base layers kept | 0, 0, 0, 0; 77 nets rerouted; frozen check PASS | signoff-a1-01 |
 | Revision A1's function | equiv and rtl pass against the A1 RTL | both PASS (112 of 21,522 rtl points on random runs, as on A0) | signoff-a1-01 |
 | Revision A1's leakage | within 1% of A0's ECO level (0.807 mW) | 0.799 mW | signoff-a1-01 |
@@ -140,8 +144,8 @@ same layout (specification, section Floorplan).
 | Hold at FF, both modes | no negative slack | +2.3 ps block, +4.5 ps after the ECO | signoff-10, signoff-eco-04 |
 | Hold buffers | at most 2,250 in the block | 1,043 (205 scan-in, 823 functional D, 11 SRAM, 4 other), all three levels | `make hold-report`, spares-01 |
 | Spare cells | 1 to 2% of the cells, every control register near a spare flip-flop | 709 (1.2%), control registers within 10.9 um (limit 15); free on A0, 35 in use on A1 as listed | `make spare-report`, `make a1-checks`, spares-01, metal-a1 |
-| Sign-off verdict, 1,200 MHz grade | SIGNOFF PASS | PASS, 29 checks (30 with the lock check) | signoff-1200-01 |
-| Sign-off verdict, grade's ECO level | SIGNOFF PASS | PASS, 31 checks (32 with the lock check) | signoff-1200-eco-01 |
+| Sign-off verdict, 1,200 MHz grade | SIGNOFF PASS, release bars | PASS, 29 checks (30 with the lock check) | signoff-1200-01, release-1.6 |
+| Sign-off verdict, grade's ECO level | SIGNOFF PASS, release bars | PASS, 31 checks (32 with the lock check) | signoff-1200-eco-01, release-1.6 |
 | Grade in A0's place | A0's outline, pins, pin order and ports; the LEF equal to A0's | frozen check PASS against A0's final DEF; rebuilt check PASS against `views/puttyroot.lef` | signoff-1200-01, signoff-1200-eco-01 |
 | clk at SS, grade, both modes | 833 ps, no negative slack | +37.5 ps block, +17.4 ps after the ECO | signoff-1200-01, signoff-1200-eco-01 |
 | Hold at FF, grade, both modes | no negative slack | +0.3 ps block, +4.2 ps after the ECO | signoff-1200-01, signoff-1200-eco-01 |
@@ -149,7 +153,7 @@ same layout (specification, section Floorplan).
 | Grade utilization | 48% at the floorplan, within half a point | 48.07% (cells 0.14% over A0's) | place-23 (`make check-floorplan`) |
 | Grade Vt mix | SLVT at most 25%; RVT at least 35% after the ECO | SLVT 3.0% synthesized, 3.8% placed, 1.1% routed, 0.6% after the ECO; RVT 80.7% | `make grade-checks`, `make grade-eco-checks` |
 | Grade hold buffers, spares | at most 2,250, SRAM rows at most 11; spares 1 to 2% | 1,097, 9; 702 spares, 1.12% | `make grade-checks` |
-| Tape-out database | a build gives the files of each revision | equal to `tapeout/A0.sha256` and `tapeout/A1.sha256` | `make tapeout-check`, release-1.5 |
+| Tape-out database | a build gives the files of each revision | equal to `tapeout/A0.sha256` and `tapeout/A1.sha256` | `make tapeout-check`, release-1.6 |
 | Throughput | at least 3,800 MB/s | 3,805.8 MB/s | signoff-10, `test=workload` |
 | Frame latency, equal for every frame | at most 1,780 cycles | 1,770 cycles | signoff-10, `test=workload` |
 | Decode deadline | no frame late | bound 1,567 against 1,620, last level-3 pass measured at 1,194; no late frame in any run | specification, section Schedule; schedule-01; every bench run |
