@@ -236,6 +236,25 @@ What the chip must do
 - Hold ``scan_en`` low in functional mode.
 - Feed ``VDD`` and ``VSS`` on every M7 strap, within 1.0% of drop to them.
 
+Open items for the chip
+-----------------------
+
+These items of the block's open list (``doc/open_items.rst``) need action
+or care at the chip level.
+
+- The grade cannot be told from revision A1 by software, since both read
+  ID 0x50520101, and the grade's Liberty views name the same cell,
+  ``puttyroot``, as A0's and A1's. Record which grade each channel's macro
+  is, and read one set of views for it: ``views/`` or ``views/a1/`` at
+  1,100 MHz, ``views/1200/`` at 1,200 MHz.
+- The block's share of the static IR-drop limit is fixed at 1.0% of the 2%
+  a rail (7 mV), so your grid down to the M7 straps must stay within the
+  other 1.0% (section Power).
+- The SRAMs have a typical timing view only, so the block's timing of
+  paths through them at SS and FF, and their power and leakage, are
+  estimates. Every port is registered, so no chip path runs through an
+  SRAM, but your power budget should allow for the estimate.
+
 Hand-off views
 --------------
 

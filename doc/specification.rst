@@ -753,6 +753,16 @@ layout with an unrouted net of two or more terminals (congestion map) or an
 unplaced cell (unit map) stops the target with an error, and no map is left
 behind.
 
+.. figure:: layout.png
+
+   The routed layout of revision A0 (run signoff-10, commit 90cab6b): the
+   two syndrome RAMs stacked at 20% of the width and the four data banks in
+   two back-to-back pairs along the north edge, with their hatched pin
+   channels, the stream input on the west edge and the output on the east.
+   The spare cells and the revision field's tie cells are drawn in magenta.
+   Power straps and signal wires are hidden. The leakage-recovered level
+   has the same placement and wires. Drawn by ``make picture``.
+
 .. figure:: congestion_map.png
 
    Track use of the release layout (signoff-10), by 2.7 um tile, for the busiest
@@ -1090,6 +1100,13 @@ no free gate of that kind left: a change of this size takes most of the
 logic of the clusters around the register file, and the next revision's
 plan should give the register file more gates (section Spare cells).
 
+.. figure:: layout_a1.png
+
+   Revision A1 (run signoff-a1-01, commit ed8937d), with A0's placement.
+   The 35 spares that its patch uses are drawn in cyan and the free ones in
+   magenta, in the clusters around the register file and the AXI4-Lite
+   slave at the middle of the south edge. Drawn by ``make a1-picture``.
+
 The router routes only the changed nets: the incremental global route is
 opened, the connections are made, the wires of every touched net are
 removed, and the global and detailed routes are closed, with antenna
@@ -1261,8 +1278,9 @@ Speed grade 1,200 MHz
 The 1,200 MHz grade serves a controller with faster flash channels. It is
 revision A1's function (ID 0x50520101, IRQ bit 3 recovered) in a layout of
 its own, closed at 833 ps at SS. The frame period stays 1,184 cycles and the
-latency 1,770 cycles, so one channel carries 4,096 bytes x 1,200 MHz /
-1,184 = 4,153 MB/s, and a frame leaves 1.47 us after its first beat. The
+latency 1,770 cycles, so one channel carries 4,096 bytes / (1,184 x
+0.833 ns) = 4,153 MB/s with the 833 ps clock (4,151 MB/s at exactly
+1,200 MHz), and a frame leaves 1.47 us after its first beat. The
 grade drops into revision A0's place in the chip: it has A0's outline, pins,
 macro placement and power grid, and its LEF abstract is A0's. Two levels are
 signed off, ``puttyroot_1200`` (the block flow) and ``puttyroot_1200_eco``
@@ -1325,6 +1343,12 @@ macro, clear of the channels beside it, whose strips reach down to the
 macro's lower edge. The grade has 36 control and 10 datapath clusters, 702
 spares, 1.12% of its cells.
 
+.. figure:: layout_1200.png
+
+   The 1,200 MHz grade (run signoff-1200-eco-01, commit 57eae59), with A0's
+   outline, macros, grid and pins and a placement of its own. Its 702
+   spares are drawn in magenta. Drawn by ``make grade-picture``.
+
 Clocks and budgets
 ~~~~~~~~~~~~~~~~~~
 
@@ -1333,16 +1357,16 @@ edges aligned, and both at 5.0 ns in scan shift. Uncertainty, the 40 ps
 between the clock ports, the derates and the port budgets outside the block
 are A0's:
 
-===============================  ==========  ============  ===========================================
-Ports                            Clock       Outside       Left inside the block
-===============================  ==========  ============  ===========================================
-``s_axis_*``                     clk         360 ps in     833 - 360 - 30 = 443 ps, pin to register
-``m_axis_*``                     clk         450 ps out    833 - 450 - 30 = 353 ps, register to pin
-``s_axil_*`` inputs              axil_clk    1,000 ps in   1,666 - 1,000 - 30 = 636 ps
-``s_axil_*`` outputs, ``irq``    axil_clk    1,000 ps out  636 ps
-``rst_n``, ``scan_*``            clk         40%, 333.2 ps 470 ps
-``axil_rst_n``                   axil_clk    40%, 666.4 ps 970 ps
-===============================  ==========  ============  ===========================================
+===============================  ==========  ==============  ===========================================
+Ports                            Clock       Outside         Left inside the block
+===============================  ==========  ==============  ===========================================
+``s_axis_*``                     clk         360 ps in       833 - 360 - 30 = 443 ps, pin to register
+``m_axis_*``                     clk         450 ps out      833 - 450 - 30 = 353 ps, register to pin
+``s_axil_*`` inputs              axil_clk    1,000 ps in     1,666 - 1,000 - 30 = 636 ps
+``s_axil_*`` outputs, ``irq``    axil_clk    1,000 ps out    636 ps
+``rst_n``, ``scan_*``            clk         40%, 333.2 ps   470 ps
+``axil_rst_n``                   axil_clk    40%, 666.4 ps   970 ps
+===============================  ==========  ==============  ===========================================
 
 At SS the 833 ps period leaves 833 - 30 - 70 - 25 = 708 ps for logic and
 wires before derating, and 674 ps after the 5% late derate. The clock tree

@@ -134,7 +134,7 @@ Workload power at TT                       44.6 / 44.00 mW     47.6 mW          
 Static IR drop (block share 1.0%)          0.82% / 0.81%       0.74%               0.74%
 Clock slew, worst at SS                    52.7 ps             57.9 ps             57.9 ps
 Port registers from the mean at SS         8.4 / 8.5 ps        18.9 ps             18.9 ps
-Throughput, latency                        3,805.8 MB/s, 1,770 4,153 MB/s, 1,770   4,153 MB/s, 1,770
+Throughput (MB/s), latency (cycles)        3,805.8, 1,770      4,153, 1,770        4,153, 1,770
 Coverage, lines and branches               98.0%, 97.1%        98.0%, 97.1%        98.0%, 97.1%
 Mutants, all and control                   29/30, 19/20        29/30, 19/20        29/30, 19/20
 =========================================  ==================  ==================  ======================

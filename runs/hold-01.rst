@@ -306,7 +306,7 @@ Port registers from the mean (ps)          15.4          11.8          15.5     
 Worst clock-pin slew, SS (ps, flow)        53.7          52.5          53.7          52.5
 Static IR drop                             0.72%         0.74%         0.71%         0.73%
 RVT / SLVT after the leakage recovery      n/a           n/a           87.3 / 0.5%   88.3 / 0.5%
-Latency (cycles) / throughput (MB/s)       1,770 / 3,806 1,770 / 3,806 1,770 / 3,806 1,770 / 3,806
+Latency (cycles) / throughput (MB/s)       1,770/3,806   1,770/3,806   1,770/3,806   1,770/3,806
 =========================================  ============  ============  ============  ============
 
 The die (26,916 um2, aspect 1.6025) and the floorplan's 48.00% are those of

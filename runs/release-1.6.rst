@@ -14,7 +14,8 @@ First run, commit 58bb4b5
 -------------------------
 
 All five whole sign-off runs passed, with their records compared, and so did
-every own check but one::
+every own check but one (paths in the excerpt are relative to the
+checkout)::
 
   SIGNOFF PASS puttyroot: 30 passed; not applicable: frozen, antenna, rebuilt, levels
   SIGNOFF PASS puttyroot_eco: 32 passed; not applicable: antenna, levels
@@ -22,7 +23,7 @@ every own check but one::
   SIGNOFF PASS puttyroot_1200: 30 passed; not applicable: antenna, rebuilt, levels, faults
   SIGNOFF PASS puttyroot_1200_eco: 32 passed; not applicable: antenna, levels
   xcheck: simulating 3 sources with the kit's cell models, log in build/puttyroot_1200/checks/xcheck_rtl/xcheck.log
-  /work/release-1.6/tb/xcheck_tb.sv:49: error: no module, interface, program or primitive is named puttyroot
+  tb/xcheck_tb.sv:49: error: no module, interface, program or primitive is named puttyroot
   grade-checks: xcheck FAIL
   signoff: FAIL in 1 steps:
 

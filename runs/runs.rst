@@ -173,4 +173,6 @@ Record                                 Decision
                                        classes against A0, and SIGNOFF PASS of ``puttyroot_1200``
                                        and ``puttyroot_1200_eco`` (signoff-1200-01,
                                        signoff-1200-eco-01)
+``release-1.7.rst``                    The hand-off package in the statement of work's form, with
+                                       figures read from release 1.6's run, and CI
 =====================================  ==========================================================
