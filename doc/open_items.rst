@@ -158,8 +158,9 @@ judged with maps from scripts outside the repository.
 The flow's maps agree on the release layout and on
 place-18, and read 112 hot tiles for place-19
 against 109.
-CI runs its five targets two at a time to stay within  run record release-1.6
-20 minutes. From a fresh clone it took 15.7 minutes
-while a whole sign-off run shared the machine, which
-leaves little room for another level.
+CI runs its five targets two at a time to stay within  run records release-1.6 and
+20 minutes. From a fresh clone it took 15.7 minutes    release-1.7
+while a whole sign-off run shared the machine, and
+13.9 minutes alone, which leaves little room for
+another level.
 =====================================================  ==========================================

@@ -21,7 +21,7 @@ Release  Commit          Figures from                                          R
 1.5      5e6d6b3         signoff-a1-01 (commit ed8937d), A0 as in 1.4         release-1.5, metal-a1
 1.6      0f61c87         signoff-1200-01, signoff-1200-eco-01 (commit         release-1.6, grade-1200
                          57eae59), A0 and A1 as in 1.5
-1.7      see below       the release run of 1.6, of commit 0f61c87            release-1.7
+1.7      c4e10f3         the release run of 1.6, of commit 0f61c87            release-1.7
 =======  ==============  ===================================================  ==========================
 
 Release 1.7
@@ -56,8 +56,8 @@ README's table also gives figures that release 1.6 did not quote: the
 worst output paths, the skew at the port registers, the IR drop of each
 rail, the top routing layer, the scan chains, the clock gates and A1's Vt
 shares. They were read from the logs, reports and final netlists of that
-release run (run record release-1.7). CI runs from a clean checkout of the
-release commit (run record release-1.7).
+release run (run record release-1.7). CI passed from a clean checkout of
+the release commit in 13.9 minutes (run record release-1.7).
 
 Release 1.6, the 1,200 MHz grade
 --------------------------------

@@ -3,7 +3,7 @@ release-1.7: the hand-off package
 
 Release 1.7 puts the README in the statement of work's form: what the
 design is, one small layout picture, one table of targets against measured
-results, the status and the main commands, in 98 lines. The release
+results, the status and the main commands, in 100 lines. The release
 history moved to ``doc/releases.rst``, the full list of open items to
 ``doc/open_items.rst``, and the command and folder tables to
 ``doc/usage.rst``. The specification now shows the layout pictures of A0,
@@ -19,7 +19,7 @@ RTL, constraint, flow script, setting, check or CI file did. Sign-off's
 design check names ``doc/specification.rst`` as the design's document and
 checks only that it exists. At the release commit::
 
-  $ git diff --name-only 0f61c87 HEAD
+  $ git diff --name-only 0f61c87 c4e10f3
   README.md
   doc/integration.rst
   doc/open_items.rst
@@ -126,5 +126,25 @@ notes; neither names a checkout or a build folder.
 CI
 --
 
-CI is run from a fresh clone of the release commit, and its result is
-added here once it ends.
+CI (``.ci/run`` with an empty ``HOME``, from a fresh clone of c4e10f3
+beside the specification's limits, with an empty build folder) passed in
+832 s, 13.9 minutes, with no other run on the machine. Its last lines for
+each level and its verdict::
+
+  SIGNOFF PARTIAL puttyroot (not signed off): 5 passed; not run: gatesim, size, equiv, ...
+  SIGNOFF PARTIAL puttyroot (not signed off): 5 passed; not run: design, bench, coverage, ...
+  SIGNOFF PARTIAL puttyroot_a1 (not signed off): 3 passed; not run: coverage, mutants, ...
+  SIGNOFF PARTIAL puttyroot_a1 (not signed off): 4 passed; not applicable: placement; not run: ...
+  SIGNOFF PARTIAL puttyroot_1200 (not signed off): 3 passed; not run: coverage, mutants, ...
+  SIGNOFF PARTIAL puttyroot_1200 (not signed off): 4 passed; not applicable: placement; not run: ...
+  check_floorplan: PASS
+  check_floorplan: PASS
+  1 passed, 0 failed
+
+PARTIAL is sign-off's verdict for a run with ``--only`` or ``--early``,
+which leaves the other checks to ``make signoff``. The equivalence checks
+found A0's and the grade's placed netlists equal to the RTL, with
+``scan_en`` held at 0.
+
+Release 1.7 is commit c4e10f3. The commits after it change only documents
+and run records.

@@ -54,16 +54,17 @@ typical-only Liberty, so those timing, power and IR figures are estimates.
 
 ## Status
 
-**Release 1.7**, this hand-off package, changes only `README.md`, `doc/`
-and `runs/` since release 1.6 (commit 0f61c87), so its figures are those of
-release 1.6's run of 0f61c87 (run record release-1.6). That run, `make
-signoff SIGNOFF_FLAGS=--release` from a clean checkout with an empty build
-folder and the lock check, gave SIGNOFF PASS for all five levels,
+**Release 1.7 is commit c4e10f3**, the hand-off package. It changes only
+`README.md`, `doc/` and `runs/` since release 1.6 (commit 0f61c87), and CI
+passed on it in 13.9 minutes (run record release-1.7). Its figures are
+those of release 1.6's run of 0f61c87 (run record release-1.6). That run,
+`make signoff SIGNOFF_FLAGS=--release` from a clean checkout with an empty
+build folder and the lock check, gave SIGNOFF PASS for all five levels,
 `puttyroot`, `puttyroot_eco`, `puttyroot_a1`, `puttyroot_1200` and
 `puttyroot_1200_eco`, with every record compared, every own check and both
 revisions' tape-out checks. `signoff/pending` is empty, and the testbench
-equals the locked copy. `doc/releases.rst` gives every release, what
-changed and why.
+equals the locked copy. The commits after c4e10f3 change only documents and
+run records. `doc/releases.rst` gives every release, what changed and why.
 
 Closed: the specification, reference model and testbench, bit-exact
 against the model on the RTL and the final netlists; the schedule bound
@@ -78,7 +79,7 @@ runs is `doc/open_items.rst`):
 - The grade reaches 80.7% RVT against A0's 86.0%.
 - The ID register and the Liberty cell name do not tell the grade from A1.
 - The SRAMs' timing and power rest on a typical-only view.
-- CI took 15.7 minutes of its 20, which leaves little room for a level.
+- CI takes 13.9 minutes of its 20, which leaves little room for a level.
 
 ## Use
 
