@@ -212,11 +212,11 @@ picture: $(LAYOUT_DIR)/final.def flow/picture.tcl
 	@echo "picture: wrote $(LAYOUT_DIR)/layout.png, $$(stat -c %s $(LAYOUT_DIR)/layout.png) bytes"
 
 # Sign-off
-# The five levels are built to GDS and judged by the sign-off command, and
+# The six levels are built to GDS and judged by the sign-off command, and
 # the project's own checks run on every final netlist. The views are built
 # ahead of each level's sign-off that compares the committed ones with them.
-# Revision A1 follows A0's levels, because its patch starts from the ECO's
-# database, and the 1,200 MHz grade comes last, because its block is held
+# Revisions A1 and A2 follow A0's levels, because their patches start from
+# the ECO's database and A1's, and the 1,200 MHz grade comes last, because its block is held
 # to A0's outline and pins. Every step runs, each failure is noted, and the target fails at
 # the end if any step failed. Only the recursive make lines run under make
 # -n, which keeps a dry run from starting the sign-off command.
@@ -258,6 +258,11 @@ signoff:
 	$(MAKE) a1-checks || echo "own checks of $(TOP)_a1" >> $(SIGNOFF_FAILURES)
 	$(MAKE) a1-rtl-bench || echo "RTL benches of $(TOP)_a1" >> $(SIGNOFF_FAILURES)
 	$(MAKE) tapeout-check TAPEOUT_REVISION=A1 || echo "tape-out database of revision A1" >> $(SIGNOFF_FAILURES)
+	$(MAKE) a2 || echo "build of $(TOP)_a2" >> $(SIGNOFF_FAILURES)
+	$(MAKE) a2-views || echo "hand-off views of $(TOP)_a2" >> $(SIGNOFF_FAILURES)
+	signoff run signoff/$(TOP)_a2.toml $(SIGNOFF_FLAGS) || echo "sign-off of $(TOP)_a2" >> $(SIGNOFF_FAILURES)
+	$(MAKE) a2-checks || echo "own checks of $(TOP)_a2" >> $(SIGNOFF_FAILURES)
+	$(MAKE) a2-rtl-bench || echo "RTL benches of $(TOP)_a2" >> $(SIGNOFF_FAILURES)
 	$(MAKE) grade || echo "build of $(TOP)_1200" >> $(SIGNOFF_FAILURES)
 	signoff run signoff/$(TOP)_1200.toml $(SIGNOFF_FLAGS) || echo "sign-off of $(TOP)_1200" >> $(SIGNOFF_FAILURES)
 	$(MAKE) grade-views || echo "leakage-recovery ECO and hand-off views of $(TOP)_1200" >> $(SIGNOFF_FAILURES)
@@ -271,10 +276,10 @@ signoff:
 	@echo "signoff: every step passed"
 
 # Continuous integration
-# The checks of A0, A1 and the grade write to folders of their own, so they
-# run two at a time, which keeps CI within its 20 minutes.
+# The checks of A0, A1, A2 and the grade write to folders of their own, so
+# they run two at a time, which keeps CI within its 20 minutes.
 ci:
-	$(MAKE) -j2 ci-bench rtl-bench ci-flow ci-a1 ci-grade
+	$(MAKE) -j2 ci-bench rtl-bench ci-flow ci-a1 ci-a2 ci-grade
 
 # The bench passes, so mutants and coverage run with it on every landing.
 ci-bench:
@@ -294,6 +299,7 @@ include scripts/hold.mk
 include scripts/spare.mk
 include scripts/tapeout.mk
 include scripts/a1.mk
+include scripts/a2.mk
 include scripts/grade.mk
 
 .DELETE_ON_ERROR:

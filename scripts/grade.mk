@@ -1,9 +1,9 @@
 # Speed grade of 1,200 MHz
 
-# The grade is revision A1's function in a layout of its own, built by the
+# The grade is revision A2's function in a layout of its own, built by the
 # block's flow and leakage recovery with the grade's constraints and
-# settings. It reads the A1 copies of the RTL, bench and model, and writes
-# into folders of its own, so A0 and A1 stay as they are. Each grade target
+# settings. It reads the A2 copies of the RTL, bench and model, and writes
+# into folders of its own, so A0, A1 and A2 stay as they are. Each grade target
 # runs the block's target of the same name again with these variables.
 GRADE_DIR := build/$(TOP)_1200
 GRADE_ECO_DIR := build/$(TOP)_1200_eco
@@ -17,7 +17,7 @@ GRADE_BUS_CLOCK_NS := 1.666
 
 GRADE_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(GRADE_DIR) ECO_DIR=$(GRADE_ECO_DIR) \
   VIEWS_DIR=$(GRADE_ECO_DIR)/views FUNC_SDC=$(GRADE_FUNC_SDC) SHIFT_SDC=$(GRADE_SHIFT_SDC) \
-  RTL_FILES="$(A1_RTL_FILES)" GRADE_SETTINGS=$(GRADE_SETTINGS_FILE) \
+  RTL_FILES="$(A2_RTL_FILES)" GRADE_SETTINGS=$(GRADE_SETTINGS_FILE) \
   FLOW_COMMON="$(FLOW_COMMON) $(GRADE_SETTINGS_FILE) $(GRADE_ABSTRACT)" \
   RTL_BENCH_DIR=$(GRADE_DIR)/checks/rtl_bench
 
@@ -31,7 +31,7 @@ $(if $(grade_stamp_changes),$(info $(grade_stamp_changes)))
 grade: grade-design
 	$(GRADE_MAKE) final
 
-grade-synth: a1-src
+grade-synth: a2-src
 	$(GRADE_MAKE) synth
 
 grade-eco: grade
@@ -50,7 +50,7 @@ grade-views-copy: grade-views
 	@echo "views: $(words $(GRADE_KEPT_VIEWS)) views of the 1,200 MHz grade copied into views/1200"
 
 # Design of the grade
-# The A1 design file with the clocks at the grade's periods, so that the
+# The A2 design file with the clocks at the grade's periods, so that the
 # sign-off bench, its workload and the power checks run at 833 ps, and with
 # the grade's constraints for the flow
 GRADE_DESIGN_SCRIPT := import json, sys; \
@@ -64,7 +64,7 @@ GRADE_DESIGN_SCRIPT := import json, sys; \
 
 grade-design: $(GRADE_DESIGN)
 
-$(GRADE_DESIGN): $(A1_DESIGN) $(call stamps,$(GRADE_FUNC_SDC))
+$(GRADE_DESIGN): $(A2_DESIGN) $(call stamps,$(GRADE_FUNC_SDC))
 	@mkdir -p $(@D)
 	python3 -c '$(GRADE_DESIGN_SCRIPT)' $< $@ $(GRADE_CLOCK_NS) $(GRADE_BUS_CLOCK_NS) $(GRADE_FUNC_SDC)
 
@@ -120,9 +120,9 @@ grade-paths: $(GRADE_PATHS_DB)
 	done
 
 # RTL benches at the grade's period
-grade-rtl-bench: a1-src
-	RTL_BENCH_ARGS=+period_ns=$(GRADE_CLOCK_NS) $(MAKE) --no-print-directory a1-rtl-bench \
-	  A1_RTL_BENCH_DIR=$(GRADE_DIR)/rtl_bench
+grade-rtl-bench: a2-src
+	RTL_BENCH_ARGS=+period_ns=$(GRADE_CLOCK_NS) $(MAKE) --no-print-directory a2-rtl-bench \
+	  A2_RTL_BENCH_DIR=$(GRADE_DIR)/rtl_bench
 
 # Continuous integration of the grade
 # CI stops the grade at placement, as it does the block, and judges its

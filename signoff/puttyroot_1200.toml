@@ -1,7 +1,7 @@
 # Puttyroot-ECC 1,200 MHz grade sign-off
 include = "signoff/puttyroot_1200.limits.toml"
 
-# The grade is revision A1's function: the A1 copies of the RTL, bench and
+# The grade is revision A2's function: the A2 copies of the RTL, bench and
 # model, with a design file whose clocks run at the grade's periods (make
 # grade-design)
 design = "build/puttyroot_1200/design.json"
@@ -57,7 +57,7 @@ names = [
   "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]",
   "s_axil_wdata[30]", "s_axil_wdata[31]"
 ]
-reason = "Registers are 32-bit words, so address bits 1:0 are not decoded. No register field lies behind write data bits 31:4, and those bits of a write are ignored. Bit 3 is read on A1, where it clears and enables the recovered cause of IRQ_STATUS and IRQ_ENABLE."
+reason = "Registers are 32-bit words, so address bits 1:0 are not decoded. No register field lies behind write data bits 31:4, and those bits of a write are ignored. Bit 3 clears and enables the recovered cause of IRQ_STATUS and IRQ_ENABLE."
 
 # What the grade keeps of revision A0
 # The grade takes A0's place in the chip, so its outline, pins, pin order

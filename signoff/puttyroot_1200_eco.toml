@@ -55,7 +55,7 @@ names = [
   "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]",
   "s_axil_wdata[30]", "s_axil_wdata[31]"
 ]
-reason = "Registers are 32-bit words, so address bits 1:0 are not decoded. No register field lies behind write data bits 31:4, and those bits of a write are ignored. Bit 3 is read on A1, where it clears and enables the recovered cause of IRQ_STATUS and IRQ_ENABLE."
+reason = "Registers are 32-bit words, so address bits 1:0 are not decoded. No register field lies behind write data bits 31:4, and those bits of a write are ignored. Bit 3 clears and enables the recovered cause of IRQ_STATUS and IRQ_ENABLE."
 
 # What the ECO keeps of the grade's closed database
 [frozen]
