@@ -244,8 +244,11 @@ wire_spare request_delayed_taken {A net:net5605 B out:transferred}
 # _020202_ is write_any (act && request_write && wstrb != 0), and each of its
 # seven loads is a counter's clear with its word decode. They now take
 # act && !(request_write && wstrb == 0), from act's complement _020154_ on
-# both pins of one AND and _010336_ (wstrb == 0).
-wire_spare clear_any {A1 net:_008084_ A2 net:_010336_ B1 net:_020154_ B2 net:_020154_}
+# both pins of one AND and _010336_ (wstrb == 0). request_write comes from an
+# inverter of its own next to the flop, since the long wire on the true net
+# slowed the address mux that it also drives.
+wire_spare request_write_copy {A qn:u_axil_slave.request_write}
+wire_spare clear_any {A1 out:request_write_copy A2 net:_010336_ B1 net:_020154_ B2 net:_020154_}
 move_loads [named_net _020202_] [output clear_any] 7
 
 # Move the revision to 0x02

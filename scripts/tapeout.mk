@@ -2,7 +2,8 @@
 
 # A metal revision starts from the delivered level as it was taped out:
 # the final DEF and netlist of the leakage-recovery ECO for revision A0, and
-# of the metal patch on it, puttyroot_a1, for revision A1. The statement of
+# of the metal patch on it, puttyroot_a1, for revision A1, and of the metal
+# patch on that, puttyroot_a2, for revision A2. The statement of
 # work keeps routed databases and netlists out of the repository, so the
 # repository keeps their checksums in tapeout/REVISION.sha256, with the
 # commit and sign-off run that wrote them, and make writes the files
@@ -13,11 +14,13 @@
 TAPEOUT_REVISION ?= A0
 tapeout_level_A0 := $(TOP)_eco
 tapeout_level_A1 := $(TOP)_a1
+tapeout_level_A2 := $(TOP)_a2
 tapeout_source_A0 := $(ECO_LAYOUT_DIR)
 tapeout_source_A1 := $(or $(A1_LAYOUT_DIR),$(or $(A1_DIR),build/$(TOP)_a1)/layout)
+tapeout_source_A2 := $(or $(A2_LAYOUT_DIR),$(or $(A2_DIR),build/$(TOP)_a2)/layout)
 TAPEOUT_LEVEL := $(tapeout_level_$(TAPEOUT_REVISION))
 TAPEOUT_SOURCE := $(tapeout_source_$(TAPEOUT_REVISION))
-$(if $(TAPEOUT_LEVEL),,$(error tapeout: no revision $(TAPEOUT_REVISION), only A0 and A1))
+$(if $(TAPEOUT_LEVEL),,$(error tapeout: no revision $(TAPEOUT_REVISION), only A0, A1 and A2))
 TAPEOUT_DIR := build/tapeout/$(TAPEOUT_REVISION)
 TAPEOUT_MANIFEST := tapeout/$(TAPEOUT_REVISION).sha256
 TAPEOUT_FILES := $(TAPEOUT_DIR)/$(TAPEOUT_LEVEL).def.gz $(TAPEOUT_DIR)/$(TAPEOUT_LEVEL).v.gz
