@@ -240,6 +240,32 @@ set request_delayed [named_net net5605]
 move_loads $request_delayed [output request_delayed_taken] 2
 wire_spare request_delayed_taken {A net:net5605 B out:transferred}
 
+# Return the slave to idle after an access that did not transfer
+# drop_n is !(request && !transferred). _009889_ is the term that every
+# product of state[1:0]'s next states takes, _008082_ the bus reset's
+# complement in state[2]'s, and _009899_ the term of the next states of
+# s_axil_bvalid and s_axil_rvalid. Each takes drop_n through an AND, so the
+# state goes to idle (0) and neither valid rises. An AO22 serves as an AND2
+# with its second pair left on the tie-low net.
+wire_spare drop_n {A net:_008083_ B out:transferred_n}
+set state_enable [named_net _009889_]
+move_loads $state_enable [output state_enable] 3
+wire_spare state_enable {A1 net:_009889_ A2 out:drop_n}
+set response_enable [named_net _009899_]
+move_loads $response_enable [output response_enable] 2
+wire_spare response_enable {A net:_009899_ B out:drop_n}
+set state2_cell [$block findInst _058696_]
+wire_spare state2_reset_n {A1 net:_008082_ A2 out:drop_n}
+foreach pin_name {A1 B1} {
+  if {[[pin $state2_cell $pin_name] getNet] ne [named_net _008082_]} {
+    error "patch: _058696_/$pin_name is not on the bus reset's complement"
+  }
+  reconnect [pin $state2_cell $pin_name] [output state2_reset_n]
+}
+if {[[pin $state2_cell Y] getNet] ne [[pin [register u_axil_slave.state\[2\]] D] getNet]} {
+  error "patch: _058696_ does not drive state\[2\]"
+}
+
 # Clear a counter on its read as on a write
 # _020202_ is write_any (act && request_write && wstrb != 0), and each of its
 # seven loads is a counter's clear with its word decode. They now take

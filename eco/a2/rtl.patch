@@ -23,15 +23,14 @@
  
    // input registers
    logic [7:0]  awaddr;
-@@ -77,6 +78,16 @@
+@@ -77,6 +78,15 @@
    assign request_wdata = wdata;
    assign request_wstrb = wstrb;
  
 +  // Pass the register file only a request that transferred. A master in reset drives every
 +  // VALID low, even while READY is high, and outside reset it keeps VALID high up to the
 +  // handshake. The input registers sample the VALIDs at the handshake edge, so in the request
-+  // cycle one of them is high exactly when the access transferred. The slave's own reset
-+  // follows one edge later.
++  // cycle one of them is high exactly when the access transferred.
 +  logic transferred;
 +
 +  assign transferred = awvalid && wvalid || arvalid;
@@ -40,6 +39,20 @@
    // Wait one more axil_clk cycle after either reset ends, so that no ready rises before the
    // second axil_clk edge after both resets are sampled high.
    always_ff @(posedge axil_clk) begin
+@@ -161,6 +171,13 @@
+           state <= SLAVE_IDLE;
+         end
+       endcase
++
++      // An access that did not transfer gets no response
++      if (request && !transferred) begin
++        state <= SLAVE_IDLE;
++        s_axil_bvalid <= 1'b0;
++        s_axil_rvalid <= 1'b0;
++      end
+     end
+   end
+ 
 --- a/rtl/ecc_regs.sv
 +++ b/rtl/ecc_regs.sv
 @@ -1,4 +1,5 @@
