@@ -94,21 +94,23 @@ The block's constraints hold these budgets at SS and FF. Each counts from
 the mean arrival of the port's clock at the block's registers, so the block's
 insertion delay does not consume it. The minimum delay of every port is 0.
 
-==================================  ==========  =========  =========  ==========  =======
-Ports                               Clock       Input      Output     Driver      Load
-==================================  ==========  =========  =========  ==========  =======
-``s_axis_*``                        clk         360 ps                BUFx4
-``m_axis_*``                        clk                    450 ps                 6 fF
-``s_axil_*``                        axil_clk    1,000 ps   1,000 ps   BUFx2       4 fF
-``irq``                             axil_clk               1,000 ps               4 fF
-``rst_n``, ``scan_en``,             clk         364 ps     364 ps     BUFx2       4 fF
-``scan_in``, ``scan_out``
-``axil_rst_n``                      axil_clk    727 ps                BUFx2
-==================================  ==========  =========  =========  ==========  =======
+==================================================  ==========  =========  =========  ==========  =======
+Ports                                               Clock       Input      Output     Driver      Load
+==================================================  ==========  =========  =========  ==========  =======
+``s_axis_*``                                        clk         360 ps                BUFx4
+``m_axis_*``                                        clk                    450 ps                 6 fF
+``s_axil_*``                                        axil_clk    1,000 ps   1,000 ps   BUFx2       4 fF
+``irq``                                             axil_clk               1,000 ps               4 fF
+``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``   clk         364 ps     364 ps     BUFx2       4 fF
+``axil_rst_n``                                      axil_clk    727 ps                BUFx2
+==================================================  ==========  =========  =========  ==========  =======
 
 The drivers are the kit's R cells (BUFx4_ASAP7_75t_R and BUFx2_ASAP7_75t_R).
 In scan shift every port has 2,000 ps, 40% of the 5.0 ns period. Every port
-is registered inside the block, next to its pins.
+is registered inside the block, next to its pins, except three inputs.
+``s_axil_bready`` and ``s_axil_rready`` reach the slave's state and valid
+registers through logic, so that a handshake ends the response in its own
+cycle, and ``scan_en`` drives the scan enables directly.
 
 Power
 -----
@@ -161,10 +163,10 @@ Revision A0 is the tape-out base. Later revisions of the macro change the
 metal layers only: the outline, pins, cells and their places stay those of
 A0, so the chip's floorplan and the base layers need no change, and the
 LEF abstract changes only in its routing obstructions. Software tells the
-revisions apart by ID bits 7:0 (0x00 for A0, 0x01 for A1, Puttyroot-ECC
-interface, section Registers). The macro holds 709 spare cells for such
-changes; those that a revision does not use are not connected and draw only
-leakage (0.90 uW at TT for all 709). The database of each revision is
+revisions apart by ID bits 7:0 (0x00 for A0, 0x01 for A1, 0x02 for A2,
+Puttyroot-ECC interface, section Registers). The macro holds 709 spare cells
+for such changes; those that a revision does not use are not connected and
+draw only leakage (0.90 uW at TT for all 709). The database of each revision is
 identified by the checksums in ``tapeout/A0.sha256`` and
 ``tapeout/A1.sha256``.
 
@@ -179,10 +181,18 @@ abstract equals A0's, because it blocks M1 to M7 whole. In the Liberty
 views ``s_axil_wdata[3]`` gains its setup and hold arcs to ``axil_clk`` and
 the input capacitance of its new buffer (about 7 fF).
 
+Revision A2, a metal revision on A1, has A1's function with two changes at
+the register interface. A read of a counter returns the count and restarts
+the counter, and the AXI4-Lite slave performs an access only if it
+transferred at the port. Firmware should read each counter once to take its
+count and restart it. Where ID bits 7:0 are below 0x02, a read leaves the
+counter as it is, so firmware must clear it by a write after the read. A2
+changes no port of the macro.
+
 The 1,200 MHz grade
 -------------------
 
-The grade is revision A1's function in a layout of its own, closed at
+The grade is revision A2's function in a layout of its own, closed at
 1,200 MHz. It carries 4,153 MB/s a channel at the same frame period of
 1,184 cycles and the same latency of 1,770 cycles. Its abstract equals A0's
 (``views/1200/puttyroot.lef`` and ``views/puttyroot.lef`` are the same
@@ -216,7 +226,7 @@ FF      134.7 to 170.8        158.1 to 158.8
 
 Balance your tree to the grade's Liberty views (``views/1200/``), which give
 the same delays without the port driver. The grade's power and IR drop are
-in section Power. It reads ID 0x50520101, as A1 does, so the chip must
+in section Power. It reads ID 0x50520102, as A2 does, so the chip must
 record which grade it holds. ``make grade-views`` writes all of its views
 into ``build/puttyroot_1200_eco/views/``.
 
@@ -242,8 +252,8 @@ Open items for the chip
 These items of the block's open list (``doc/open_items.rst``) need action
 or care at the chip level.
 
-- The grade cannot be told from revision A1 by software, since both read
-  ID 0x50520101, and the grade's Liberty views name the same cell,
+- The grade cannot be told from revision A2 by software, since both read
+  ID 0x50520102, and the grade's Liberty views name the same cell,
   ``puttyroot``, as A0's and A1's. Record which grade each channel's macro
   is, and read one set of views for it: ``views/`` or ``views/a1/`` at
   1,100 MHz, ``views/1200/`` at 1,200 MHz.
@@ -252,8 +262,9 @@ or care at the chip level.
   other 1.0% (section Power).
 - The SRAMs have a typical timing view only, so the block's timing of
   paths through them at SS and FF, and their power and leakage, are
-  estimates. Every port is registered, so no chip path runs through an
-  SRAM, but your power budget should allow for the estimate.
+  estimates. Every port that leads to or from an SRAM is registered, so no
+  chip path runs through one, but your power budget should allow for the
+  estimate.
 
 Hand-off views
 --------------
@@ -269,23 +280,23 @@ also committed, under ``views/`` for A0, ``views/a1/`` for A1 and
 they equal the ones just built. The grade's sign-off also checks that its
 LEF equals A0's.
 
-========================  ===========================================================
-View                      Contents
-========================  ===========================================================
-``puttyroot.gds``         The layout, with the standard cells merged; the SRAMs have
-                          no layout in the kit and stay black boxes
-``puttyroot.lef``         The abstract: 207.684 x 129.600 um, 254 signal pins on M4
-                          and M5, the M7 supply straps, and M1 to M7 blocked
-``puttyroot_ss.lib``,     Timing models at SS, TT and FF, each written in a session
-``_tt.lib``,              of its own from constraints without a driving cell on the
-``_ff.lib``               clock ports. They include the block's 5% derates (10% on
-                          the SRAMs), so do not derate them again
-``puttyroot.v``           The final netlist, with scan
-``puttyroot_*.spef``      Extracted parasitics at each corner, from the kit's one set
-                          of extraction rules
-``puttyroot_func.sdc``,   The constraints of each mode with every value resolved,
-``_shift.sdc``            reading no other file
-========================  ===========================================================
+==============================================  ===========================================================
+View                                            Contents
+==============================================  ===========================================================
+``puttyroot.gds``                               The layout, with the standard cells merged; the SRAMs have
+                                                no layout in the kit and stay black boxes
+``puttyroot.lef``                               The abstract: 207.684 x 129.600 um, 254 signal pins on M4
+                                                and M5, the M7 supply straps, and M1 to M7 blocked
+``puttyroot_ss.lib``, ``_tt.lib``, ``_ff.lib``  Timing models at SS, TT and FF, each written in a session
+                                                of its own from constraints without a driving cell on the
+                                                clock ports. They include the block's 5% derates (10% on
+                                                the SRAMs), so do not derate them again
+``puttyroot.v``                                 The final netlist, with scan
+``puttyroot_*.spef``                            Extracted parasitics at each corner, from the kit's one set
+                                                of extraction rules
+``puttyroot_func.sdc``, ``_shift.sdc``          The constraints of each mode with every value resolved,
+                                                reading no other file
+==============================================  ===========================================================
 
 The SRAM macros have a typical timing view only, so the timing of paths
 through them in the SS and FF views, their power and their leakage are

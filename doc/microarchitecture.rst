@@ -299,22 +299,26 @@ ecc_regs and axil_slave
 ``axil_slave`` runs on ``axil_clk`` and passes each access to ``ecc_regs`` as
 a request held for exactly one axil_clk cycle (two clk cycles). ``ecc_regs``
 acts on the first clk cycle of the request, and answers with a reply held
-for two clk cycles.
+for two clk cycles. From revision A2 the request reaches ``ecc_regs`` only if
+the VALID registers, which sample the port at the handshake edge, show that
+the access transferred. An access that did not transfer gets no request and
+no response, and the slave returns to idle at the next edge. ``ecc_regs``
+then restarts a counter on its read as on a write.
 
-===========================================================================  =====  ===============================
-Signal                                                                       Dir    Meaning
-===========================================================================  =====  ===============================
-request             s->r   High for one axil_clk cycle
-request_write       s->r
-request_addr[7:0]   s->r
-request_wdata[31:0] s->r
-request_wstrb[3:0]  s->r
-reply               r->s   High for two clk cycles
-reply_rdata[31:0]   r->s
-reply_error         r->s   SLVERR
-core_reset          r->s   Registered copy of the clk domain's reset, which
-                                                                                    stops the slave taking accesses
-===========================================================================  =====  ===============================
+===================  =====  ===================================================
+Signal               Dir    Meaning
+===================  =====  ===================================================
+request              s->r   High for one axil_clk cycle
+request_write        s->r
+request_addr[7:0]    s->r
+request_wdata[31:0]  s->r
+request_wstrb[3:0]   s->r
+reply                r->s   High for two clk cycles
+reply_rdata[31:0]    r->s
+reply_error          r->s   SLVERR
+core_reset           r->s   Registered copy of the clk domain's reset, which
+                            stops the slave taking accesses
+===================  =====  ===================================================
 
 Clock gating
 ------------

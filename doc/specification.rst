@@ -1276,8 +1276,8 @@ Speed grade 1,200 MHz
 ---------------------
 
 The 1,200 MHz grade serves a controller with faster flash channels. It is
-revision A1's function (ID 0x50520101, IRQ bit 3 recovered) in a layout of
-its own, closed at 833 ps at SS. The frame period stays 1,184 cycles and the
+revision A2's function (ID 0x50520102) in a layout of its own, closed at
+833 ps at SS. The frame period stays 1,184 cycles and the
 latency 1,770 cycles, so one channel carries 4,096 bytes / (1,184 x
 0.833 ns) = 4,153 MB/s with the 833 ps clock (4,151 MB/s at exactly
 1,200 MHz), and a frame leaves 1.47 us after its first beat. The
