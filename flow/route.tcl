@@ -21,6 +21,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # tracks.
 set_global_routing_layer_adjustment {*}$route_adjustment_lower
 set_global_routing_layer_adjustment {*}$route_adjustment_upper
+# Remove an earlier run's reports, since the router writes one only where
+# edges overflow
+file delete $::env(LAYOUT_DIR)/groute_congestion.rpt $::env(LAYOUT_DIR)/groute_congestion_final.rpt
 global_route -congestion_iterations 100 -allow_congestion \
   -congestion_report_file $::env(LAYOUT_DIR)/groute_congestion.rpt
 estimate_parasitics -global_routing
