@@ -8,3 +8,11 @@
 # is half a point.
 set core_utilization_window 0.5
 set pin_abstract views/puttyroot.lef
+
+# Placement
+# With revision A2's netlist, global routing after the timing repair left
+# one gcell edge one track over the reserved capacity, between the columns of
+# XOR and AO32 cells at x = 51 um, after the router's own passes had cut 59
+# such edges to 1. A lower routability target spreads those columns, and
+# global routing then leaves none, at 28.3 ps of setup against 20.0.
+set place_routing_target 0.85
