@@ -37,15 +37,32 @@ a2: a2-src a2-synth a2-patch
 # Patched copies
 a2-src: $(A2_SOURCES) $(A2_DESIGN)
 
-$(A2_SOURCES) &: $(call stamps,$(A2_PATCHES) $(A2_PATCHED)) $(A2_PATCHED_LIST)
-	@rm -rf $(A2_SRC_DIR)
+# The copies are patched in a folder of their own, and a copy replaces the
+# one in the source folder only where its content changed, so that a change
+# of the bench's patch leaves the RTL copies, and the synthesis and layouts
+# behind them, as they are.
+A2_PATCH_DIR := $(A2_DIR)/src_patched
+
+A2_SRC_STAMP := $(A2_DIR)/src.stamp
+
+$(A2_SOURCES): $(A2_SRC_STAMP) ;
+
+$(A2_SRC_STAMP): $(call stamps,$(A2_PATCHES) $(A2_PATCHED)) $(A2_PATCHED_LIST)
+	@rm -rf $(A2_PATCH_DIR)
 	@for file in $(A2_PATCHED); do \
-	  mkdir -p $(A2_SRC_DIR)/$$(dirname $$file) && cp $$file $(A2_SRC_DIR)/$$file || exit 1; \
+	  mkdir -p $(A2_PATCH_DIR)/$$(dirname $$file) && cp $$file $(A2_PATCH_DIR)/$$file || exit 1; \
 	done
 	@for patch in $(A2_PATCHES); do \
 	  echo "a2: applying $$patch"; \
-	  patch --batch --forward --no-backup-if-mismatch -p1 -d $(A2_SRC_DIR) < $$patch || exit 1; \
+	  patch --batch --forward --no-backup-if-mismatch -p1 -d $(A2_PATCH_DIR) < $$patch || exit 1; \
 	done
+	@for file in $(A2_PATCHED); do \
+	  if ! cmp -s $(A2_PATCH_DIR)/$$file $(A2_SRC_DIR)/$$file; then \
+	    mkdir -p $(A2_SRC_DIR)/$$(dirname $$file) && cp $(A2_PATCH_DIR)/$$file $(A2_SRC_DIR)/$$file || exit 1; \
+	    echo "a2: $(A2_SRC_DIR)/$$file written"; \
+	  fi; \
+	done
+	@touch $@
 
 # Design of revision A2
 # The bench keeps A0's twelve runs, the most that sign-off takes, and A2's
