@@ -9,7 +9,7 @@ A2_LAYOUT_DIR ?= $(A2_DIR)/layout
 A2_SPARES ?= $(A2_DIR)/spares.tsv
 A2_FAILURES = $(A2_DIR)/checks_failures.txt
 
-.PHONY: a2-checks a2-vt-mix a2-spare-report a2-spare-fault a2-views a2-views-copy a2-picture
+.PHONY: a2-checks a2-paths a2-vt-mix a2-spare-report a2-spare-fault a2-views a2-views-copy a2-picture
 
 # Run every check, note each failure, and fail at the end if any failed
 # The scan checks follow the chain changes that the patch writes beside its
@@ -29,6 +29,7 @@ a2-checks:
 	  || echo "hold-buffer report of revision A2" >> $(A2_FAILURES)
 	$(MAKE) a2-vt-mix || echo "Vt mix of revision A2" >> $(A2_FAILURES)
 	$(MAKE) a2-spare-report || echo "spare-cell report of revision A2" >> $(A2_FAILURES)
+	$(MAKE) a2-paths || echo "paths through the A2 patch" >> $(A2_FAILURES)
 	@if [ -s $(A2_FAILURES) ]; then \
 	  echo "a2-checks: FAIL in $$(wc -l < $(A2_FAILURES)) checks:"; sed 's/^/  /' $(A2_FAILURES); exit 1; \
 	fi
@@ -82,3 +83,17 @@ a2-picture: $(A2_LAYOUT_DIR)/final.def flow/picture.tcl $(A2_SPARES)
 	convert $(A2_LAYOUT_DIR)/layout_full.png -draw "$$(cat $(A2_LAYOUT_DIR)/layout_full.png.draw)" -resize 640x -colors 32 \
 	  -draw "scale 0.4,0.4 $$(cat $(A2_LAYOUT_DIR)/layout_full.png.used.draw)" png8:$(A2_LAYOUT_DIR)/layout.png
 	@echo "picture: wrote $(A2_LAYOUT_DIR)/layout.png, $$(stat -c %s $(A2_LAYOUT_DIR)/layout.png) bytes"
+
+# Paths through the patch
+# The worst path through each used spare, setup at SS and hold at FF in both
+# modes, one session a mode and corner
+A2_PATHS_DIR = $(A2_LAYOUT_DIR)/paths
+
+a2-paths: $(A2_LAYOUT_DIR)/final.odb $(call stamps,flow/a2_paths.tcl)
+	@rm -rf $(A2_PATHS_DIR) && mkdir -p $(A2_PATHS_DIR)
+	for mode in func shift; do \
+	  for corner in slow fast; do \
+	    REPORT_DB=$< REPORT_MODE=$$mode REPORT_CORNER=$$corner REPORT_OUT=$(A2_PATHS_DIR)/paths_$${mode}_$$corner.log \
+	      PATCH_SPARES=$(A2_OWN_SPARES) $(PNR) flow/a2_paths.tcl 2>&1 | tee $(A2_PATHS_DIR)/paths_$${mode}_$$corner.log || exit 1; \
+	  done; \
+	done
