@@ -141,6 +141,7 @@ if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < 0} {
   set_global_routing_layer_adjustment {*}$route_adjustment_lower
   set_global_routing_layer_adjustment {*}$route_adjustment_upper
   global_route -start_incremental
+  bar_cells
   repair_timing -hold -hold_margin $hold_margin -hold_missed_only
   detailed_placement
   check_placement -verbose
