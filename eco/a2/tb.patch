@@ -218,14 +218,15 @@
      write_ok(ADDR_FRAMES_ACCEPTED, 32'h0, 4'h1);
      write_ok(ADDR_FRAMES_DROPPED, 32'h1234_5678, 4'h2);
      write_ok(ADDR_FRAMES_UNCORR, 32'hFFFF_FFFF, 4'h4);
-@@ -2660,6 +2732,457 @@
+@@ -2660,6 +2732,476 @@
      check_registers("after the stress sequence");
    endtask
  
-+  // A master whose own reset register goes low right after edge a[withdraw] of an access, where a0 is
-+  // the first edge that samples its VALID. The reset drops every VALID and READY of the master at once,
-+  // and axil_rst_n is sampled low on the next two edges. Its signals change on axil_clk rising edges,
-+  // as a registered master's do, and are read from the values sampled at each edge.
++  // A master whose own reset goes low after edge a[withdraw] of an access, where a0 is the first edge
++  // that samples its VALID. The reset drops every VALID and READY of the master at once, and
++  // axil_rst_n is sampled low on the next two edges. The master decides from the values sampled at
++  // each edge and drives on the clk falling edge after it, as in the other tasks, which puts every
++  // change before the next axil_clk edge without a race with the slave's sampling.
 +  task automatic withdrawn_access(input bit write, input logic [7:0] address, input logic [31:0] data,
 +                                  input int withdraw, input int hold, output int handshake,
 +                                  output int response_edge, output logic [31:0] response_data,
@@ -288,25 +289,25 @@
 +      end
 +
 +      // the master's reset, low for two edges
++      @(negedge clk);
 +      if (edge_index == withdraw) begin
 +        valid = 1'b0;
 +        response_ready = 1'b0;
-+        axil_rst_n <= 1'b0;
++        axil_rst_n = 1'b0;
 +        axil_reset_generation++;
 +      end
 +      if (edge_index == withdraw + 2) begin
-+        axil_rst_n <= 1'b1;
++        axil_rst_n = 1'b1;
 +      end
 +      if (write) begin
-+        s_axil_awvalid <= valid;
-+        s_axil_wvalid <= valid;
-+        s_axil_bready <= response_ready;
++        s_axil_awvalid = valid;
++        s_axil_wvalid = valid;
++        s_axil_bready = response_ready;
 +      end else begin
-+        s_axil_arvalid <= valid;
-+        s_axil_rready <= response_ready;
++        s_axil_arvalid = valid;
++        s_axil_rready = response_ready;
 +      end
 +    end
-+    @(negedge clk);
 +  endtask
 +
 +  function automatic string withdrawn_outcome(int withdraw, int hold, int handshake, int response_edge, bit ready_alone);
@@ -412,11 +413,16 @@
 +
 +  // Counter reads against the events of the counters test. A read must return a run of the events
 +  // still pending, oldest first, so that each event is counted by exactly one read.
++  typedef struct {
++    int index;
++    int event_edge;
++    int missed_by;
++    int returned_by;
++  } returned_event_t;
++
 +  int counter_reads [COUNTERS] = '{default: 0};
 +  logic [31:0] counter_read_sum [COUNTERS] = '{default: '0};
-+  int returned_edge [COUNTERS][$];
-+  int returned_miss [COUNTERS][$];
-+  int returned_by [COUNTERS][$];
++  returned_event_t returned_events [$];
 +
 +  function automatic logic [7:0] counter_address(int index);
 +    return ADDR_FRAMES_ACCEPTED + 8'(4 * index);
@@ -435,6 +441,7 @@
 +  function automatic void count_read(int index, int handshake, logic [31:0] value);
 +    logic [31:0] sum;
 +    int taken;
++    returned_event_t returned;
 +    counter_reads[index]++;
 +    counter_read_sum[index] += value;
 +    sum = '0;
@@ -454,12 +461,18 @@
 +      return;
 +    end
 +
-+    // move the events that this read returned, and mark the rest as missed by it
++    // Move the events that this read returned, and mark the rest as missed by it. Each head is
++    // read and then deleted, because pop_front on these arrays of queues returned 0 in one of the
++    // simulators that run this testbench.
 +    repeat (taken) begin
-+      returned_edge[index].push_back(counter_edge[index].pop_front());
-+      returned_miss[index].push_back(counter_missed[index].pop_front());
-+      returned_by[index].push_back(handshake);
-+      void'(counter_amount[index].pop_front());
++      returned.index = index;
++      returned.event_edge = counter_edge[index][0];
++      returned.missed_by = counter_missed[index][0];
++      returned.returned_by = handshake;
++      returned_events.push_back(returned);
++      counter_edge[index].delete(0);
++      counter_missed[index].delete(0);
++      counter_amount[index].delete(0);
 +    end
 +    for (int i = 0; i < counter_missed[index].size(); i++) begin
 +      counter_missed[index][i] = handshake;
@@ -473,15 +486,20 @@
 +    int low;
 +    int high;
 +    int meets;
++    int returned;
 +    for (int index = 0; index < COUNTERS; index++) begin
 +      low = NEVER;
 +      high = -NEVER;
-+      for (int i = 0; i < returned_edge[index].size(); i++) begin
-+        if (returned_miss[index][i] != NEVER && returned_miss[index][i] - returned_edge[index][i] + 1 > low) begin
-+          low = returned_miss[index][i] - returned_edge[index][i] + 1;
-+        end
-+        if (returned_by[index][i] - returned_edge[index][i] < high) begin
-+          high = returned_by[index][i] - returned_edge[index][i];
++      returned = 0;
++      foreach (returned_events[i]) begin
++        if (returned_events[i].index == index) begin
++          returned++;
++          if (returned_events[i].missed_by != NEVER && returned_events[i].missed_by - returned_events[i].event_edge + 1 > low) begin
++            low = returned_events[i].missed_by - returned_events[i].event_edge + 1;
++          end
++          if (returned_events[i].returned_by - returned_events[i].event_edge < high) begin
++            high = returned_events[i].returned_by - returned_events[i].event_edge;
++          end
 +        end
 +      end
 +      note($sformatf("%s: %0d events adding up to %0d, %0d reads adding up to %0d", counter_name(index),
@@ -493,7 +511,7 @@
 +        fail($sformatf("counters: %s: the reads add up to %0d, the events to %0d", counter_name(index),
 +                       counter_read_sum[index], counter_event_sum[index]));
 +      end
-+      if (returned_edge[index].size() == 0) begin
++      if (returned == 0) begin
 +        fail($sformatf("counters: %s: no event was read back", counter_name(index)));
 +      end else if (low > high) begin
 +        fail($sformatf("counters: %s: a read returned an event %0d cycles after its edge, another missed one %0d cycles after",
@@ -503,11 +521,12 @@
 +                       counter_name(index), low, high));
 +      end else begin
 +        meets = 0;
-+        for (int i = 0; i < returned_edge[index].size(); i++) begin
-+          if (returned_miss[index][i] - returned_edge[index][i] == low - 1) begin
++        foreach (returned_events[i]) begin
++          if (returned_events[i].index == index && returned_events[i].missed_by - returned_events[i].event_edge == low - 1) begin
 +            meets++;
 +            note($sformatf("%s: the read taken at edge %0d restarted the counter in the cycle of the increment of the event at edge %0d, and the read taken at edge %0d returned it",
-+                           counter_name(index), returned_miss[index][i], returned_edge[index][i], returned_by[index][i]));
++                           counter_name(index), returned_events[i].missed_by, returned_events[i].event_edge,
++                           returned_events[i].returned_by));
 +          end
 +        end
 +        if (meets == 0) begin
@@ -676,7 +695,7 @@
    // Run
    function automatic void finish_run();
      $display("%s: %0d frames checked, %0d errors", test_name, frames_checked, error_count);
-@@ -2694,12 +3217,20 @@
+@@ -2694,12 +3236,20 @@
        "miscorrect": test_miscorrect();
        "uncorrectable": test_uncorrectable();
        "framing": test_framing();
