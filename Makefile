@@ -276,10 +276,11 @@ signoff:
 	@echo "signoff: every step passed"
 
 # Continuous integration
-# The checks of A0, A1, A2 and the grade write to folders of their own, so
-# they run two at a time, which keeps CI within its 20 minutes.
+# The checks of A0, A2 and the grade write to folders of their own, so they
+# run two at a time, which keeps CI within its 20 minutes. A1's sources are
+# frozen patches that A2's carry, so CI leaves A1 to make signoff.
 ci:
-	$(MAKE) -j2 ci-bench rtl-bench ci-flow ci-a1 ci-a2 ci-grade
+	$(MAKE) -j2 ci-bench rtl-bench ci-flow ci-a2 ci-grade
 
 # The bench passes, so mutants and coverage run with it on every landing.
 ci-bench:
