@@ -143,9 +143,11 @@ a2-rtl-bench: a2-src
 	echo "a2-rtl-bench: every bench passed"
 
 # Continuous integration of revision A2
-# As for A1, the early check reads the A2 synthesis netlist.
+# As for A1, the early check reads the A2 synthesis netlist. The grade's CI
+# runs A2's bench, at the grade's period, so A2's runs the design check alone:
+# two builds of that bench took CI to 21 minutes beside a sign-off run.
 ci-a2: a2-src a2-synth
-	signoff run signoff/$(TOP)_a2.toml --only lock,design,bench --out $(A2_DIR)/ci-bench
+	signoff run signoff/$(TOP)_a2.toml --only lock,design --out $(A2_DIR)/ci-bench
 	signoff run signoff/$(TOP)_a2.toml --early $(A2_SYNTH_DIR)/synth.v
 
 include scripts/a2_checks.mk
