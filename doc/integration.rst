@@ -119,26 +119,27 @@ The supply pins are ``VDD`` and ``VSS``, on M7 straps that run north to south
 across the whole block. Connect your grid to every strap.
 
 =============================================  ====================  ====================
-Figure                                         A0 and A1             1,200 MHz grade
+Figure                                         A0, A1 and A2         1,200 MHz grade
 =============================================  ====================  ====================
-Power at the workload, TT, 0.7 V               44.0 mW               47.0 mW
-Of it, the six SRAMs (Liberty and 2 mW each)   30.7 mW               32.3 mW
-Leakage at TT, before and after the recovery   0.859 and 0.799 mW    0.863 and 0.803 mW
+Power at the workload, TT, 0.7 V               44.0 mW               47.3 mW
+Leakage at TT, before and after the recovery   0.859 and 0.799 mW    0.863 and 0.802 mW
 Of it, the SRAMs' Liberty leakage              0.773 mW              0.773 mW
-Static IR drop inside the block, worst rail    5.7 mV, 0.81%         5.2 mV, 0.74%
+Static IR drop inside the block, worst rail    5.7 mV, 0.81%         5.9 mV, 0.84%
 =============================================  ====================  ====================
 
 The figures of A0 and A1 come from runs signoff-10, signoff-eco-04 and
-signoff-a1-01, and those of the grade from signoff-1200-01 and
-signoff-1200-eco-01, each on its leakage-recovered level.
+signoff-a1-01, A2's from signoff-a2-01 (44.0 mW, 0.799 mW, 0.81%), and those
+of the grade from signoff-1200-02 and signoff-1200-eco-02, each on its
+leakage-recovered level.
 
 The workload is the bench run ``test=workload``: the worst correctable
 frames back to back, one every 1,184 cycles. The drop is counted from the M7
 pins with ideal supplies there. The block's share of the 2% (14 mV) that the
 specification allows a rail is fixed at 1.0% (7 mV), and your grid down to
 those pins has the other 1.0% (7 mV). Every level of the block stays within
-its share: revision A0 reads 0.81% (signoff-eco-04), A1 0.81%
-(signoff-a1-01) and the 1,200 MHz grade 0.74% (signoff-1200-eco-01). The
+its share: revision A0 reads 0.81% (signoff-eco-04), A1 and A2 0.81%
+(signoff-a1-01, signoff-a2-01) and the 1,200 MHz grade 0.84%
+(signoff-1200-eco-02). The
 SRAMs have a typical Liberty view only, so their power and the IR drop that
 it causes are estimates.
 
@@ -167,8 +168,8 @@ revisions apart by ID bits 7:0 (0x00 for A0, 0x01 for A1, 0x02 for A2,
 Puttyroot-ECC interface, section Registers). The macro holds 709 spare cells
 for such changes; those that a revision does not use are not connected and
 draw only leakage (0.90 uW at TT for all 709). The database of each revision is
-identified by the checksums in ``tapeout/A0.sha256`` and
-``tapeout/A1.sha256``.
+identified by the checksums in ``tapeout/A0.sha256``, ``tapeout/A1.sha256``
+and ``tapeout/A2.sha256``.
 
 Revision A1 adds one interrupt cause, recovered (IRQ_STATUS and IRQ_ENABLE
 bit 3), for a frame that could be corrected only with the outer code. The
@@ -187,7 +188,9 @@ the counter, and the AXI4-Lite slave performs an access only if it
 transferred at the port. Firmware should read each counter once to take its
 count and restart it. Where ID bits 7:0 are below 0x02, a read leaves the
 counter as it is, so firmware must clear it by a write after the read. A2
-changes no port of the macro.
+changes no port of the macro. ``make a2-views`` writes its views from the A2
+database into ``views/a2/`` (section Hand-off views), and its LEF equals
+A0's.
 
 The 1,200 MHz grade
 -------------------
@@ -219,9 +222,9 @@ reads them with the BUFx8 driver of the constraints on each port, are:
 ======  ====================  =======================
 Corner  clk (ps)              axil_clk (ps)
 ======  ====================  =======================
-SS      230.3 to 298.7        269.2 to 270.0
-TT      169.4 to 216.3        198.1 to 198.8
-FF      134.7 to 170.8        158.1 to 158.8
+SS      253.6 to 322.5        292.1 to 293.2
+TT      186.2 to 235.3        215.3 to 216.2
+FF      148.1 to 186.3        170.8 to 171.9
 ======  ====================  =======================
 
 Balance your tree to the grade's Liberty views (``views/1200/``), which give
@@ -255,8 +258,8 @@ or care at the chip level.
 - The grade cannot be told from revision A2 by software, since both read
   ID 0x50520102, and the grade's Liberty views name the same cell,
   ``puttyroot``, as A0's and A1's. Record which grade each channel's macro
-  is, and read one set of views for it: ``views/`` or ``views/a1/`` at
-  1,100 MHz, ``views/1200/`` at 1,200 MHz.
+  is, and read one set of views for it: ``views/``, ``views/a1/`` or
+  ``views/a2/`` at 1,100 MHz, ``views/1200/`` at 1,200 MHz.
 - The block's share of the static IR-drop limit is fixed at 1.0% of the 2%
   a rail (7 mV), so your grid down to the M7 straps must stay within the
   other 1.0% (section Power).
@@ -271,12 +274,13 @@ Hand-off views
 
 ``make views`` builds the views of revision A0 from the leakage-recovered
 database and writes them to ``build/puttyroot_eco/views/``,
-``make a1-views`` those of revision A1 from its patched database into
-``build/puttyroot_a1/views/``, and ``make grade-views`` those of the
+``make a1-views`` and ``make a2-views`` those of revisions A1 and A2 from
+their patched databases into ``build/puttyroot_a1/views/`` and
+``build/puttyroot_a2/views/``, and ``make grade-views`` those of the
 1,200 MHz grade from its leakage-recovered database into
 ``build/puttyroot_1200_eco/views/``. The LEF and the three Liberty files are
-also committed, under ``views/`` for A0, ``views/a1/`` for A1 and
-``views/1200/`` for the grade, and the sign-off of each level checks that
+also committed, under ``views/`` for A0, ``views/a1/`` for A1,
+``views/a2/`` for A2 and ``views/1200/`` for the grade, and the sign-off of each level checks that
 they equal the ones just built. The grade's sign-off also checks that its
 LEF equals A0's.
 

@@ -1,12 +1,29 @@
 Puttyroot-ECC open items
 ========================
 
-Every level of Puttyroot-ECC passes sign-off and the project's own checks,
-and ``signoff/pending`` is empty. The items below are weaknesses, not failed
-checks: margins that are thin, figures that rest on a model or on the layout
-tool's timer, and limits of the method or of the checks. Each names the run
-or the reasoning behind it. The integration notes, section Open items for
+Every level of Puttyroot-ECC passes sign-off, and ``signoff/pending`` is
+empty. One own check fails, the grade's hold report, and is listed first.
+The other items are weaknesses, not failed checks: margins that are thin,
+figures that rest on a model or on the layout tool's timer, and limits of
+the method or of the checks. Each names the run or the reasoning behind
+it. The integration notes, section Open items for
 the chip, repeat those that the chip team must act on.
+
+Failed own check
+----------------
+
+=====================================================  ==========================================
+Item                                                   Run or reasoning
+=====================================================  ==========================================
+The grade's hold report fails its bound on the SRAM    ``make grade-checks``,
+inputs, which A0's 11 sets: 34 hold buffers on the     ``make grade-eco-checks`` in release
+block and 30 on the hand-off level, on write-data      1.8's run, run record grade-a2
+inputs of ``u_syn_ram0``. The routing stage put in 20
+and the routing ECO 14. They add 2.48 um2 and 24 nW,
+and their SRAM ends keep 6 to 29 ps more than the
+5 ps margin. The bound stays, and ``make signoff``
+reports the two steps.
+=====================================================  ==========================================
 
 Timing and clocks
 -----------------
@@ -14,15 +31,13 @@ Timing and clocks
 =====================================================  ==========================================
 Item                                                   Run or reasoning
 =====================================================  ==========================================
-The grade's block holds hold at FF by +0.3 ps, on a    signoff-1200-01, run record grade-1200
-path between the clocks from the slave's ``wdata[0]``
-to the register file's ``ctrl_enable``, which carries
-48 ps of hold uncertainty. Its leakage-recovered
-level, the hand-off level, reads +4.2 ps.
-The grade's worst clock-tree pin slew at SS is         ``make grade-checks``, run record
-57.9 ps, at data bank 0's SRAM clock pin, 2.1 ps from  grade-1200
-the limit of 60 ps. Its port registers lie up to
-18.9 ps from the mean arrival, against 8.5 ps on A0.
+The routing ECO repairs hold where detailed routing    ``flow/eco.tcl``, run record grade-a2
+leaves an end short, and then repairs every end below
+the 5 ps margin, 43 on the grade for one end short at
+-2.4 ps.
+The grade's port registers lie up to 17.7 ps from the  ``make grade-checks``, run record
+mean arrival at SS, against 8.5 ps on A0, and its      grade-a2
+worst clock-tree pin slew is 51.3 ps.
 Paths through the SRAMs rest on their typical-only     sign-off's notes in every run; the
 Liberty view, so their timing at SS and FF is an       SRAMs have no other view in the kit
 estimate.
@@ -58,8 +73,8 @@ Power and threshold voltages
 =====================================================  ==========================================
 Item                                                   Run or reasoning
 =====================================================  ==========================================
-The grade's leakage recovery reaches 80.7% RVT,        ``make grade-eco-checks``, run record
-against A0's 86.0%, since the shorter period leaves    grade-1200 (the Chien search keeps 68.8%)
+The grade's leakage recovery reaches 82.8% RVT,        ``make grade-eco-checks``, run record
+against A0's 86.0%, since the shorter period leaves    grade-a2 (the Chien search keeps 76.4%)
 fewer paths the slack of an RVT cell.
 The SRAMs' power is their Liberty figure plus the      the specification's power rule; the SRAMs
 2 mW that the specification adds, so power and IR      have a typical view only
@@ -77,7 +92,7 @@ Revisions, the grade and tape-out
 =====================================================  ==========================================
 Item                                                   Run or reasoning
 =====================================================  ==========================================
-The ID register does not tell the grade from A1, and   reasoning: the grade is A1's RTL with no
+The ID register does not tell the grade from A2, and   reasoning: the grade is A2's RTL with no
 the grade's Liberty views name the same cell,          change, and its views stand in for A0's
 ``puttyroot``, as A0's. The chip must record which     in the chip
 grade it holds and read one set of views.
@@ -95,10 +110,25 @@ keep few gates), and two of its gates stand 11.2 and
 12.6 um from what they serve, beyond the plan's
 10 um. A later revision near the register file will
 reach further.
-The patch script names A0 nets as synthesis named      ``flow/a1_patch.tcl``, run record metal-a1
-them. That is safe only on the A0 database, which
-the script checks by its checksum before it changes
-anything.
+The patch scripts name nets as synthesis named them,   ``flow/a1_patch.tcl``, ``a2_patch.tcl``,
+A0's for A1 and A1's for A2. That is safe only on the  run records metal-a1 and metal-a2
+database that each starts from, which it checks by
+its checksum before it changes anything.
+Revision A2 took 10 more spares, of clusters c06, c28  run record metal-a2
+and c33, three of them 12.6 to 13.9 um from what they
+serve, because c06 beside the slave had no AND left.
+The clusters around the slave and the register file
+keep few gates for a later revision.
+A2's slave takes an access as transferred when, at     interface, section AXI4-Lite protocol;
+the handshake edge, AWVALID and WVALID or ARVALID are  run record metal-a2 (the exact form
+high. A master that, against the protocol, drops the   missed setup by 74 ps in the patched
+VALID of its access outside reset while another VALID  layout)
+stays high still has the access performed.
+A count whose read response ``axil_rst_n`` drops is    interface, section Resets
+lost, because the read has restarted the counter.
+A2's tape-out checksums were written from release      ``tapeout/A2.sha256``
+1.8's run, so ``make signoff`` checks A2's database
+against them from the next release on.
 The spare plan's choice of a site below a macro is     run record grade-1200
 used only by the grade, where four sequencer
 registers lie under the lower syndrome RAM.
@@ -107,9 +137,9 @@ scan chain. A patch wires a spare flip-flop's clock
 to a leaf of its field's clock and threads it into a
 chain, as A1 does. The scan checks tell free spare
 flip-flops by their names (``spare_*``).
-The locked testbench is A0's and expects ID            ``eco/a1/``
-0x50520100. A1's bench is a patch of it, so each
-later revision needs its own patch.
+The locked testbench is A0's and expects ID            ``eco/a1/``, ``eco/a2/``
+0x50520100. A1's and A2's benches are patches of it,
+so each later revision needs its own patch.
 =====================================================  ==========================================
 
 Verification and checks
@@ -158,9 +188,12 @@ judged with maps from scripts outside the repository.
 The flow's maps agree on the release layout and on
 place-18, and read 112 hot tiles for place-19
 against 109.
-CI runs its five targets two at a time to stay within  run records release-1.6 and
-20 minutes. From a fresh clone it took 15.7 minutes    release-1.7
-while a whole sign-off run shared the machine, and
-13.9 minutes alone, which leaves little room for
-another level.
+CI runs its five targets two at a time to stay within  ``Makefile``, target ci; run record
+20 minutes. It checks A2's synthesis and design, and   release-1.8
+A2's bench through the grade, but no longer A1's,
+whose sources are frozen patches that A2's carry, so
+A1 is checked by ``make signoff`` only. CI cannot
+share the machine with a whole sign-off run: beside
+release 1.8's run two builds of the bench took about
+7.5 GB each, and the kernel ended one.
 =====================================================  ==========================================

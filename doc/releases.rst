@@ -22,7 +22,42 @@ Release  Commit          Figures from                                          R
 1.6      0f61c87         signoff-1200-01, signoff-1200-eco-01 (commit         release-1.6, grade-1200
                          57eae59), A0 and A1 as in 1.5
 1.7      c4e10f3         the release run of 1.6, of commit 0f61c87            release-1.7
+1.8      1fd937d         the release run of 1.8 with ``--record``             release-1.8, metal-a2,
+                                                                              grade-a2
 =======  ==============  ===================================================  ==========================
+
+Release 1.8
+-----------
+
+Release 1.8 is revision A2, which mends two faults of the register interface
+that A0, A1 and the grade share, and the grade laid out again with A2's
+function. The decode path is unchanged.
+
+- A write or read whose VALIDs a master in reset withdrew while READY was
+  high was still performed, because the slave raised its request on VALIDs
+  sampled one edge before the handshake. A2's slave passes the register
+  file only an access that transferred, told by the VALIDs sampled at the
+  handshake edge, and returns to idle with no response after one that did
+  not. A master reset could otherwise change CTRL.enable, IRQ_ENABLE or a
+  counter, or lose an interrupt cause, with a write it never made.
+- A counter could be restarted only by a write, so a read followed by a
+  clear lost every event counted in between. A2's read returns the
+  count and restarts the counter in the same cycle, keeping that cycle's
+  increment.
+- A2 is a metal-only patch of A1's database with 10 spares, proved equal to
+  A2's RTL and signed off as the level ``puttyroot_a2``. Its bench is A1's
+  with both faults tested inside the twelve runs.
+- The grade carries A2's function. Its new layout needed a routability
+  target of 0.85 for global routing to close without overflow, and the
+  routing ECO now repairs hold where detailed routing leaves an end short,
+  which took the grade's block from -2.4 to +5.1 ps at FF (its previous
+  layout held +0.3 ps). The routing stage removes an earlier run's
+  congestion reports, which had stopped a second run.
+- The interface states the mended rules, the AXI4-Lite timing from VALID to
+  response, the edges at which the causes and counters follow their port
+  events, ``irq`` in ``axil_rst_n``, the last handshake in ``rst_n`` and
+  the three ports that reach logic unregistered.
+- CI checks A2's synthesis and bench in place of A1's.
 
 Release 1.7
 -----------

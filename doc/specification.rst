@@ -13,9 +13,10 @@ slow corner (SS, 0.63 V, 100 C). It takes a frame as 592 beats of 64 bits,
 corrects it in a buffer that holds two frames, and sends 512 data beats and a
 status beat a fixed 1,770 cycles after the frame's first beat. A frame may
 start every 1,184 cycles, which gives 4,096 bytes x 1,100 MHz / 1,184 =
-3,805 MB/s of data. A speed grade of revision A1 runs at 1,200 MHz in a
-layout of its own with the same outline and pins, and carries 4,153 MB/s
-(section Speed grade 1,200 MHz).
+3,805 MB/s of data. Revisions A1 and A2 change the function in the metal
+layers alone. A speed grade of revision A2 runs at 1,200 MHz in a layout of
+its own with the same outline and pins, and carries 4,153 MB/s (section
+Speed grade 1,200 MHz).
 
 The ports, registers, status beat and resets are specified in Puttyroot-ECC
 interface, and the units and the signals between them in Puttyroot-ECC
@@ -961,8 +962,9 @@ fails unless every spare is free (each input on its cluster's tie net, which
 reaches nothing else, each output open, dont_touch kept) and at the master
 and place recorded at placement, and every control register lies within
 15 um of a spare flip-flop (10 um planned, and legalization moves a cell a
-few um). ``make signoff`` runs it on all three levels, and on revision A1 it also
-names each used spare from the patch's table (``make a1-checks``).
+few um). ``make signoff`` runs it on every level, and on revisions A1 and A2
+it also names each used spare from the patches' tables (``make a1-checks``,
+``make a2-checks``).
 
 Revision field
 ~~~~~~~~~~~~~~
@@ -1131,6 +1133,57 @@ setup +23.4 ps at SS and hold +4.5 ps at FF as on A0, leakage 0.799 mW at
 TT and 44.01 mW at the workload (A0: 0.799 and 44.00), and 0.81% of static
 IR drop. The slack of each new path is in run record metal-a1.
 
+Revision A2
+~~~~~~~~~~~
+
+Revision A2 is made on A1 as A1 was made on A0, and reads 0x02 in the
+revision field, so ID reads 0x50520102. It has A1's function with two
+changes at the register interface (Puttyroot-ECC interface, sections
+Registers and AXI4-Lite protocol):
+
+- The slave passes the register file a request only for an access that
+  transferred. The input registers sample the VALIDs at the handshake edge,
+  and the request is gated by ``awvalid && wvalid || arvalid`` from them. A
+  master in reset drives every VALID low, and outside reset it keeps VALID
+  high up to the handshake, so one of them is high exactly when the access
+  transferred. An access that did not transfer also returns the slave to
+  idle with no response.
+- A read of a counter returns its count and restarts it in the same clk
+  cycle, keeping that cycle's increment, as a write with a byte strobe
+  already did.
+
+The RTL, testbench and cut-off bench of A2 are the patches in ``eco/a2/``,
+applied after A1's to copies under ``build/puttyroot_a2/src``. The metal
+patch (``flow/a2_patch.tcl``) starts from A1's database, stops unless its DEF
+gives the checksum in ``tapeout/A1.sha256``, and takes the ten spares of
+``eco/a2/spares.tsv``. Each new term is a combinational function of A1's
+registers, so the patch needs no spare flop, and the clock tree and the scan
+chains stay A1's:
+
+- A NAND2 of ``!(awvalid && wvalid)`` and ``arvalid``'s QN gives
+  ``transferred``. An AOI21 gives ``request_seen`` the gated request ahead of
+  its hold delays, and an AND2 gives ``act`` the gated request after its
+  hold delays, next to its gates, where the VALID registers arrive no later
+  than the delayed request.
+- The seven loads of ``write_any``, each a counter's clear with its word
+  decode, take ``act && !(request_write && wstrb == 0)`` from an AOI22.
+- ``!(request && !transferred)`` enters the next states of ``state[2:0]``,
+  ``s_axil_bvalid`` and ``s_axil_rvalid`` through three ANDs (two of them
+  AO22 cells with their second pair on the tie-low net).
+- The revision's bit 0 moves back to ``u_low`` and bit 1 to ``u_high``.
+
+.. figure:: layout_a2.png
+
+   Revision A2 (run signoff-a2-01 in release 1.8's run, commit 1fd937d),
+   with A0's placement. The 45 spares that A1's and A2's patches use are
+   drawn in cyan and the free ones in magenta. Drawn by ``make a2-picture``.
+
+The patched netlist is proved equal to the A2 synthesis (``make
+a2-equivalence``), and the worst path through each used spare is reported by
+``make a2-paths``: +43.2 ps of setup at SS and +28.8 ps of hold at FF, against
+A1's worst of +23.4 and +4.5 ps elsewhere (run record metal-a2). The level is
+signed off as ``puttyroot_a2``, with the frozen check held to A1's DEF.
+
 Clock trees
 ~~~~~~~~~~~
 
@@ -1253,7 +1306,10 @@ and keep their flavour.
 Port budgets
 ~~~~~~~~~~~~
 
-Every port is registered at the boundary. The budgets count from the mean
+Every port is registered at the boundary, apart from ``s_axil_bready`` and
+``s_axil_rready``, which end the response in their own cycle through the
+slave's state logic, and ``scan_en``, which drives the scan enables. The
+budgets count from the mean
 clock arrival at the block's registers, so the clock tree's insertion delay
 does not consume them, but a port register clocked far from the mean does.
 
@@ -1284,7 +1340,7 @@ latency 1,770 cycles, so one channel carries 4,096 bytes / (1,184 x
 grade drops into revision A0's place in the chip: it has A0's outline, pins,
 macro placement and power grid, and its LEF abstract is A0's. Two levels are
 signed off, ``puttyroot_1200`` (the block flow) and ``puttyroot_1200_eco``
-(its leakage recovery), beside A0's and A1's.
+(its leakage recovery), beside A0's, A1's and A2's.
 
 How the grade is built
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1292,11 +1348,11 @@ How the grade is built
 ``make grade`` runs the block's flow again with the grade's inputs and into
 ``build/puttyroot_1200``:
 
-- the RTL copies of revision A1 (``rtl/`` with the RTL patch of
-  ``eco/a1/``), synthesized by the block's synthesis script and settings
-  against ``constraints/1200/func.sdc``. A1's step that names registers
-  after spare flops is not used, because the grade's flow places spares of
-  its own (``spare_*``),
+- the RTL copies of revision A2 (``rtl/`` with the RTL patches of
+  ``eco/a1/`` and ``eco/a2/``), synthesized by the block's synthesis script
+  and settings against ``constraints/1200/func.sdc``. The step that names
+  registers after spare flops is not used, because the grade's flow places
+  spares of its own (``spare_*``),
 - the grade's constraints for each mode, ``constraints/1200/func.sdc`` and
   ``constraints/1200/shift.sdc``,
 - the grade's layout settings, ``flow/grade_1200.tcl``, which
@@ -1304,16 +1360,17 @@ How the grade is built
 
 ``make grade-eco`` runs the leakage recovery on the grade's closed database
 into ``build/puttyroot_1200_eco``, and ``make grade-views`` writes its
-hand-off views. ``make grade-design`` writes the grade's design file, A1's
+hand-off views. ``make grade-design`` writes the grade's design file, A2's
 with clk at 0.833 ns and axil_clk at 1.666 ns, so that sign-off runs the
-bench, the workload, power and IR drop at the grade's periods. No RTL change
-was needed, and none is planned.
+bench, the workload, power and IR drop at the grade's periods. The grade
+needed no RTL change of its own.
 
 The scripts that read an SDC (clock, hold, leakage, slack and path reports,
 and the views) take it from ``FUNC_SDC`` and ``SHIFT_SDC``, by default
 ``constraints/func.sdc`` and ``constraints/shift.sdc``. A0 and A1 are built
 from the same files as before, and ``make tapeout-check`` shows both
-revisions' databases unchanged.
+revisions' databases unchanged. The grade's settings place it to a
+routability target of 0.85 (run record grade-a2).
 
 Floorplan and pins
 ~~~~~~~~~~~~~~~~~~
@@ -1345,9 +1402,10 @@ spares, 1.12% of its cells.
 
 .. figure:: layout_1200.png
 
-   The 1,200 MHz grade (run signoff-1200-eco-01, commit 57eae59), with A0's
-   outline, macros, grid and pins and a placement of its own. Its 702
-   spares are drawn in magenta. Drawn by ``make grade-picture``.
+   The 1,200 MHz grade with revision A2's function (run signoff-1200-eco-02
+   in release 1.8's run, commit 1fd937d), with A0's outline, macros, grid
+   and pins and a placement of its own. Its spares are drawn in magenta.
+   Drawn by ``make grade-picture``.
 
 Clocks and budgets
 ~~~~~~~~~~~~~~~~~~
@@ -1378,12 +1436,16 @@ review, row G3). Its address and write paths close on the driving side.
 Closure
 ~~~~~~~
 
-The grade closed on its first layout. Synthesis met 833 ps by its own
-estimate with 1 ps to spare, and the layout tool's timer read setup on
-clk at +9.4 ps after placement, +26.7 ps after the tree, +12.3 ps on global
-routes and +30.4 ps after the routing ECO, with no overflow and no router
-marker. Sign-off reads +37.5 ps of setup at SS and +0.3 ps of hold at FF
-(run record grade-1200).
+The grade was laid out again for revision A2's RTL (run record grade-a2).
+Synthesis met 833 ps by its own estimate with 0 ps to spare. Global routing
+after the timing repair first left one gcell edge one track over the
+reserved capacity, so the grade places to a routability target of 0.85, and
+the layout tool's timer then read setup on clk at -5.1 ps after placement,
++25.1 ps after the tree, +28.3 ps on global routes and +36.5 ps after the
+routing ECO, with no overflow and no router marker. Detailed routing left
+one end 2.4 ps short of hold at FF, which the routing ECO's hold repair
+mended. Sign-off reads +50.2 ps of setup at SS and +3.4 ps of hold at FF on
+the block (run signoff-1200-02, in release 1.8's run).
 
 The path classes that the plan expected to miss were read on the routed
 block of A0 at 909 ps and on the grade's at 833 ps (``make grade-paths``,
@@ -1392,22 +1454,20 @@ setup at SS on extracted wires):
 =========================  ====================  ======================
 Class                      A0 block at 909 ps    Grade block at 833 ps
 =========================  ====================  ======================
-Statistics counters        +58.2 ps              +46.1 ps
-Syndrome RAM inputs        +88.5 ps              +47.3 ps
-Data bank inputs           +104.7 ps             +49.6 ps
-Sequencer slot counters    +78.9 ps              +30.9 ps
-Read data bit 3            +227.0 ps             +238.0 ps
-BM solver                  +218.6 ps             +140.3 ps
-Chien search               +59.9 ps              +39.8 ps
-RS decoder                 +77.8 ps              +41.7 ps
+Statistics counters        +58.2 ps              +46.8 ps
+Syndrome RAM inputs        +88.5 ps              +66.6 ps
+Data bank inputs           +104.7 ps             +78.8 ps
+Sequencer slot counters    +78.9 ps              +61.9 ps
+Read data bit 3            +227.0 ps             +148.1 ps
+BM solver                  +218.6 ps             +127.6 ps
+Chien search               +59.9 ps              +50.7 ps
+RS decoder                 +77.8 ps              +46.4 ps
 =========================  ====================  ======================
 
 Synthesis at 833 ps and the flow's repair closed each class by sizing on
 the driving side and by SLVT where a path asked for it, without clock skew,
-useful skew at the SRAMs or an RTL change. The SLVT share is 3.0% of the
-cells after synthesis and 1.1% on the routed block, at most 6.0% in any unit
-(the register file), and the unit maps give the share of each unit at
-placement and on the final layout.
+useful skew at the SRAMs or an RTL change. The unit maps give the SLVT
+share of each unit at placement and on the final layout.
 
 Threshold voltages and leakage
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1416,23 +1476,22 @@ The leakage recovery (``make grade-eco``) runs the block's script on the
 grade's closed database and judges it at 833 ps with the grade's
 constraints (Puttyroot-ECC design review, row G4). It keeps 15 ps of setup
 and 5 ps of hold in hand in its own session, and its report then reads each
-mode at SS and FF in sessions of one corner. It moves 50,159 of the 59,736
-logic cells that may change to RVT, so that RVT is 80.7% and SLVT 0.6% of
-all 62,441 cells, and leakage at TT falls from 0.863 to 0.803 mW, of which
-the SRAMs' views give 0.773 mW. After the ECO, sign-off reads +17.4 ps of
-setup at SS and +4.2 ps of hold at FF in both modes (run record
-grade-1200). The RVT share is lower than A0's 86.0%, because a shorter
-period leaves fewer paths the slack that an RVT cell costs: the Chien
-search keeps 68.8% RVT and the RS decoder 82.1% (``leakage_recovery.rpt``).
+mode at SS and FF in sessions of one corner. It moves 51,474 of the 59,471
+logic cells that may change to RVT, so that RVT is 82.8% and SLVT 0.6% of
+all 62,250 cells, and leakage at TT falls from 0.863 to 0.802 mW. After the
+ECO, sign-off reads +20.2 ps of setup at SS and +5.1 ps of hold at FF in
+both modes (run signoff-1200-eco-02). The RVT share is lower than A0's
+86.0%, because a shorter period leaves fewer paths the slack that an RVT
+cell costs: the Chien search keeps 76.4% RVT and the RS decoder 83.8%
+(``leakage_recovery.rpt``).
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
-Workload power at TT is 47.6 mW on the grade's block and 47.0 mW after the
-ECO, against 44.6 and 44.0 mW for A0. Of it, the six SRAMs take 32.3 mW in
-their Liberty view and the 2 mW each that the specification adds. The
-static IR drop is 0.62% on ``VDD`` and 0.74% on ``VSS`` on both grade
-levels, against the block's share of 1.0%.
+Workload power at TT is 47.9 mW on the grade's block and 47.3 mW after the
+ECO, against 44.6 and 44.0 mW for A0. The static IR drop of the hand-off
+level is 0.62% on ``VDD`` and 0.84% on ``VSS``, against the block's share of
+1.0%.
 
 The block's share of the 2% that the specification allows a rail is fixed
 at 1.0% (7 mV at TT's 0.7 V), counted from the M7 pins with ideal supplies
@@ -1445,8 +1504,9 @@ Level                   VDD         VSS         Run
 ``puttyroot``           0.69%       0.82%       signoff-10
 ``puttyroot_eco``       0.68%       0.81%       signoff-eco-04
 ``puttyroot_a1``        0.68%       0.81%       signoff-a1-01
-``puttyroot_1200``      0.62%       0.74%       signoff-1200-01
-``puttyroot_1200_eco``  0.62%       0.74%       signoff-1200-eco-01
+``puttyroot_a2``        0.68%       0.81%       signoff-a2-01
+``puttyroot_1200``      0.62%       0.84%       signoff-1200-02
+``puttyroot_1200_eco``  0.62%       0.84%       signoff-1200-eco-02
 ======================  ==========  ==========  ====================
 
 Verification
@@ -1664,15 +1724,60 @@ mutants 29 of 30 and 19 of 20 in control logic, with the two survivors of
 A0 (the AXI4-Lite slave's response state and the RS decoder's phase). The draw of mutants did not fall on the new logic of bit 3, which
 the faults above stand in for.
 
+Checks of revision A2
+~~~~~~~~~~~~~~~~~~~~~
+
+Revision A2 is checked by A1's bench with the patch of ``eco/a2/``. The bench
+expects ID 0x50520102, and its shadow of a counter restarts at each read
+handshake, since every read that transfers reaches the core. test=registers
+first gives every counter a count, so that its strobe checks see a clear,
+and the decode deadline bench expects each counter's count since its last
+read. A2's two tests run inside the twelve runs, the most that sign-off
+takes:
+
+- test=reset_axil ends with accesses withdrawn by a master reset. The
+  master's reset register falls after each of the edges a0 to a4 of a write
+  of 5 to IRQ_ENABLE (after a write of 0xF), and after a4 to a6 with the
+  response held for two edges, and after the same edges of a read of
+  FRAMES_DROPPED. The master drives on the clk falling edge after each edge.
+  An access must have taken effect exactly when its VALID and READY were high
+  at one edge, even where the reset dropped the response, and the bench
+  requires the case of READY high without VALID to occur.
+- test=registers ends with 16 frames at one every 1,184 cycles, each with a
+  rejected start, while the bench reads the five counters in turn and aims
+  48 more reads at the cycle of an increment. Every value read must be the
+  sum of the oldest events seen at the ports and not yet read, the reads of
+  each counter must add up to its events, and the bench reports the reads
+  that met an increment and fails if a counter has none.
+
+The two tests also run alone, as test=withdrawn and test=counters, which
+``design.json`` does not list. They were seen to fail on revision A1's RTL
+and on copies of A2's RTL with one fault each:
+
+================================================================  ===========================================
+Fault                                                             Runs that failed
+================================================================  ===========================================
+A1's RTL                                                          withdrawn (12 errors, the first at READY
+                                                                  without VALID after a1), counters (1,848)
+A2's register file behind A1's slave                              reset_axil, withdrawn
+A read that restarts the counter and loses the increment of its   registers, counters (reads add up to 13 of
+cycle                                                             16 starts)
+The restart one cycle after the read's sample                     registers, counters
+================================================================  ===========================================
+
+The registers run now takes about 55,000 cycles, so A2's watchdog allows
+64,000. Sign-off's bench, gatesim, coverage and mutants checks run the twelve
+runs on the A2 RTL and netlists (run record metal-a2).
+
 Checks of the speed grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The grade runs A1's bench and model, whose copies make writes for revision
-A1, at the grade's period: the grade's design file gives clk 0.833 ns, and
+The grade runs A2's bench and model, whose copies make writes for revision
+A2, at the grade's period: the grade's design file gives clk 0.833 ns, and
 sign-off's bench log prints it (Puttyroot-ECC design review, row G5). The
 workload run then reads 4,153 MB/s and 1,770 cycles, and the power and IR
 checks use its activity. ``make grade-rtl-bench`` runs the three RTL benches
-on the A1 copies with ``+period_ns=0.833``. The cut-off bench reads the
+on the A2 copies with ``+period_ns=0.833``. The cut-off bench reads the
 period, and the schedule and hazard benches count cycles and are unchanged
 by it.
 

@@ -22,7 +22,7 @@ Commands
    * - Command
      - What it does
    * - ``make ci``
-     - The test command: sign-off's lock, design, bench, coverage and mutants checks, the RTL benches, then synthesis, placement, equivalence, ``signoff --early`` and the floorplan check; for revision A1 the lock, design and bench checks and ``signoff --early`` on its synthesis netlist; for the grade its placement, equivalence and floorplan check, the lock, design and bench checks and ``signoff --early`` on its synthesis netlist
+     - The test command: sign-off's lock, design, bench, coverage and mutants checks, the RTL benches, then synthesis, placement, equivalence, ``signoff --early`` and the floorplan check; for revision A2 the lock and design checks and ``signoff --early`` on its synthesis netlist; for the grade its placement, equivalence and floorplan check, the lock, design and bench checks and ``signoff --early`` on its synthesis netlist
    * - ``make synth``, ``make floorplan``, ``make place``, ``make cts``, ``make route``
      - The block's flow up to each stage: synthesis; floorplan and power grid; placement and scan stitching; clock trees; routing. Each stage saves its database in ``build/puttyroot/layout``
    * - ``make early``, ``make equivalence``
@@ -34,21 +34,25 @@ Commands
    * - ``make views``
      - Hand-off views: GDS, LEF, SS, TT and FF Liberty, netlist, SPEF and SDC
    * - ``make signoff``
-     - All five levels to GDS, their whole sign-off runs and the project's own checks; ``SIGNOFF_FLAGS=--release`` applies the release bars
+     - All six levels to GDS, their whole sign-off runs and the project's own checks; ``SIGNOFF_FLAGS=--release`` applies the release bars, ``--record`` writes their figures
    * - ``make a1``
      - Revision A1: the patched copies of the RTL, bench and model, the A1 synthesis with the spare flops' names, and the metal patch on the A0 database to its GDS
+   * - ``make a2``
+     - Revision A2: A1's copies patched again, the A2 synthesis with A1's spare flops' names, and the metal patch on the A1 database to its GDS
    * - ``make grade``, ``make grade-eco``, ``make grade-views``
-     - The 1,200 MHz grade: its design file, the block flow with the grade's constraints and settings on the A1 RTL to GDS, its leakage recovery, and its hand-off views
+     - The 1,200 MHz grade: its design file, the block flow with the grade's constraints and settings on the A2 RTL to GDS, its leakage recovery, and its hand-off views
    * - ``make grade-checks``, ``make grade-eco-checks``, ``make grade-rtl-bench``, ``make grade-paths``, ``make grade-picture``
      - On both grade levels: the floorplan, four-state, scan shift, Vt mix, clock, slack, map, hold and spare checks; the RTL benches at 833 ps; the plan's path classes; the layout picture
    * - ``make a1-checks``, ``make a1-rtl-bench``, ``make a1-equivalence``, ``make a1-views``, ``make a1-picture``
      - On revision A1: four-state, scan shift with the threaded flops, clock, hold, Vt mix and spare reports; the RTL benches; equivalence of the patched netlist; hand-off views; the layout picture with the used spares in cyan
+   * - ``make a2-checks``, ``make a2-paths``, ``make a2-rtl-bench``, ``make a2-equivalence``, ``make a2-views``, ``make a2-picture``
+     - The same on revision A2, and the worst path through each spare of its patch
    * - ``make rtl-bench``
      - The RTL benches that read internal signals: ``make schedule-bench``, ``make cutoff-bench`` and ``make hazard-bench``
    * - ``make spare-report``
      - The spare cells of the final database (or of ``SPARE_REPORT_DB``) by master and cluster with area and leakage at TT, each unit's distance to the nearest spare flip-flop, and a check that every spare is free and where placement fixed it
    * - ``make tapeout``, ``make tapeout-check``
-     - The compressed DEF and netlist of a revision from a build (``TAPEOUT_REVISION=A0``, ``puttyroot_eco``, by default, or ``A1``, ``puttyroot_a1``), and their comparison with ``tapeout/A0.sha256`` or ``tapeout/A1.sha256``
+     - The compressed DEF and netlist of a revision from a build (``TAPEOUT_REVISION=A0``, ``puttyroot_eco``, by default, ``A1``, ``puttyroot_a1``, or ``A2``, ``puttyroot_a2``), and their comparison with ``tapeout/A0.sha256``, ``A1.sha256`` or ``A2.sha256``
    * - ``make hold-report``
      - The hold buffers of the final database (or of ``HOLD_REPORT_DB``) by endpoint class, by the mode and corner that needs them, with area and leakage at TT
    * - ``make picture``
@@ -87,18 +91,18 @@ Folders
    * - ``tests/``
      - Directed error patterns with their generators' output, and the planted faults of the own checks
    * - ``eco/``
-     - The changes of revision A1 as patches of the RTL, bench and model, and the table of the spares that its metal patch uses
+     - The changes of revisions A1 and A2 as patches of the RTL, bench and model, and the tables of the spares that their metal patches use
    * - ``constraints/``
      - One SDC for each mode, and the grade's in ``constraints/1200/``
    * - ``flow/``
-     - The layout scripts, by stage, the ECO, revision A1's metal patch, the grade's settings and the views
+     - The layout scripts, by stage, the ECO, the metal patches of revisions A1 and A2, the grade's settings and the views
    * - ``views/``
-     - The committed LEF abstract and SS, TT and FF Liberty of A0, written by ``make views``, of A1 in ``views/a1/`` and of the grade in ``views/1200/``
+     - The committed LEF abstract and SS, TT and FF Liberty of A0, written by ``make views``, of A1 in ``views/a1/``, of A2 in ``views/a2/`` and of the grade in ``views/1200/``
    * - ``tools/``
      - Everything that names the synthesis, layout, simulation and equivalence tools
    * - ``scripts/``
      - The project's own checks and make includes
    * - ``signoff/``
-     - Sign-off configurations of the five levels, the specification's limits and the pending list
+     - Sign-off configurations of the six levels, the specification's limits and the pending list
    * - ``runs/``
      - The table of runs and a record of each run that decided something

@@ -31,7 +31,12 @@ from commits 1f5c6a1 to 9c8e585 in scratch builds on 8 threads, and their
 figures are in that record, not in the table below. Runs place-23 to eco-06
 are the 1,200 MHz grade, made with ``make grade`` from commit 57eae59 (the A1
 RTL, synthesized at 833 ps, in A0's outline and pins) on 8 threads, with the
-grade's constraints, so their slack is at 833 ps.
+grade's constraints, so their slack is at 833 ps. Runs place-24 to eco-07
+are the grade laid out again with revision A2's RTL, made with ``make
+grade`` from commit 37df269 on 8 threads, with the routability target of
+0.85 and the routing ECO's hold repair (run record grade-a2). Revision A2,
+the metal patch of ``make a2`` on A1's database, is not a layout of its
+own and has no row.
 
 Slack is setup at SS and hold at FF, in the functional constraints with
 ``scan_en`` left open as the flow reads them. It is measured on estimated
@@ -89,6 +94,10 @@ place-23  1,200 MHz grade, A1 RTL      placement         9.4      182.2         
 cts-13    place-23                     clock tree        26.7     121.2         0       -57.0     none      none  9,322.9    61,363
 route-12  cts-13                       detailed routing  27.1     103.9         0       -1.8      0         0     9,452.3    62,442
 eco-06    route-12                     routing ECO       30.4     87.7          0       0.4       0         0     9,452.1    62,441
+place-24  1,200 MHz grade, A2 RTL      placement         -5.1     162.7         -7.4    -40.4     none      none  9,040.1    60,494
+cts-14    place-24                     clock tree        25.1     94.2          0       -77.8     none      none  9,284.9    61,260
+route-13  cts-14                       detailed routing  36.5     159.0         0       -2.6      0         0     9,408.6    62,207
+eco-07    route-13                     routing ECO       36.5     136.0         0       5.1       0         0     9,411.8    62,250
 ========  ===========================  ================  =======  ============  ======  ========  ========  ====  =========  ============
 
 Slacks and TNS are in ps, cell area in um2. W is CHIEN_WIDTH. TNS is the
@@ -175,4 +184,12 @@ Record                                 Decision
                                        signoff-1200-eco-01)
 ``release-1.7.rst``                    The hand-off package in the statement of work's form, with
                                        figures read from release 1.6's run, and CI
+``metal-a2.rst``                       Revision A2 in metal only on the A1 database: the two faults
+                                       of the register interface, the RTL change, the patch with 10
+                                       spares, its new paths, and its sign-off
+``grade-a2.rst``                       The 1,200 MHz grade laid out again with A2's RTL: the
+                                       overflow and the routability target, the routing ECO's hold
+                                       repair, and the SRAM-input hold buffers over their bound
+``release-1.8.rst``                    ``make signoff`` with ``--record`` from a clean checkout of
+                                       release 1.8 with an empty build folder: all six levels
 =====================================  ==========================================================
