@@ -22,8 +22,8 @@ Release  Commit          Figures from                                          R
 1.6      0f61c87         signoff-1200-01, signoff-1200-eco-01 (commit         release-1.6, grade-1200
                          57eae59), A0 and A1 as in 1.5
 1.7      c4e10f3         the release run of 1.6, of commit 0f61c87            release-1.7
-1.8      1fd937d         the release run of 1.8 with ``--record``             release-1.8, metal-a2,
-                                                                              grade-a2
+1.8      30bfb1f         the release run of 1.8 with ``--record``, of commit  release-1.8, metal-a2,
+                         1fd937d                                              grade-a2
 =======  ==============  ===================================================  ==========================
 
 Release 1.8

@@ -55,14 +55,15 @@ figures are estimates.
 
 ## Status
 
-**Release 1.8** is revision A2 and the grade laid out again with A2's
-function. `make signoff SIGNOFF_FLAGS=--record` from a clean
+**Release 1.8 is commit 30bfb1f**, revision A2 and the grade laid out
+again with A2's function. `make signoff SIGNOFF_FLAGS=--record` from a clean
 checkout of commit 1fd937d with an empty build folder and the lock check
 gave SIGNOFF PASS for all six levels, `puttyroot`, `puttyroot_eco`,
 `puttyroot_a1`, `puttyroot_a2`, `puttyroot_1200` and `puttyroot_1200_eco`,
 and both tape-out checks passed (run record release-1.8). The commits after
 1fd937d change the CI target, documents and run records only. Every own
-check passed but the grade's hold report, which is listed below.
+check passed but the grade's hold report, which is listed below. CI
+passed on 55031f0, whose code is the release's, in 13.3 minutes.
 `signoff/pending` is empty, and the testbench equals the locked copy.
 
 What changed since release 1.7 (commit c4e10f3), and why: an AXI4-Lite
