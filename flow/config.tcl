@@ -75,6 +75,16 @@ set clock_max_slew 60
 set clock_build_slew 50
 set clock_sram_buffers {BUFx4_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_sram_tap_levels 3
+# An SRAM whose inputs keep less hold slack than clock_sram_hold_floor at
+# FF on placement wires is hung higher up its tree (flow/cts.tcl), where its
+# inputs give up at most clock_sram_setup_give of setup at SS: one level
+# moves its clock by about 20 ps at FF and 35 ps at SS, and the rest is the
+# chain's wire. Revision A0's layout, taped out with the nearest tap, has no
+# floor.
+set clock_sram_hold_floor {}
+set clock_sram_setup_give 45
+set clock_sram_tap_levels_max 5
+set clock_sram_tap_trials 3
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_cluster_size 20

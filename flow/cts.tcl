@@ -121,30 +121,47 @@ proc tap_buffers {port levels} {
   return $taps
 }
 
+# Place a chain of SRAM clock buffers evenly on the way from a tap to the pin
+proc place_sram_chain {buffers from_x from_y pin_x pin_y} {
+  set count [llength $buffers]
+  set index 0
+  foreach buffer $buffers {
+    set share [expr {double($index + 1) / ($count + 1)}]
+    set row [[$buffer getMaster] getHeight]
+    set x [expr {int($from_x + ($pin_x - $from_x) * $share)}]
+    set y [expr {int($from_y + ($pin_y - $from_y) * $share)}]
+    $buffer setLocation $x [expr {$y - $y % $row}]
+    $buffer setPlacementStatus PLACED
+    incr index
+  }
+}
+
+# The taps of a clock that many levels above its leaves, nearest a point first
+proc taps_by_distance {port levels pin_x pin_y} {
+  set ranked {}
+  foreach candidate [tap_buffers $port $levels] {
+    lassign [[$candidate getFirstInput] getAvgXY] found x y
+    lappend ranked [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $candidate $x $y]
+  }
+  return [lsort -integer -index 0 $ranked]
+}
+
+set sram_chains {}
 foreach entry $sram_clock_pins {
   lassign $entry pin port
   lassign [$pin getAvgXY] found pin_x pin_y
-  set best ""
-  set best_distance 0
-  foreach candidate [tap_buffers $port $clock_sram_tap_levels] {
-    lassign [[$candidate getFirstInput] getAvgXY] found x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $candidate
-      set best_distance $distance
-      set best_x $x
-      set best_y $y
-    }
-  }
-  if {$best eq ""} {
+  set ranked [taps_by_distance $port $clock_sram_tap_levels $pin_x $pin_y]
+  if {![llength $ranked]} {
     error "cts: no buffer $clock_sram_tap_levels levels above a leaf of $port"
   }
+  lassign [lindex $ranked 0] best_distance best best_x best_y
   set sram [$pin getInst]
   set name [string map {. _} [$sram getName]]
   # A chain of buffers, spaced evenly from the tap to the pin
   set input [[$best getFirstInput] getNet]
   set count [llength $clock_sram_buffers]
   set index 0
+  set buffers {}
   foreach cell $clock_sram_buffers {
     set suffix [expr {$index == $count - 1 ? "" : "_$index"}]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] clock_sram_$name$suffix]
@@ -152,16 +169,13 @@ foreach entry $sram_clock_pins {
     set net [odb::dbNet_create $block clock_sram_${name}${suffix}_net]
     $net setSigType CLOCK
     [$buffer getFirstOutput] connect $net
-    set share [expr {double($index + 1) / ($count + 1)}]
-    set row [[$buffer getMaster] getHeight]
-    set x [expr {int($best_x + ($pin_x - $best_x) * $share)}]
-    set y [expr {int($best_y + ($pin_y - $best_y) * $share)}]
-    $buffer setLocation $x [expr {$y - $y % $row}]
-    $buffer setPlacementStatus PLACED
+    lappend buffers $buffer
     set input $net
     incr index
   }
+  place_sram_chain $buffers $best_x $best_y $pin_x $pin_y
   $pin connect $input
+  lappend sram_chains [list $sram $buffers $port $pin_x $pin_y]
   puts [format "cts: %s clocked by %s, fed like %s at %.1f um" [$sram getName] [$buffer getName] \
     [$best getName] [expr {double($best_distance) / $dbu}]]
 }
@@ -175,6 +189,95 @@ read_constraints $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 set_max_transition -clock_path $clock_build_slew [all_clocks]
 estimate_parasitics -placement
+
+# Move an SRAM's tap up the tree where its inputs would need hold buffers
+# The nearest tap three levels above the leaves clocks an SRAM ahead of its
+# registers only where the way to its pin is short: at FF the chain's wire
+# weighs more against its cells than at SS, so a long way, or buffers that
+# legalization pushes off it to either side of a macro, clock the SRAM
+# after the registers that drive its inputs. Where the worst hold slack of
+# an SRAM's inputs at FF, with the chains legalized, falls under
+# clock_sram_hold_floor, the chain is hung in turn on the nearest
+# clock_sram_tap_trials taps of each higher level, up to
+# clock_sram_tap_levels_max, each tried on placement wires. The first that
+# meets the floor and gives up no more than clock_sram_setup_give of the
+# inputs' setup slack at SS, before the setup repair below, is kept; with
+# none, the one with the most hold slack and enough setup, or the nearest.
+# An empty floor leaves the nearest tap, unlegalized until the repair.
+
+# The worst slack of an SRAM's inputs, hold at FF or setup at SS, in ps
+proc sram_input_slack {sram delay corner} {
+  set pins {}
+  foreach pin [get_pins [$sram getName]/*] {
+    if {[get_property $pin direction] eq "input" && ![string match */clk [get_full_name $pin]]} {
+      lappend pins $pin
+    }
+  }
+  set path [lindex [find_timing_paths -path_delay $delay -corner $corner -to $pins \
+    -group_path_count 1 -endpoint_path_count 1] 0]
+  if {$path eq ""} {
+    error "cts: no timed input of [$sram getName] at the $corner corner"
+  }
+  return [get_property $path slack]
+}
+
+# Hang a chain on the input net of a tap, on the way from it to the pin
+proc hang_sram_chain {sram buffers tap tap_x tap_y pin_x pin_y} {
+  set first [[lindex $buffers 0] getFirstInput]
+  $first disconnect
+  $first connect [[$tap getFirstInput] getNet]
+  place_sram_chain $buffers $tap_x $tap_y $pin_x $pin_y
+  detailed_placement
+  estimate_parasitics -placement
+  return [list [sram_input_slack $sram min fast] [sram_input_slack $sram max slow]]
+}
+
+if {$clock_sram_hold_floor ne ""} {
+  # Legalize the chains first, as the trials are
+  detailed_placement
+  estimate_parasitics -placement
+  foreach chain $sram_chains {
+    lassign $chain sram buffers port pin_x pin_y
+    set hold [sram_input_slack $sram min fast]
+    set setup [sram_input_slack $sram max slow]
+    puts [format "cts: %s inputs: hold %.1f ps at FF, setup %.1f ps at SS" [$sram getName] $hold $setup]
+    if {$hold >= $clock_sram_hold_floor} {
+      continue
+    }
+    set setup_floor [expr {$setup - $clock_sram_setup_give}]
+    set nearest [lindex [taps_by_distance $port $clock_sram_tap_levels $pin_x $pin_y] 0]
+    set trials [list [list $hold $setup $nearest]]
+    set kept ""
+    for {set level [expr {$clock_sram_tap_levels + 1}]} {$level <= $clock_sram_tap_levels_max && $kept eq ""} {incr level} {
+      foreach candidate [lrange [taps_by_distance $port $level $pin_x $pin_y] 0 [expr {$clock_sram_tap_trials - 1}]] {
+        lassign $candidate distance tap_buffer tap_x tap_y
+        lassign [hang_sram_chain $sram $buffers $tap_buffer $tap_x $tap_y $pin_x $pin_y] trial_hold trial_setup
+        puts [format "cts: %s tried like %s, %d levels above a leaf at %.1f um: hold %.1f ps, setup %.1f ps" \
+          [$sram getName] [$tap_buffer getName] $level [expr {double($distance) / $dbu}] $trial_hold $trial_setup]
+        lappend trials [list $trial_hold $trial_setup $candidate]
+        if {$trial_hold >= $clock_sram_hold_floor && $trial_setup >= $setup_floor} {
+          set kept $candidate
+          break
+        }
+      }
+    }
+    if {$kept eq ""} {
+      set kept $nearest
+      set most $hold
+      foreach trial $trials {
+        lassign $trial trial_hold trial_setup candidate
+        if {$trial_hold > $most && $trial_setup >= $setup_floor} {
+          set most $trial_hold
+          set kept $candidate
+        }
+      }
+    }
+    lassign $kept distance tap_buffer tap_x tap_y
+    lassign [hang_sram_chain $sram $buffers $tap_buffer $tap_x $tap_y $pin_x $pin_y] hold setup
+    puts [format "cts: %s fed like %s at %.1f um: hold %.1f ps at FF, setup %.1f ps at SS" \
+      [$sram getName] [$tap_buffer getName] [expr {double($distance) / $dbu}] $hold $setup]
+  }
+}
 
 # Order the scan chains by the tree
 # The chains were stitched by location before the tree existed; now each

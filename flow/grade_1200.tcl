@@ -16,3 +16,13 @@ set pin_abstract views/puttyroot.lef
 # such edges to 1. A lower routability target spreads those columns, and
 # global routing then leaves none, at 28.3 ps of setup against 20.0.
 set place_routing_target 0.85
+
+# Clock tree
+# The upper syndrome RAM's nearest tap three levels above the leaves stands
+# south-east of the lower RAM, legalization pushes the chain from it to
+# either side of the two RAMs, and the RAM is then clocked after the
+# registers that drive its write data at FF. An SRAM whose inputs would keep
+# less than 15 ps of hold at FF on placement wires is hung higher: the 5 ps
+# hold margin and 10 ps for the routed tree, on which the SRAM inputs keep
+# 5 to 12 ps more hold than on placement wires.
+set clock_sram_hold_floor 15
