@@ -263,6 +263,7 @@ signoff:
 	signoff run signoff/$(TOP)_a2.toml $(SIGNOFF_FLAGS) || echo "sign-off of $(TOP)_a2" >> $(SIGNOFF_FAILURES)
 	$(MAKE) a2-checks || echo "own checks of $(TOP)_a2" >> $(SIGNOFF_FAILURES)
 	$(MAKE) a2-rtl-bench || echo "RTL benches of $(TOP)_a2" >> $(SIGNOFF_FAILURES)
+	$(MAKE) tapeout-check TAPEOUT_REVISION=A2 || echo "tape-out database of revision A2" >> $(SIGNOFF_FAILURES)
 	$(MAKE) grade || echo "build of $(TOP)_1200" >> $(SIGNOFF_FAILURES)
 	signoff run signoff/$(TOP)_1200.toml $(SIGNOFF_FLAGS) || echo "sign-off of $(TOP)_1200" >> $(SIGNOFF_FAILURES)
 	$(MAKE) grade-views || echo "leakage-recovery ECO and hand-off views of $(TOP)_1200" >> $(SIGNOFF_FAILURES)
