@@ -85,6 +85,10 @@ set clock_sram_hold_floor {}
 set clock_sram_setup_give 45
 set clock_sram_tap_levels_max 5
 set clock_sram_tap_trials 3
+# The SRAM clock buffers stand below the rows under the macros' halos,
+# whose rails end at the halo (flow/cts.tcl). Revision A0's layout, taped
+# out, keeps them where legalization put them.
+set clock_sram_below_halo 0
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_cluster_size 20

@@ -290,6 +290,64 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 detailed_placement
 
+# Keep the SRAM clock buffers out of the rows under the macros
+# The channels beside the macros are closed to cells here, so a chain buffer
+# whose planned place lies in one is legalized into the rows under the
+# macro's halo, at the channel's mouth. The power grid's M5 straps stop at
+# the halo, so the rails of those rows end there, fed from one side: the
+# last buffer of data bank 2, which draws its SRAM's clock current, read
+# the block's worst static drop on VSS at the end of such a rail. With
+# clock_sram_below_halo set, a chain buffer in the rows under a macro's halo
+# and its channels moves down to the highest row clear of the halo.
+if {$clock_sram_below_halo} {
+  set halo [expr {round($macro_halo * $dbu)}]
+  set reach [expr {round(($macro_halo + $channel_width) * $dbu)}]
+  set row_bottoms [lsort -integer -unique [lmap row [$block getRows] {lindex [$row getOrigin] 1}]]
+  set moved 0
+  foreach chain $sram_chains {
+    foreach buffer [lindex $chain 1] {
+      lassign [$buffer getLocation] x y
+      set height [[$buffer getMaster] getHeight]
+      set width [[$buffer getMaster] getWidth]
+      foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+          continue
+        }
+        set box [$inst getBBox]
+        set floor [expr {[$box yMin] - $halo}]
+        if {$y + $height > $floor && $y < [$box yMin] && $x + $width > [$box xMin] - $reach \
+            && $x < [$box xMax] + $reach} {
+          set below [lindex $row_bottoms 0]
+          foreach bottom $row_bottoms {
+            if {$bottom + $height <= $floor} {
+              set below $bottom
+            }
+          }
+          $buffer setLocation $x $below
+          incr moved
+          break
+        }
+      }
+    }
+  }
+  detailed_placement
+  set left 0
+  foreach chain $sram_chains {
+    foreach buffer [lindex $chain 1] {
+      lassign [$buffer getLocation] x y
+      foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        if {[[$inst getMaster] isBlock] && $y + [[$buffer getMaster] getHeight] > [$box yMin] - $halo \
+            && $y < [$box yMin] && $x + [[$buffer getMaster] getWidth] > [$box xMin] - $reach \
+            && $x < [$box xMax] + $reach} {
+          incr left
+        }
+      }
+    }
+  }
+  puts "cts: $moved SRAM clock buffers moved below the rows under the macros, $left left there"
+}
+
 # Open the channels for the hold buffers of the routing stage
 # Hold buffers for the SRAM inputs belong next to their pins.
 foreach blockage [$block getBlockages] {

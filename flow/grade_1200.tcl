@@ -26,3 +26,8 @@ set place_routing_target 0.85
 # hold margin and 10 ps for the routed tree, on which the SRAM inputs keep
 # 5 to 12 ps more hold than on placement wires.
 set clock_sram_hold_floor 15
+
+# The last buffer of data bank 2's clock stood at the end of a rail under
+# the bank's halo, where the block's static drop on VSS read 1.03%, over its
+# share of 1.0%. The SRAM clock buffers stand below those rows.
+set clock_sram_below_halo 1
