@@ -360,8 +360,11 @@ netlists (run records signoff-06 and signoff-08).
        Clocking the RAMs later would need hold buffers on every input
        against the 50 ps hold time at FF.
      - Medium
-     - The SRAM clocks keep their tap three levels above the leaf buffers.
-       The address and write paths close on the driving side.
+     - No SRAM is clocked later than its tap three levels above the leaf
+       buffers. Where legalization leaves an SRAM's inputs under 15 ps of
+       hold at FF on placement wires, its chain hangs on a higher tap,
+       which clocks it earlier (both syndrome RAMs, four levels above the
+       leaves). The address and write paths close on the driving side.
      - Setup at SS and hold at FF on ``u_syn_ram*`` address and write pins
        (slack report of both grade levels), and the hold-buffer report's
        SRAM rows no more than A0's 11

@@ -122,14 +122,14 @@ across the whole block. Connect your grid to every strap.
 Figure                                         A0, A1 and A2         1,200 MHz grade
 =============================================  ====================  ====================
 Power at the workload, TT, 0.7 V               44.0 mW               47.3 mW
-Leakage at TT, before and after the recovery   0.859 and 0.799 mW    0.863 and 0.802 mW
+Leakage at TT, before and after the recovery   0.859 and 0.799 mW    0.864 and 0.803 mW
 Of it, the SRAMs' Liberty leakage              0.773 mW              0.773 mW
-Static IR drop inside the block, worst rail    5.7 mV, 0.81%         5.9 mV, 0.84%
+Static IR drop inside the block, worst rail    5.7 mV, 0.81%         4.3 mV, 0.62%
 =============================================  ====================  ====================
 
 The figures of A0 and A1 come from runs signoff-10, signoff-eco-04 and
 signoff-a1-01, A2's from signoff-a2-01 (44.0 mW, 0.799 mW, 0.81%), and those
-of the grade from signoff-1200-02 and signoff-1200-eco-02, each on its
+of the grade from signoff-1200-04 and signoff-1200-eco-04, each on its
 leakage-recovered level.
 
 The workload is the bench run ``test=workload``: the worst correctable
@@ -138,8 +138,8 @@ pins with ideal supplies there. The block's share of the 2% (14 mV) that the
 specification allows a rail is fixed at 1.0% (7 mV), and your grid down to
 those pins has the other 1.0% (7 mV). Every level of the block stays within
 its share: revision A0 reads 0.81% (signoff-eco-04), A1 and A2 0.81%
-(signoff-a1-01, signoff-a2-01) and the 1,200 MHz grade 0.84%
-(signoff-1200-eco-02). The
+(signoff-a1-01, signoff-a2-01) and the 1,200 MHz grade 0.62%
+(signoff-1200-eco-04). The
 SRAMs have a typical Liberty view only, so their power and the IR drop that
 it causes are estimates.
 
@@ -217,14 +217,16 @@ AXI4-Lite and ``irq``), the drivers and loads are those of section Port
 budgets. Resets and scan ports have 40% of their clock's period, 333 ps on
 clk and 666 ps on axil_clk, and 2,000 ps in scan shift. The reset lengths
 in cycles are A0's. The grade's clock insertion delays, as the clock report
-reads them with the BUFx8 driver of the constraints on each port, are:
+reads them on the leakage-recovered level with the BUFx8 driver of the
+constraints on each port, are (the earliest is the clock pin of the lower
+syndrome RAM, which the grade clocks ahead of its registers):
 
 ======  ====================  =======================
 Corner  clk (ps)              axil_clk (ps)
 ======  ====================  =======================
-SS      253.6 to 322.5        292.1 to 293.2
-TT      186.2 to 235.3        215.3 to 216.2
-FF      148.1 to 186.3        170.8 to 171.9
+SS      218.2 to 320.2        292.3 to 293.6
+TT      160.1 to 234.0        215.4 to 216.4
+FF      127.3 to 185.3        170.7 to 171.9
 ======  ====================  =======================
 
 Balance your tree to the grade's Liberty views (``views/1200/``), which give

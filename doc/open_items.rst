@@ -1,29 +1,13 @@
 Puttyroot-ECC open items
 ========================
 
-Every level of Puttyroot-ECC passes sign-off, and ``signoff/pending`` is
-empty. One own check fails, the grade's hold report, and is listed first.
-The other items are weaknesses, not failed checks: margins that are thin,
+Every level of Puttyroot-ECC passes sign-off with the release bars,
+``signoff/pending`` is empty, and every own check passes. The items below
+are weaknesses, not failed checks: margins that are thin,
 figures that rest on a model or on the layout tool's timer, and limits of
 the method or of the checks. Each names the run or the reasoning behind
 it. The integration notes, section Open items for
 the chip, repeat those that the chip team must act on.
-
-Failed own check
-----------------
-
-=====================================================  ==========================================
-Item                                                   Run or reasoning
-=====================================================  ==========================================
-The grade's hold report fails its bound on the SRAM    ``make grade-checks``,
-inputs, which A0's 11 sets: 34 hold buffers on the     ``make grade-eco-checks`` in release
-block and 30 on the hand-off level, on write-data      1.8's run, run record grade-a2
-inputs of ``u_syn_ram0``. The routing stage put in 20
-and the routing ECO 14. They add 2.48 um2 and 24 nW,
-and their SRAM ends keep 6 to 29 ps more than the
-5 ps margin. The bound stays, and ``make signoff``
-reports the two steps.
-=====================================================  ==========================================
 
 Timing and clocks
 -----------------
@@ -31,13 +15,25 @@ Timing and clocks
 =====================================================  ==========================================
 Item                                                   Run or reasoning
 =====================================================  ==========================================
-The routing ECO repairs hold where detailed routing    ``flow/eco.tcl``, run record grade-a2
-leaves an end short, and then repairs every end below
-the 5 ps margin, 43 on the grade for one end short at
--2.4 ps.
-The grade's port registers lie up to 17.7 ps from the  ``make grade-checks``, run record
-mean arrival at SS, against 8.5 ps on A0, and its      grade-a2
-worst clock-tree pin slew is 51.3 ps.
+The routing ECO has no hold repair. An end left        ``flow/eco.tcl``,
+short after detailed routing and the ECO's clock       ``flow/eco_hold_repair.tcl`` (ran inside
+trim fails sign-off's hold check until a repair is     the ECO at commit 30bfb1f), run record
+run; the one kept in ``flow/eco_hold_repair.tcl``      grade-sram-clock
+repairs every end below the 5 ps margin once one is
+short, and put 14 on SRAM inputs of the grade's
+previous layout.
+The grade's syndrome RAMs hang four levels above the   run record grade-sram-clock
+leaves, 11.5 and 20.7 ps ahead of their registers at
+FF. Their inputs gave up 36.5 and 41.8 ps of setup at
+SS on placement wires, which the setup repair closed
+on the driving side (+72.5 ps on the routed block).
+The tap is chosen on placement wires; a routed tree
+that clocked an SRAM later would show only in the
+hold report after routing.
+The grade's port registers lie up to 16.4 ps from the  ``make grade-checks``, run record
+mean arrival at SS, against 8.5 ps on A0, and its      grade-sram-clock
+worst clock-tree pin slew is 52.6 ps, at data bank
+1's clock pin.
 Paths through the SRAMs rest on their typical-only     sign-off's notes in every run; the
 Liberty view, so their timing at SS and FF is an       SRAMs have no other view in the kit
 estimate.
@@ -73,9 +69,9 @@ Power and threshold voltages
 =====================================================  ==========================================
 Item                                                   Run or reasoning
 =====================================================  ==========================================
-The grade's leakage recovery reaches 82.8% RVT,        ``make grade-eco-checks``, run record
-against A0's 86.0%, since the shorter period leaves    grade-a2 (the Chien search keeps 76.4%)
-fewer paths the slack of an RVT cell.
+The grade's leakage recovery reaches 82.3% RVT,        ``make grade-eco-checks``, run record
+against A0's 86.0%, since the shorter period leaves    grade-sram-clock (the Chien search keeps
+fewer paths the slack of an RVT cell.                  76.5%)
 The SRAMs' power is their Liberty figure plus the      the specification's power rule; the SRAMs
 2 mW that the specification adds, so power and IR      have a typical view only
 drop are estimates.
@@ -96,9 +92,10 @@ The ID register does not tell the grade from A2, and   reasoning: the grade is A
 the grade's Liberty views name the same cell,          change, and its views stand in for A0's
 ``puttyroot``, as A0's. The chip must record which     in the chip
 grade it holds and read one set of views.
-The A0 and A1 DEF and netlist are not in the           ``tapeout/A0.sha256``,
-repository, which the statement of work keeps free of  ``tapeout/A1.sha256``, run record
-routed databases and netlists. Only their checksums    release-1.6
+The A0, A1 and A2 DEF and netlist are not in the       ``tapeout/A0.sha256``,
+repository, which the statement of work keeps free of  ``tapeout/A1.sha256``,
+routed databases and netlists. Only their checksums    ``tapeout/A2.sha256``, run records
+                                                       release-1.6 and release-1.8
 are, and a metal revision starts from a build that
 ``make tapeout-check`` has shown equal. If the
 installed tools no longer repeat the flow exactly,
@@ -126,9 +123,6 @@ VALID of its access outside reset while another VALID  layout)
 stays high still has the access performed.
 A count whose read response ``axil_rst_n`` drops is    interface, section Resets
 lost, because the read has restarted the counter.
-A2's tape-out checksums were written from release      ``tapeout/A2.sha256``
-1.8's run, so ``make signoff`` checks A2's database
-against them from the next release on.
 The spare plan's choice of a site below a macro is     run record grade-1200
 used only by the grade, where four sequencer
 registers lie under the lower syndrome RAM.

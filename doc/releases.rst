@@ -26,6 +26,31 @@ Release  Commit          Figures from                                          R
                          1fd937d                                              grade-a2
 =======  ==============  ===================================================  ==========================
 
+Release 1.9
+-----------
+
+Release 1.9 closes the grade's hold report and signs every level off with
+the release bars again. The function of every revision is unchanged.
+
+- The grade's upper syndrome RAM was clocked 13 ps after the registers that
+  feed its write data at FF, because legalization pushed its clock buffers
+  to either side of both syndrome RAMs, and hold repair put 34 buffers on
+  its inputs (30 on the hand-off level), over the bound of 11 that revision
+  A0 sets. The clock-tree script now hangs an SRAM whose inputs would keep
+  less hold than a floor on a higher tap; the grade sets 15 ps, both its
+  syndrome RAMs hang four levels above the leaves and are clocked 11.5 and
+  20.7 ps ahead of their registers, and no hold buffer stands on an SRAM
+  input. The grade's SRAM clock buffers also stand clear of the rows under
+  the macros' halos, where one had raised the static drop on ``VSS`` to
+  1.03%, over the block's share of 1.0%.
+- The routing ECO no longer repairs hold, which no layout of the flow needs
+  now; the repair stands in ``flow/eco_hold_repair.tcl``, which no target
+  runs, and ran inside the routing ECO at commit 30bfb1f.
+- ``make signoff`` checks A2's tape-out files, as it checks A0's and A1's.
+- Release 1.8 was run with ``--record`` only; release 1.9's run applies the
+  release bars, with the record check against the grade's new rows.
+  A0, A1 and A2 keep their databases, which the three tape-out checks show.
+
 Release 1.8
 -----------
 

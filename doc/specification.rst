@@ -1212,6 +1212,19 @@ their mean register arrivals agree at SS. On the final layout the worst
 clock-tree pin reads 52.5 ps at SS, at the clock pin of the second data bank,
 and every pin is within 60 ps at TT and FF (run record hold-01).
 
+Where legalization pushes a chain off its way, to either side of a macro,
+the chain's wire can clock the SRAM after the registers that feed it at FF.
+The clock-tree script therefore reads each SRAM's worst input hold at FF on
+placement wires with the chains legalized, and where it falls under a floor
+that the level sets (``clock_sram_hold_floor``), hangs the chain on the
+nearest of three taps one and then two levels higher that meets the floor
+and gives up at most 45 ps of the inputs' setup at SS, which the setup
+repair then closes on the driving side. A0, A1 and A2 set no floor and keep
+the nearest tap. A chain buffer that legalization puts into the rows under
+a macro's halo, whose rails the M5 straps do not reach, may also be moved
+down to the highest row clear of the halo (``clock_sram_below_halo``). The
+grade sets both (section Clocks and budgets of the speed grade).
+
 Hold is repaired once, on global routes after the trees are balanced, and
 only at the endpoints that miss a margin of 5 ps; the repair adds 819 hold
 buffers, 197 on scan-in pins and 622 on functional D pins.
@@ -1370,7 +1383,9 @@ and the views) take it from ``FUNC_SDC`` and ``SHIFT_SDC``, by default
 ``constraints/func.sdc`` and ``constraints/shift.sdc``. A0 and A1 are built
 from the same files as before, and ``make tapeout-check`` shows both
 revisions' databases unchanged. The grade's settings place it to a
-routability target of 0.85 (run record grade-a2).
+routability target of 0.85 (run record grade-a2), and set the SRAM clocks'
+hold floor and keep their buffers below the macros' halo rows (run record
+grade-sram-clock).
 
 Floorplan and pins
 ~~~~~~~~~~~~~~~~~~
@@ -1402,8 +1417,8 @@ spares, 1.12% of its cells.
 
 .. figure:: layout_1200.png
 
-   The 1,200 MHz grade with revision A2's function (run signoff-1200-eco-02
-   in release 1.8's run, commit 1fd937d), with A0's outline, macros, grid
+   The 1,200 MHz grade with revision A2's function (run signoff-1200-eco-04
+   in release 1.9's run, commit 5a78b70), with A0's outline, macros, grid
    and pins and a placement of its own. Its spares are drawn in magenta.
    Drawn by ``make grade-picture``.
 
@@ -1428,24 +1443,37 @@ Ports                            Clock       Outside         Left inside the blo
 
 At SS the 833 ps period leaves 833 - 30 - 70 - 25 = 708 ps for logic and
 wires before derating, and 674 ps after the 5% late derate. The clock tree
-is built by the block's script. The SRAM clocks keep their tap three levels
-above the leaf buffers: clocking a syndrome RAM later to close its address
-pins would need hold buffers on every input at FF (Puttyroot-ECC design
-review, row G3). Its address and write paths close on the driving side.
+is built by the block's script. No SRAM is clocked later to close its
+address pins, which would need hold buffers on every input at FF
+(Puttyroot-ECC design review, row G3). The data banks keep their taps three
+levels above the leaf buffers. The nearest such tap of the upper syndrome
+RAM stands south-east of the lower RAM, and legalization pushed its chain to
+either side of both RAMs, so that it was clocked after the registers that
+feed it. The grade sets a hold floor of 15 ps (the 5 ps margin and 10 ps
+for the routed tree), and both syndrome RAMs hang four levels above the
+leaves: at FF they are clocked 11.5 and 20.7 ps ahead of the registers that
+feed them, and no hold buffer stands on an SRAM input. Their address and
+write paths close on the driving side. The grade also moves its SRAM clock
+buffers out of the rows under the macros' halos, where the last buffer of
+data bank 2 had read 1.03% of static drop on ``VSS`` at the end of a rail
+(run record grade-sram-clock).
 
 Closure
 ~~~~~~~
 
-The grade was laid out again for revision A2's RTL (run record grade-a2).
-Synthesis met 833 ps by its own estimate with 0 ps to spare. Global routing
-after the timing repair first left one gcell edge one track over the
-reserved capacity, so the grade places to a routability target of 0.85, and
-the layout tool's timer then read setup on clk at -5.1 ps after placement,
-+25.1 ps after the tree, +28.3 ps on global routes and +36.5 ps after the
-routing ECO, with no overflow and no router marker. Detailed routing left
-one end 2.4 ps short of hold at FF, which the routing ECO's hold repair
-mended. Sign-off reads +50.2 ps of setup at SS and +3.4 ps of hold at FF on
-the block (run signoff-1200-02, in release 1.8's run).
+The grade carries revision A2's RTL. Synthesis met 833 ps by its own
+estimate with 0 ps to spare. The grade places to a routability target of
+0.85, with which global routing leaves no overflow (run record grade-a2),
+and hangs its syndrome RAMs as above (run record grade-sram-clock). The
+layout tool's timer reads setup on clk at -5.1 ps after placement, +27.6 ps
+after the tree, +22.4 ps on global routes and +32.0 ps after detailed
+routing and the routing ECO, with no overflow and no router marker. After
+detailed routing 17 registers of axil_clk are up to 9.2 ps short of hold at
+FF, because the roots' balance on global routes delayed that tree; the
+routing ECO's clock trim takes out one of its two delay buffers, and hold is
+then +2.2 ps on clk and +5.9 ps on axil_clk. Sign-off reads +36.3 ps of
+setup at SS and +1.8 ps of hold at FF on the block (run signoff-1200-04, in
+release 1.9's run).
 
 The path classes that the plan expected to miss were read on the routed
 block of A0 at 909 ps and on the grade's at 833 ps (``make grade-paths``,
@@ -1454,14 +1482,14 @@ setup at SS on extracted wires):
 =========================  ====================  ======================
 Class                      A0 block at 909 ps    Grade block at 833 ps
 =========================  ====================  ======================
-Statistics counters        +58.2 ps              +46.8 ps
-Syndrome RAM inputs        +88.5 ps              +66.6 ps
-Data bank inputs           +104.7 ps             +78.8 ps
-Sequencer slot counters    +78.9 ps              +61.9 ps
-Read data bit 3            +227.0 ps             +148.1 ps
-BM solver                  +218.6 ps             +127.6 ps
-Chien search               +59.9 ps              +50.7 ps
-RS decoder                 +77.8 ps              +46.4 ps
+Statistics counters        +58.2 ps              +31.9 ps
+Syndrome RAM inputs        +88.5 ps              +72.5 ps
+Data bank inputs           +104.7 ps             +55.8 ps
+Sequencer slot counters    +78.9 ps              +62.5 ps
+Read data bit 3            +227.0 ps             +148.0 ps
+BM solver                  +218.6 ps             +124.6 ps
+Chien search               +59.9 ps              +42.3 ps
+RS decoder                 +77.8 ps              +46.7 ps
 =========================  ====================  ======================
 
 Synthesis at 833 ps and the flow's repair closed each class by sizing on
@@ -1476,13 +1504,13 @@ The leakage recovery (``make grade-eco``) runs the block's script on the
 grade's closed database and judges it at 833 ps with the grade's
 constraints (Puttyroot-ECC design review, row G4). It keeps 15 ps of setup
 and 5 ps of hold in hand in its own session, and its report then reads each
-mode at SS and FF in sessions of one corner. It moves 51,474 of the 59,471
-logic cells that may change to RVT, so that RVT is 82.8% and SLVT 0.6% of
-all 62,250 cells, and leakage at TT falls from 0.863 to 0.802 mW. After the
-ECO, sign-off reads +20.2 ps of setup at SS and +5.1 ps of hold at FF in
-both modes (run signoff-1200-eco-02). The RVT share is lower than A0's
+mode at SS and FF in sessions of one corner. It moves 51,251 of the 59,546
+logic cells that may change to RVT, so that RVT is 82.3% and SLVT 0.7% of
+all 62,325 cells, and leakage at TT falls from 0.864 to 0.803 mW. After the
+ECO, sign-off reads +19.4 ps of setup at SS and +6.0 ps of hold at FF in
+both modes (run signoff-1200-eco-04). The RVT share is lower than A0's
 86.0%, because a shorter period leaves fewer paths the slack that an RVT
-cell costs: the Chien search keeps 76.4% RVT and the RS decoder 83.8%
+cell costs: the Chien search keeps 76.5% RVT and the RS decoder 83.2%
 (``leakage_recovery.rpt``).
 
 Power and IR drop
@@ -1490,7 +1518,7 @@ Power and IR drop
 
 Workload power at TT is 47.9 mW on the grade's block and 47.3 mW after the
 ECO, against 44.6 and 44.0 mW for A0. The static IR drop of the hand-off
-level is 0.62% on ``VDD`` and 0.84% on ``VSS``, against the block's share of
+level is 0.62% on ``VDD`` and 0.52% on ``VSS``, against the block's share of
 1.0%.
 
 The block's share of the 2% that the specification allows a rail is fixed
@@ -1505,8 +1533,8 @@ Level                   VDD         VSS         Run
 ``puttyroot_eco``       0.68%       0.81%       signoff-eco-04
 ``puttyroot_a1``        0.68%       0.81%       signoff-a1-01
 ``puttyroot_a2``        0.68%       0.81%       signoff-a2-01
-``puttyroot_1200``      0.62%       0.84%       signoff-1200-02
-``puttyroot_1200_eco``  0.62%       0.84%       signoff-1200-eco-02
+``puttyroot_1200``      0.62%       0.52%       signoff-1200-04
+``puttyroot_1200_eco``  0.62%       0.52%       signoff-1200-eco-04
 ======================  ==========  ==========  ====================
 
 Verification

@@ -95,7 +95,7 @@ Folders
    * - ``constraints/``
      - One SDC for each mode, and the grade's in ``constraints/1200/``
    * - ``flow/``
-     - The layout scripts, by stage, the ECO, the metal patches of revisions A1 and A2, the grade's settings and the views
+     - The layout scripts, by stage, the ECO, the metal patches of revisions A1 and A2, the grade's settings and the views; ``eco_hold_repair.tcl`` is the routing ECO's hold repair, which no target runs (it ran inside the ECO at commit 30bfb1f)
    * - ``views/``
      - The committed LEF abstract and SS, TT and FF Liberty of A0, written by ``make views``, of A1 in ``views/a1/``, of A2 in ``views/a2/`` and of the grade in ``views/1200/``
    * - ``tools/``

@@ -36,7 +36,11 @@ are the grade laid out again with revision A2's RTL, made with ``make
 grade`` from commit 37df269 on 8 threads, with the routability target of
 0.85 and the routing ECO's hold repair (run record grade-a2). Revision A2,
 the metal patch of ``make a2`` on A1's database, is not a layout of its
-own and has no row.
+own and has no row. Runs cts-15 to eco-08 are the grade's clock tree,
+routing and routing ECO made again on the placement of place-24, with the
+SRAM taps chosen by hold slack and the SRAM clock buffers clear of the halo
+rows, by ``make grade`` from commit 98c1216 on 8 threads (run record
+grade-sram-clock); they are the grade's layout.
 
 Slack is setup at SS and hold at FF, in the functional constraints with
 ``scan_en`` left open as the flow reads them. It is measured on estimated
@@ -98,6 +102,9 @@ place-24  1,200 MHz grade, A2 RTL      placement         -5.1     162.7         
 cts-14    place-24                     clock tree        25.1     94.2          0       -77.8     none      none  9,284.9    61,260
 route-13  cts-14                       detailed routing  36.5     159.0         0       -2.6      0         0     9,408.6    62,207
 eco-07    route-13                     routing ECO       36.5     136.0         0       5.1       0         0     9,411.8    62,250
+cts-15    place-24                     clock tree        27.6     92.0          0       -77.8     none      none  9,301.3    61,505
+route-14  cts-15                       detailed routing  32.0     46.1          0       -9.2      0         0     9,415.6    62,326
+eco-08    route-14                     routing ECO       32.0     22.7          0       2.2       0         0     9,415.5    62,325
 ========  ===========================  ================  =======  ============  ======  ========  ========  ====  =========  ============
 
 Slacks and TNS are in ps, cell area in um2. W is CHIEN_WIDTH. TNS is the
@@ -192,4 +199,11 @@ Record                                 Decision
                                        repair, and the SRAM-input hold buffers over their bound
 ``release-1.8.rst``                    ``make signoff`` with ``--record`` from a clean checkout of
                                        release 1.8 with an empty build folder: all six levels
+``grade-sram-clock.rst``               The grade's syndrome RAMs hung higher up the clock tree, so
+                                       that they are clocked ahead of their registers at FF, and
+                                       none of the grade's hold buffers on an SRAM input (cts-15
+                                       to eco-08)
+``release-1.9.rst``                    ``make signoff`` with the release bars from a clean checkout
+                                       of release 1.9 with an empty build folder and the lock
+                                       check: all six levels
 =====================================  ==========================================================

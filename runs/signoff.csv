@@ -31,19 +31,19 @@ puttyroot_1200,timed_endpoints,30202
 puttyroot_1200,wire_length_um,458639
 puttyroot_1200_eco,bench_latency_cycles,1770
 puttyroot_1200_eco,bench_throughput_mbyte_s,4153
-puttyroot_1200_eco,cell_area_um2,9416.52
+puttyroot_1200_eco,cell_area_um2,9415.55
 puttyroot_1200_eco,core_area_um2,25477.4
 puttyroot_1200_eco,die_area_um2,26915.8
 puttyroot_1200_eco,die_aspect,1.6025
 puttyroot_1200_eco,excepted_endpoints,0
 puttyroot_1200_eco,exceptions,2
-puttyroot_1200_eco,hold_slack_ns,0.005092
+puttyroot_1200_eco,hold_slack_ns,0.006006
 puttyroot_1200_eco,period_ns,0.833
-puttyroot_1200_eco,power_mw,47.2737
-puttyroot_1200_eco,setup_slack_ns,0.019776
+puttyroot_1200_eco,power_mw,47.288
+puttyroot_1200_eco,setup_slack_ns,0.019428
 puttyroot_1200_eco,synth_cells,56627
 puttyroot_1200_eco,timed_endpoints,30202
-puttyroot_1200_eco,wire_length_um,459104
+puttyroot_1200_eco,wire_length_um,458639
 puttyroot_a1,bench_latency_cycles,1770
 puttyroot_a1,bench_throughput_mbyte_s,3805.8
 puttyroot_a1,cell_area_um2,9437.59

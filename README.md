@@ -26,72 +26,76 @@ Revision A0's routed layout, run signoff-10 (commit 90cab6b), stream in on the w
 
 | Target | Limit | A0, `puttyroot_eco` | A1, `puttyroot_a1` | A2, `puttyroot_a2` | 1,200 MHz grade, `puttyroot_1200_eco` |
 |---|---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS, 31 checks | PASS, 31 | PASS, 31 | PASS, 31 |
-| clk at SS, both modes, extracted | no negative slack at 909 ps (grade 833 ps) | +23.4 ps | +23.4 ps | +23.4 ps | +20.2 ps |
-| Hold at FF, both modes | no negative slack | +4.5 ps | +4.5 ps | +4.5 ps | +5.1 ps |
-| Port budgets: 360 ps in and 450 ps out on the stream, 1,000 ps each way on AXI4-Lite, 40% of the period on resets and scan | no negative slack; clk port register skew at SS within 45.5 ps (grade 41.7 ps) | outputs +128.9 ps at SS, +49.9 ps at FF; skew 9.2 ps | +129.1 ps, +49.7 ps; 9.2 ps | +129.1 ps, +49.0 ps; 9.1 ps | +60.8 ps, +48.8 ps; 16.7 ps |
-| Clock slew at every clock-tree pin | 60 ps at SS, TT and FF | 52.7 ps | 52.7 ps | 52.7 ps | 51.3 ps |
+| Sign-off verdict | SIGNOFF PASS, release bars | PASS, 32 checks | PASS, 32 | PASS, 32 | PASS, 32 |
+| clk at SS, both modes, extracted | no negative slack at 909 ps (grade 833 ps) | +23.4 ps | +23.4 ps | +23.4 ps | +19.4 ps |
+| Hold at FF, both modes | no negative slack | +4.5 ps | +4.5 ps | +4.5 ps | +6.0 ps |
+| Port budgets: 360 ps in and 450 ps out on the stream, 1,000 ps each way on AXI4-Lite, 40% of the period on resets and scan | no negative slack; clk port register skew at SS within 45.5 ps (grade 41.7 ps) | outputs +128.9 ps at SS, +49.9 ps at FF; skew 9.2 ps | +129.1 ps, +49.7 ps; 9.2 ps | +129.1 ps, +49.0 ps; 9.1 ps | +90.3 ps, +47.2 ps; 15.3 ps |
+| Clock slew at every clock-tree pin | 60 ps at SS, TT and FF | 52.7 ps | 52.7 ps | 52.7 ps | 52.6 ps |
 | Outline | 26,300 to 27,500 um2, aspect 1.52 to 1.68 | 26,916 um2, 1.60 | the same | the same | the same, A0's pins |
 | Utilization at the floorplan | 48%, within half a point | 48.01% | 48.01% (A0's) | 48.01% (A0's) | 48.06% |
 | Signal layers | M1 to M7 | no net above M7 | the same | the same | the same |
-| Static IR drop, VDD / VSS | 2% a rail, of which 1.0% for the block | 0.68% / 0.81% | 0.68% / 0.81% | 0.68% / 0.81% | 0.62% / 0.84% |
+| Static IR drop, VDD / VSS | 2% a rail, of which 1.0% for the block | 0.68% / 0.81% | 0.68% / 0.81% | 0.68% / 0.81% | 0.62% / 0.52% |
 | Latency, throughput | at most 1,780 cycles; 3,800 MB/s (grade 4,150) | 1,770; 3,805.8 MB/s | 1,770; 3,805.8 MB/s | 1,770; 3,805.8 MB/s | 1,770; 4,153 MB/s |
-| SLVT / RVT share of cells | SLVT at most 25%; RVT at least 35% after recovery | 0.4% / 86.0% | 0.4% / 86.0% | 0.4% / 86.0% | 0.6% / 82.8% |
-| Leakage at TT, before and after recovery | lower after (A1 and A2 within 1% of A0's, 0.807 mW) | 0.859 to 0.799 mW | 0.799 mW | 0.799 mW | 0.863 to 0.802 mW |
-| Cells: synthesized, placed, final | about 60,000 placed (plan of 48,000 corrected), at most 120,000 | 56,593, 60,456, 61,955 | 56,949, 60,456 (A0's), 61,955 | 56,667, 60,456 (A0's), 61,955 | 56,627, 60,494, 62,250 |
+| SLVT / RVT share of cells | SLVT at most 25%; RVT at least 35% after recovery | 0.4% / 86.0% | 0.4% / 86.0% | 0.4% / 86.0% | 0.7% / 82.3% |
+| Leakage at TT, before and after recovery | lower after (A1 and A2 within 1% of A0's, 0.807 mW) | 0.859 to 0.799 mW | 0.799 mW | 0.799 mW | 0.864 to 0.803 mW |
+| Cells: synthesized, placed, final | about 60,000 placed (plan of 48,000 corrected), at most 120,000 | 56,593, 60,456, 61,955 | 56,949, 60,456 (A0's), 61,955 | 56,667, 60,456 (A0's), 61,955 | 56,627, 60,494, 62,325 |
 | Full scan, clock gating | every flip-flop but the free spares in 8 chains, shift passes; gated clocks | 6,890 flops, 782 clock gates | 6,893, 782 | 6,893, 782 | 6,893, 782 |
 
-A0's and A1's figures are those of runs signoff-eco-04 and signoff-a1-01,
-which release 1.8's run gave again to the last digit. A2's (signoff-a2-01)
-and the grade's (signoff-1200-02 for its block, signoff-1200-eco-02) are
-release 1.8's run's, which wrote them into `runs/signoff.csv`. Timing, IR
+The figures are those of release 1.9's run (run record release-1.9), which
+compared them with `runs/signoff.csv` under the release bars: A0's, A1's and
+A2's are those of runs signoff-eco-04, signoff-a1-01 and signoff-a2-01,
+which it gave again, and the grade's are its runs signoff-1200-04 (block)
+and signoff-1200-eco-04. Timing, IR
 drop, leakage, throughput, latency, the outline and the synthesized cells
 are sign-off's figures. Leakage before recovery is the block's. Clock slew,
 Vt shares, utilization, placed and final cells and scan shift come from the
 project's own checks in the same runs, and the rows of `runs/runs.rst`
-(place-22 to eco-05 for A0, place-24 to eco-07 for the grade). Paths through
+(place-22 to eco-05 for A0; place-24 and cts-15 to eco-08 for the grade). Paths through
 the SRAMs rest on their typical-only Liberty, so those timing, power and IR
 figures are estimates.
 
 ## Status
 
-**Release 1.8 is commit 30bfb1f**, revision A2 and the grade laid out
-again with A2's function. `make signoff SIGNOFF_FLAGS=--record` from a clean
-checkout of commit 1fd937d with an empty build folder and the lock check
-gave SIGNOFF PASS for all six levels, `puttyroot`, `puttyroot_eco`,
-`puttyroot_a1`, `puttyroot_a2`, `puttyroot_1200` and `puttyroot_1200_eco`,
-and both tape-out checks passed (run record release-1.8). The commits after
-1fd937d change the CI target, documents and run records only. Every own
-check passed but the grade's hold report, which is listed below. CI
-passed on 55031f0, whose code is the release's, in 13.3 minutes.
-`signoff/pending` is empty, and the testbench equals the locked copy.
+**Release 1.9.** `make signoff SIGNOFF_FLAGS=--release`
+from a clean checkout of commit 5a78b70, with an empty build folder and the
+lock check, gave SIGNOFF PASS with the release bars for all six levels,
+`puttyroot`, `puttyroot_eco`, `puttyroot_a1`, `puttyroot_a2`,
+`puttyroot_1200` and `puttyroot_1200_eco`; the tape-out checks of A0, A1
+and A2 passed, and so did every own check (run record release-1.9). The
+commits after 5a78b70 change documents, run records, the grade's picture
+and the grade hand-off level's rows of `runs/signoff.csv`, written again
+from the run's build with the run's figures. CI passed on 5a78b70 in 10.6 minutes. `signoff/pending` is
+empty, and the testbench equals the locked copy.
 
-What changed since release 1.7 (commit c4e10f3), and why: an AXI4-Lite
-access that a master in reset withdrew was still performed, and a counter
-could only be cleared by a write, which lost the events between a read and
-its clear. A2's slave performs only an access that transferred and returns
-to idle after one that did not, and a read of a counter restarts it in the
-same cycle. A2 is a metal-only patch of A1's database with 10 spares (run
-record metal-a2). The grade now carries A2's function in a new layout, which
-needed a routability target and a hold repair in the routing ECO (run record
-grade-a2). The interface states the mended rules and the AXI4-Lite timing.
+What changed since release 1.8 (commit 30bfb1f), and why: the grade's upper
+syndrome RAM was clocked after the registers that feed it at FF, so hold
+repair put 34 buffers on its inputs, over A0's bound of 11, and release 1.8
+was run with `--record` only. The grade's syndrome RAMs now hang higher up
+the clock tree, 11.5 and 20.7 ps ahead of their registers at FF, and no
+hold buffer stands on an SRAM input; its SRAM clock buffers stand clear of
+the rows under the macros' halos, which keeps the static drop within the
+block's share (run record grade-sram-clock). The routing ECO's hold repair,
+which no layout needs now, stands in `flow/eco_hold_repair.tcl`, outside
+every target; it ran inside the routing ECO at commit 30bfb1f. The grade's
+hand-off views in `views/1200` follow its new layout. `make signoff` checks
+A2's tape-out files. A0, A1 and A2 are unchanged.
 `doc/releases.rst` gives every release, what changed and why.
 
 Closed: the specification, reference model and testbench, bit-exact
 against the model on the RTL and the final netlists; the schedule bound
 and the RS decoder's cycle budgets; the whole flow to GDS and the
 leakage-recovery ECO; revisions A1 and A2 in metal only with their proofs;
-the 1,200 MHz grade in A0's footprint; the hand-off views of every revision.
+the 1,200 MHz grade in A0's footprint, with its SRAMs clocked ahead of
+their registers; the hand-off views of every revision.
 
 Open (the full list with their runs is `doc/open_items.rst`):
-- The grade's hold report fails its own bound on the SRAM inputs: 34 hold
-  buffers on the block and 30 on its hand-off level, against A0's 11. The
-  bound stays, and `make signoff` reports the miss.
 - A2's slave takes any VALID high at the handshake edge as a transfer, so a
   master that breaks the protocol outside reset can still have an access
   performed.
 - The ID register and the Liberty cell name do not tell the grade from A2.
 - The SRAMs' timing and power rest on a typical-only view.
+- The grade's syndrome RAMs close their setup on the driving side after
+  giving up about 40 ps for their earlier clock.
 - CI cannot share the machine with a whole sign-off run, which needs its
   memory.
 
