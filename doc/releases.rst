@@ -24,6 +24,8 @@ Release  Commit          Figures from                                          R
 1.7      c4e10f3         the release run of 1.6, of commit 0f61c87            release-1.7
 1.8      30bfb1f         the release run of 1.8 with ``--record``, of commit  release-1.8, metal-a2,
                          1fd937d                                              grade-a2
+1.9      eb7fd73         the release run of 1.9 with the release bars, of     release-1.9,
+                         commit 5a78b70                                       grade-sram-clock
 =======  ==============  ===================================================  ==========================
 
 Release 1.9

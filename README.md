@@ -56,7 +56,7 @@ figures are estimates.
 
 ## Status
 
-**Release 1.9.** `make signoff SIGNOFF_FLAGS=--release`
+**Release 1.9 is commit eb7fd73.** `make signoff SIGNOFF_FLAGS=--release`
 from a clean checkout of commit 5a78b70, with an empty build folder and the
 lock check, gave SIGNOFF PASS with the release bars for all six levels,
 `puttyroot`, `puttyroot_eco`, `puttyroot_a1`, `puttyroot_a2`,
